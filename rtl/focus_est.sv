@@ -3,7 +3,7 @@
 // ============================================================================
 
 module focus_est #(
-  parameter int PREDICTOR_TAPS = 8
+  parameter int PREDICTOR_TAPS = 4
 ) (
   input  logic        core_clk,
   input  logic        motion_clk,

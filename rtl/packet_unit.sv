@@ -3,7 +3,7 @@
 // ============================================================================
 
 module packet_unit #(
-  parameter int PREDICTOR_TAPS = 8
+  parameter int PREDICTOR_TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
