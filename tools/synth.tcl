@@ -55,6 +55,10 @@ read_sdc -read_dir /opt/signoff sdc/func.sdc
 # Synthesis
 #------------------------------------------------------------------------------
 
+# Scan muxes (about 0.18 ns a path) and the 5% on-chip derate come after synthesis, so the aim keeps
+# room for both
+set_layout_estimate -figures {derate 0.05 aim 0.97}
+
 synthesize -effort high -stages $out/stages
 
 report_results                           > $out/results.txt
