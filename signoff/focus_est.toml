@@ -39,3 +39,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped to scan flip-flops and stitched into chains in the layout"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_z.request", "u_z.acknowledge"]
+reason = "four-phase request and acknowledge of the z command, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_z.held_z"]
+to     = ["u_z.z_command"]
+reason = "held z command word, loaded into the motion domain only after the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "asynchronous core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["motion_rst_n"]
+to     = ["u_motion_reset.first_stage", "u_motion_reset.second_stage", "u_motion_reset_core.first_stage", "u_motion_reset_core.second_stage"]
+reason = "asynchronous motion reset, released through its synchronizers in both domains"
