@@ -20,10 +20,6 @@ proc verdict {ok name detail} {
   }
 }
 
-proc um2 {value} {
-  return [expr {$value / 1e6}]
-}
-
 #------------------------------------------------------------------------------
 # Targets
 #------------------------------------------------------------------------------
@@ -99,7 +95,7 @@ if {$outline eq "base"} {
 }
 set base_free [expr {[box_area [dict get $base core]] - [dict get $base sram_area]}]
 set base_die [dict get $base die]
-set strip [expr {ceil([um2 [expr {$base_free * 1e6}]] / 8.0 / [um [lindex $base_die 3]] / $site_width) * $site_width}]
+set strip [expr {ceil($base_free / 8.0 / [um [lindex $base_die 3]] / $site_width) * $site_width}]
 set strip_edge [expr {[lindex $base_die 2] - [dbu $strip]}]
 
 #------------------------------------------------------------------------------

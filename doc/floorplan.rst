@@ -1,0 +1,329 @@
+===============================
+Focus Estimator Floorplan
+===============================
+
+1. Design
+=========
+
+The block is a rectangle whose long side is the west edge, 1.6 times as tall
+as it is wide. The 12 SRAMs stand in one column that splits the logic into a
+west column and an east column. Pairs of SRAMs face each other across six
+horizontal channels, which hold the logic of each memory and join the two
+logic columns. The pixel bus enters the west edge at the heights of the
+window channels, the tag stream leaves the east edge, the z command leaves
+the south edge, and clocks, resets and scan enter the north edge.
+
+The narrowed revision is the same floorplan with a full-height strip taken
+off the east edge. SRAMs and the pins of the west, north and south edges keep
+their base positions, and the east pins move with the edge.
+
+The following table gives the main sizes of both revisions for the current
+synthesized netlist (41,357 cells, 5,294 flip-flops). All sizes follow from
+the netlist by the rules of sections 2 to 4 and change with it.
+
+===========================  ==================  ==================
+Size                         Base                Narrowed
+===========================  ==================  ==================
+Die (um)                     1233.12 x 1969.38   1144.32 x 1969.38
+Core (um)                    1212.96 x 1946.70   1124.16 x 1946.70
+Core area less SRAMs (um2)   1,396,353           1,223,486
+Utilization                  48.98%              55.89%
+West column (um)             170.24              170.24
+SRAM column (um)             180.32 to 964.80    180.32 to 964.80
+East column (um)             258.24              169.44
+===========================  ==================  ==================
+
+2. Outline
+==========
+
+Utilization is the standard-cell area of the scan netlist, before placement
+repair, clock tree and fill, over the core area less the SRAM outlines. The
+base core is sized for 49.0% or just under. The cell area counts every
+flip-flop at the area of its scan twin and adds the scan_en buffer tree of
+section 7, so that it is the area of the netlist after scan insertion.
+
+The core lies 10.08 um (21 sites) inside the die on the west and east edges
+and 11.34 um (3 rows) on the north and south edges. This margin is free of
+cells and holds the pin access. Because the die height is 1.6 times its
+width, the die width W solves
+
+.. code-block:: text
+
+   (W - 20.16) x (1.6 W - 22.68) = A_cells / 0.49 + A_SRAM
+
+The core width is then rounded to whole 0.48 um sites and the core height
+to whole 3.78 um rows. Of the widths within eight sites of the solution, the
+one is taken whose least row count stays at or under 49.0% with the die
+within 0.2% of 1.6:1. The following table gives the derivation.
+
+=====================================  ===============
+Quantity                               Value
+=====================================  ===============
+Cells, flops at scan area (um2)        683,916
+of which scan_en tree (um2)            7,399
+SRAM outlines (um2)                    964,917
+Core area needed at 49.0% (um2)        2,360,664
+Core, 2527 sites by 515 rows (um)      1212.96 x 1946.70
+Die height over width                  1.5971
+Utilization                            48.98%
+=====================================  ===============
+
+3. Narrowed Outline
+===================
+
+The east neighbor takes a full-height strip of the die whose area is one
+eighth of the base core area less the SRAMs, rounded up to the 0.48 um site.
+The strip spans the die margin too, so the narrowed core loses slightly less
+than one eighth of its free area.
+
+.. code-block:: text
+
+   strip = ceil(1,396,353 / 8 / 1969.38 / 0.48) x 0.48 = 88.80 um
+
+The strip covers 174,881 um2 of die against the 174,544 um2 of one eighth.
+The narrowed core loses 172,867 um2 of free area, which leaves 1,223,486 um2
+and a utilization of 55.89%, within the limit of 56%. No SRAM, north pin or
+south pin lies in the strip.
+
+4. SRAM Column
+==============
+
+4.1 Stack
+---------
+
+Every signal pin of the four SRAM types lies on the bottom edge of the LEF
+view, on Metal2. In each pair the upper SRAM is therefore placed R0, with its
+pins facing south, and the lower one MX, with its pins facing north, so that
+both face the channel between them. The following table gives the stack from
+north to south.
+
+=====  ======================================  ==========  ===========  ======================
+Order  Instance                                Height um   Orientation  Channel
+=====  ======================================  ==========  ===========  ======================
+1      ``u_plane_0.u_line.u_lb0``              136.97      R0           1, plane 0 window
+2      ``u_plane_0.u_line.u_lb1``              136.97      MX           1
+3      ``u_plane_0.u_acc.u_sums``              64.36       R0           2, accumulators 0, 1
+4      ``u_plane_1.u_acc.u_sums``              64.36       MX           2
+5      ``u_plane_1.u_line.u_lb0``              136.97      R0           3, plane 1 window
+6      ``u_plane_1.u_line.u_lb1``              136.97      MX           3
+7      ``u_plane_2.u_line.u_lb0``              136.97      R0           4, plane 2 window
+8      ``u_plane_2.u_line.u_lb1``              136.97      MX           4
+9      ``u_plane_2.u_acc.u_sums``              64.36       R0           5, accumulator 2
+10     ``u_pred.u_height0``                    118.78      MX           5, predictor
+11     ``u_pred.u_height1``                    118.78      R0           6, predictor
+12     ``u_pred.u_swath``                      118.78      MX           6
+=====  ======================================  ==========  ===========  ======================
+
+The column is built from the north edge down. The facing edges of each pair
+lie on row boundaries, so that every channel holds whole rows, and the backs
+of neighboring pairs stand at least 2 um apart. The channels get equal row
+counts first, and the rows left over go to channels 3, 4, 2, 5, 1 and 6 in
+turn. The following table gives the result.
+
+=========================  =========================================
+Quantity                   Value
+=========================  =========================================
+Channels 1 to 6 (um)       90.72, 94.50, 94.50, 94.50, 90.72, 90.72
+Back gaps (um)             2.79, 2.79, 2.00, 2.79, 4.36
+Rows in each channel       24, 25, 25, 25, 24, 24
+=========================  =========================================
+
+4.2 Gaps and Keep-outs
+----------------------
+
+The supply stripes of the SRAMs run on Metal4 to the back edge, so two backs
+that touched would join VDD to VSS. Each back gap is covered by a hard
+placement blockage across both macros. Each SRAM also has a hard keep-out of
+one row (3.78 um) on its pin side, which leaves room for the router to reach
+the pins, and of 2 um at both ends. Rows stop 2 um short of every macro.
+
+4.3 Column Position
+-------------------
+
+The column stands midway between the logic columns of the two revisions. The
+base east column is wider than the west column by half the strip, and the
+narrowed east column is narrower by as much, so that neither revision crowds
+one side. With 428.48 um of logic width beside the 784.48 um widest SRAM,
+
+.. code-block:: text
+
+   east column = (428.48 + 88.80) / 2 = 258.24 um (rounded down to the site)
+
+A trial placement then measures the standard-cell density of the west column
+with its channels, up to the east edge of the column, and of the east
+column. Each must stay within 5 points of the overall utilization in both
+revisions. Section 9 gives the figures.
+
+4.4 Pockets
+-----------
+
+The line buffers (702.83 um) and the swath memory (416.64 um) are narrower
+than the column. A first trial placement with these macros centred finds on
+which side of the column's middle the cells on their pins lie, and each is
+then aligned so that its free pocket opens on that side. In the current
+netlist the cells lie east of the middle for all seven, so these macros are
+aligned to the column's west edge.
+
+5. Pins
+=======
+
+Pins are on Metal3 on the west and east edges and on Metal2 on the north and
+south edges, four routing tracks apart (1.68 um and 1.92 um). The following
+table gives their placement.
+
+=======  ==============================================  ========  =============================================
+Edge     Pins                                            Layer     Position
+=======  ==============================================  ========  =============================================
+West     ``pixel_data[31:0]``                            Metal3    centred on channel 1, bit 0 south
+West     ``pixel_data[63:32]``, then ``pixel_valid``,    Metal3    centred on channel 3
+         ``pixel_line_start``, ``pixel_patch_start``
+West     ``pixel_data[95:64]``                           Metal3    centred on channel 4
+East     ``tag_data[7:0]``, ``tag_valid``, ``tag_last``,  Metal3    centred on the core height, south to north
+         ``tag_ready``
+North    ``scan_in[7:0]``, ``scan_en``, ``test_mode``,    Metal2    centred over the west column, west to east
+         ``core_rst_n``, ``core_clk``, ``motion_clk``,
+         ``motion_rst_n``, ``scan_out[7:0]``
+South    ``z_command[17:0]``, ``z_valid``                Metal2    centred over the west column, west to east
+=======  ==============================================  ========  =============================================
+
+The pin order of each edge is written to ``build/LEVEL/pins_EDGE.txt``
+(order, name, layer and centre), for the base and the narrowed revision. The
+narrowed floorplan reads the base's files, keeps every west, north and south
+pin exactly and moves the east pins to the new edge at the same heights.
+
+6. Power Grid
+=============
+
+6.1 Structure
+-------------
+
+The following table lists the supply shapes. TopMetal2 carries nothing.
+
+==========  ===========  ==========  ==========  =========================================
+Layer       Direction    Width um    Pitch um    Use
+==========  ===========  ==========  ==========  =========================================
+Metal1      horizontal   0.44        3.78        cell rails, VDD and VSS alternating
+Metal5      horizontal   2.0         20.0        across each SRAM, a pair of straps per pitch
+TopMetal1   vertical     5.0         100.0       core straps, VDD and VSS 50 um apart, block pins
+==========  ===========  ==========  ==========  =========================================
+
+The rails are fed by a via stack at every TopMetal1 strap that crosses them.
+Horizontal Metal5 straps over the cells would run parallel to the rails and
+feed none of them, so Metal5 carries supply only over the SRAMs, where it
+crosses the Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and joins the
+TopMetal1 straps above. The TopMetal1 straps sit at the offset that keeps
+them furthest from the SRAM edges (at least 6 um clear), because a strap
+across the end of an SRAM's Metal5 straps got TopVia1 cuts that hung over
+the end. ``VDD`` and ``VSS`` are block pins on the TopMetal1 straps.
+
+6.2 Static IR Drop
+------------------
+
+The drop is estimated for 180 mW, the typical-corner power of the placed
+netlist with its clock tree at an input activity of 0.15, which is 150 mA
+over the 2.36 mm2 core, or 0.064 A/mm2. The table below gives each share.
+
+=================================================  ===============  ==========
+Path                                               Drop mV          Share
+=================================================  ===============  ==========
+TopMetal1 strap, 1,947 um, fed at both ends        12.6             1.05%
+Metal1 rail between straps, 0.44 um, 100 um        0.1              0.01%
+Via stack, Metal1 to TopMetal1, about 8 ohm        0.2              0.02%
+Metal5 over an SRAM, 100 um between straps         below 0.1        below 0.01%
+=================================================  ===============  ==========
+
+A TopMetal1 strap of 0.021 ohm per square and 5 um width has 4.2 mohm/um and
+carries 6.0 uA/um from its 100 um share of the core. Fed at both ends, its
+drop is I R L^2 / 8. The block therefore stays under 1.1% when the top level
+feeds each strap at the north and south edges, and far below that when its
+TopMetal2 straps cross the block at 200 um or less. A feed at one end only
+would drop 4.2% and must not be used. These figures are estimates, and the
+sign-off run measures the drop from the block pins.
+
+7. Clock Tree
+=============
+
+Both clocks enter on the north edge over the west column. The tree builder
+grows the core clock from that pin with leaves and levels of at most eight
+loads, the kit's fanout limit, and balances it over the flops and the clock
+gates. The SRAM clock pins are taken off their clock nets before the tree is
+built, because the builder otherwise gave them a shallow tree of their own
+that clocked them about 1 ns before the flops. After the tree is built, each
+SRAM clock pin gets a buffer of its own at the pin, driven from the nearest
+net of its own clock that feeds leaf buffers, which puts it at the depth of
+the flops around it.
+
+A spine of placed buffers down the west column, with a tap at each channel,
+was built and measured first. Most registers sit behind clock gates, whose
+trees the builder then grows separately and does not balance against the
+taps, and the skew came out at 3.3 ns. The spine was therefore not kept.
+
+8. Scan
+=======
+
+Every flip-flop is swapped for its scan twin after the floorplan, with its
+shift input held on its own output until the chains are stitched. After the
+first global placement the flops are split into eight chains. Chains 0 to 6
+take the ``core_clk`` flops in equal counts, in vertical strips from west to
+east, and each runs south along the west half of its strip and back north
+along the east half, so that it starts and ends near the scan pins. Chain 7
+takes the ``motion_clk`` flops, nearest first from ``scan_in[7]``. The first
+stage of a synchronizer is followed in its chain by its own second stage and
+never ends a chain. ``scan_out[i]`` moves from its constant driver to the
+last flop of chain i.
+
+``scan_en`` reaches the scan enables through a buffer tree of fanout eight
+or less, built by location. The chain lists are written to
+``build/LEVEL/scan_chains.csv`` (chain, position, instance, clock) for the
+scan shift simulation. The narrowed revision keeps the base's chains, which
+its stitch stage checks link by link.
+
+=====================  ===================================
+Item                   Value
+=====================  ===================================
+Chains 0 to 6          752 or 753 flops
+Chain 7                24 flops
+scan_en tree           662, 83, 11 and 2 buffers by level
+=====================  ===================================
+
+9. Results
+==========
+
+The layout flow runs with ``make layout`` and the floorplan and scan check
+with ``make check-floorplan``, which holds each placed revision to sections 2
+to 8 (``scripts/check_floorplan.tcl``). Timing is at the slow corner with 5%
+derates, by the function mode constraints, and clock figures include the
+derates. The following table gives the figures of the current netlist.
+
+=============================================  ==================  ==================
+Figure                                         Base                Narrowed
+=============================================  ==================  ==================
+Utilization of the scan netlist                48.97%              55.89%
+Global placement, west and east density        48.3%, 48.7%        55.4%, 57.2%
+Detailed placement, utilization after repair   52.0%               59.6%
+Detailed placement, west and east density      53.0%, 50.1%        59.9%, 58.7%
+Global placement, setup WNS / TNS (ns)         -0.81 / -2.28       -0.30 / -2.91
+Detailed placement, setup WNS / TNS (ns)       -1.95 / -4.45       -0.66 / -6.30
+Congestion at detailed placement, edges        347                 1628
+Routed, core clock insertion, slow (ns)        1.84 to 2.30        1.62 to 2.10
+Routed, core clock skew, slow / fast (ns)      0.45 / 0.36         0.48 / 0.32
+Routed, setup WNS / TNS (ns)                   +0.17 / 0.00        +0.03 / 0.00
+Routed, hold WNS (ns)                          +0.08               +0.09
+Router violations, antenna violations          0, 0                0, 0
+Signal wire length (m)                         2.72                2.96
+Sign-off, setup and hold slack (ns)            +0.384, +0.035      +0.454, +0.047
+Sign-off, mean clock latency and skew (ns)     2.02, 0.24          1.76, 0.24
+=============================================  ==================  ==================
+
+Placement timing is read with ideal clocks and estimated wires, before any
+timing repair, which starts after the clock tree. Global placement keeps the
+netlist as synthesized until the chains are stitched, so its timing is read
+after a repair of slew and fanout in the report's own session. Congestion is
+the count of gcell edges over the reduced capacity that global routing aims
+at (0.65 of Metal2, 0.5 of Metal3 and 0.15 above). No edge ran out of tracks,
+so the channel mouths needed no soft blockages. The routed rows rest on the
+flow's own extraction and include the derates in the clock figures. The
+sign-off rows come from its placement, macros, grid, antenna, routing, slack,
+clocks and electrical checks, which passed on both revisions. Its power, IR
+drop, DRC and LVS checks have not been run on these layouts, so the static IR
+drop of section 6 is an estimate.

@@ -1,0 +1,196 @@
+#==============================================================================
+# kit.tcl : kit views, layers and shared layout procedures
+#==============================================================================
+
+# Sign-off reads the layout against the flow platform's technology LEF,
+# whose generated via rules have other names than the kit's (viagen56 for
+# viaTop1Array), so the layout is made with that one, read in place.
+set kit_root     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# Wire resistance and capacitance of the flow platform, for estimates
+set rc_settings  $platform_dir/setRC.tcl
+set rcx_rules    $platform_dir/rcx_patterns.rules
+
+# Layers and rows
+# Global routing stops at Metal2 so that Metal1 stays free for the cell pins,
+# which the detailed router still reaches on it.
+set signal_layers   Metal2-Metal5
+set clock_layers    Metal3-Metal5
+set pin_layer_sides {west Metal3 east Metal3 north Metal2 south Metal2}
+set site_width      0.48
+set row_height      3.78
+
+# Global routing keeps room on the crowded lower layers for the detailed router
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Liberty by corner
+proc corner_files {corner} {
+  global kit_root sram_masters
+  set suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set sram_suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  set files [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib]
+  foreach master $sram_masters {
+    lappend files $kit_root/sg13g2_sram/lib/${master}_$sram_suffix.lib
+  }
+  return $files
+}
+
+proc read_corner {corner} {
+  foreach file [corner_files $corner] {
+    read_liberty $file
+  }
+}
+
+# Slow and fast corners in one session, for repairs after the clock tree
+proc read_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [corner_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_kit_lefs {} {
+  global tech_lef cell_lef kit_root sram_masters
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $kit_root/sg13g2_sram/lef/$master.lef
+  }
+}
+
+# Scan twin of a flop master
+# Every kit flop sg13g2_dfX has its scan version sg13g2_sdfX with the same
+# pins plus SCD and SCE, so the twin is found by name.
+proc scan_twin {master} {
+  set name [$master getName]
+  if {![regsub {^sg13g2_df} $name {sg13g2_sdf} twin]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+# scan_en tree: a leaf buffer drives up to eight scan enables, the kit's
+# fanout limit, and larger buffers join the leaves eight at a time
+set scan_fanout      8
+set scan_leaf_buffer sg13g2_buf_2
+set scan_tree_buffer sg13g2_buf_4
+
+proc scan_tree_area {flops} {
+  global scan_fanout scan_leaf_buffer scan_tree_buffer
+  set db [ord::get_db]
+  set area 0.0
+  set master [$db findMaster $scan_leaf_buffer]
+  while {$flops > $scan_fanout} {
+    set flops [expr {($flops + $scan_fanout - 1) / $scan_fanout}]
+    set area [expr {$area + $flops * [master_area $master]}]
+    set master [$db findMaster $scan_tree_buffer]
+  }
+  return $area
+}
+
+proc master_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
+# Comma-separated hand-off files
+proc read_csv {path} {
+  set rows {}
+  set channel [open $path]
+  gets $channel header
+  set keys [split $header ,]
+  while {[gets $channel line] >= 0} {
+    if {$line eq ""} continue
+    set row {}
+    foreach key $keys value [split $line ,] {
+      dict set row $key $value
+    }
+    lappend rows $row
+  }
+  close $channel
+  return $rows
+}
+
+proc write_csv {path keys rows} {
+  set channel [open $path w]
+  puts $channel [join $keys ,]
+  foreach row $rows {
+    set values {}
+    foreach key $keys {
+      lappend values [dict get $row $key]
+    }
+    puts $channel [join $values ,]
+  }
+  close $channel
+}
+
+proc outline_value {path key} {
+  foreach row [read_csv $path] {
+    if {[dict get $row name] eq $key} {
+      return [dict get $row value]
+    }
+  }
+  error "$path has no $key"
+}
+
+# Region densities
+# The west region is the west column with the channels and pockets, up to the
+# east edge of the macro column. Cells count at their centre, and flops at their
+# scan twin's area before the swap, so that the figure does not move at the swap.
+proc region_densities {column_east} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west_free [expr {([um $column_east] - [um [$core xMin]]) * [um [expr {[$core yMax] - [$core yMin]}]]}]
+  set east_free [expr {([um [$core xMax]] - [um $column_east]) * [um [expr {[$core yMax] - [$core yMin]}]]}]
+  set west_cells 0.0
+  set east_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      set west_free [expr {$west_free - [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+      continue
+    }
+    if {![$inst isPlaced]} continue
+    set twin [scan_twin $master]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < $column_east} {
+      set west_cells [expr {$west_cells + [master_area $master]}]
+    } else {
+      set east_cells [expr {$east_cells + [master_area $master]}]
+    }
+  }
+  return [dict create \
+    west [expr {100.0 * $west_cells / $west_free}] \
+    east [expr {100.0 * $east_cells / $east_free}] \
+    overall [expr {100.0 * ($west_cells + $east_cells) / ($west_free + $east_free)}] \
+    west_cells $west_cells east_cells $east_cells west_free $west_free east_free $east_free]
+}
+
+proc report_densities {column_east} {
+  set densities [region_densities $column_east]
+  puts [format "density: overall %.1f%%  west column and channels %.1f%%  east column %.1f%%" \
+    [dict get $densities overall] [dict get $densities west] [dict get $densities east]]
+  return $densities
+}

@@ -1,0 +1,166 @@
+#==============================================================================
+# layout.mk : layout stages of the base and narrowed outlines
+#==============================================================================
+
+OPENROAD ?= openroad
+
+# Prerequisites below name the files of each level through its stem
+.SECONDEXPANSION:
+
+#------------------------------------------------------------------------------
+# Settings
+#------------------------------------------------------------------------------
+
+LAYOUT_THREADS     := 4
+LAYOUT_UTILIZATION := 0.49
+PLACE_DENSITY      := 0.60
+LAYOUT_SDC         := $(SYNTH_SDC)
+REPORT_SDC         := sdc/func.sdc
+
+BASE_LAYOUT := $(BUILD)/focus_est
+
+OUTLINE_focus_est        := base
+OUTLINE_focus_est_narrow := narrow
+
+# The narrowed outline re-places the frozen netlist of the base, stitched
+# chains included, and takes its macros and kept pins from the base floorplan
+NETLIST_focus_est        := $(SYNTH_NETLIST)
+NETLIST_focus_est_narrow := $(BASE_LAYOUT)/scan.v
+FLOORPLAN_INPUTS_focus_est        :=
+FLOORPLAN_INPUTS_focus_est_narrow := $(addprefix $(BASE_LAYOUT)/,outline.csv macros.csv pins_west.txt pins_north.txt pins_east.txt pins_south.txt)
+STITCH_INPUTS_focus_est           :=
+STITCH_INPUTS_focus_est_narrow    := $(BASE_LAYOUT)/scan_chains.csv
+
+LAYOUT_WORDS = OUTLINE=$(OUTLINE_$*) UTILIZATION=$(LAYOUT_UTILIZATION) DENSITY=$(PLACE_DENSITY) THREADS=$(LAYOUT_THREADS)
+
+LAYOUT_ENV = RESULTS=$(BUILD)/$* OUTLINE=$(OUTLINE_$*) THREADS=$(LAYOUT_THREADS) \
+  UTILIZATION=$(LAYOUT_UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY) SDC=$(LAYOUT_SDC) \
+  NETLIST=$(NETLIST_$*) BASE_RESULTS=$(BASE_LAYOUT)
+
+# $(call layout_stage,STAGE): run one stage script on the level of the stem
+define layout_stage
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) $(PNR_RUN) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+# $(call layout_report,STAGE): utilization, densities, timing and congestion
+define layout_report
+	$(LAYOUT_ENV) STAGE=$(1) MODE_SDC=$(REPORT_SDC) GLOBAL_ROUTE=1 $(PNR_RUN) flow/report.tcl \
+	  > $(@D)/$(1).rpt 2>&1 || { tail -20 $(@D)/$(1).rpt; exit 1; }
+	@grep -E '^(stage|cells|cell_area|utilization|west_|east_|setup_|hold_)' $(@D)/$(1).rpt
+endef
+
+# $(call layout_picture,STAGE)
+define layout_picture
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/$(1).def IMAGE=$(@D)/$(1).png \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/$(1)_picture.log 2>&1
+endef
+
+LAYOUT_LEVELS := focus_est focus_est_narrow
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+#------------------------------------------------------------------------------
+# Stages
+#------------------------------------------------------------------------------
+
+$(STAMPS)/layout-%-floorplan: $$(NETLIST_$$*) $$(FLOORPLAN_INPUTS_$$*) FORCE
+	$(call content_stamp,flow/floorplan.tcl flow/kit.tcl $(NETLIST_$*) $(FLOORPLAN_INPUTS_$*),$(LAYOUT_WORDS))
+
+$(BUILD)/%/floorplan.odb: $(STAMPS)/layout-%-floorplan
+	$(call layout_stage,floorplan)
+	$(call layout_picture,floorplan)
+
+$(STAMPS)/layout-%-scan_swap: $(BUILD)/%/floorplan.odb FORCE
+	$(call content_stamp,flow/scan_swap.tcl flow/kit.tcl $<,$(LAYOUT_WORDS))
+
+$(BUILD)/%/scan_swap.odb: $(STAMPS)/layout-%-scan_swap
+	$(call layout_stage,scan_swap)
+
+$(STAMPS)/layout-%-pdn: $(BUILD)/%/scan_swap.odb FORCE
+	$(call content_stamp,flow/pdn.tcl flow/kit.tcl $<,$(LAYOUT_WORDS))
+
+$(BUILD)/%/pdn.odb: $(STAMPS)/layout-%-pdn
+	$(call layout_stage,pdn)
+
+$(STAMPS)/layout-%-place_global: $(BUILD)/%/pdn.odb $(LAYOUT_SDC) FORCE
+	$(call content_stamp,flow/place_global.tcl flow/kit.tcl flow/report.tcl $< $(LAYOUT_SDC) $(REPORT_SDC) sdc/common.sdc,$(LAYOUT_WORDS))
+
+$(BUILD)/%/place_global.odb: $(STAMPS)/layout-%-place_global
+	$(call layout_stage,place_global)
+	$(call layout_report,place_global)
+
+$(STAMPS)/layout-%-scan_stitch: $(BUILD)/%/place_global.odb $$(STITCH_INPUTS_$$*) FORCE
+	$(call content_stamp,flow/scan_stitch.tcl flow/kit.tcl $< $(LAYOUT_SDC) $(STITCH_INPUTS_$*),$(LAYOUT_WORDS))
+
+$(BUILD)/%/scan_stitch.odb: $(STAMPS)/layout-%-scan_stitch
+	$(call layout_stage,scan_stitch)
+
+$(STAMPS)/layout-%-place_detail: $(BUILD)/%/scan_stitch.odb FORCE
+	$(call content_stamp,flow/place_detail.tcl flow/kit.tcl flow/report.tcl $< $(LAYOUT_SDC) $(REPORT_SDC) sdc/common.sdc,$(LAYOUT_WORDS))
+
+$(BUILD)/%/place_detail.odb: $(STAMPS)/layout-%-place_detail
+	$(call layout_stage,place_detail)
+	$(call layout_report,place_detail)
+	$(call layout_picture,place_detail)
+
+$(STAMPS)/layout-%-cts: $(BUILD)/%/place_detail.odb FORCE
+	$(call content_stamp,flow/cts.tcl flow/kit.tcl $< $(LAYOUT_SDC),$(LAYOUT_WORDS))
+
+$(BUILD)/%/cts.odb: $(STAMPS)/layout-%-cts
+	$(call layout_stage,cts)
+
+$(STAMPS)/layout-%-route: $(BUILD)/%/cts.odb FORCE
+	$(call content_stamp,flow/route.tcl flow/kit.tcl $< $(LAYOUT_SDC),$(LAYOUT_WORDS))
+
+$(BUILD)/%/route.odb: $(STAMPS)/layout-%-route
+	$(call layout_stage,route)
+
+$(STAMPS)/layout-%-finish: $(BUILD)/%/route.odb FORCE
+	$(call content_stamp,flow/finish.tcl flow/gds_merge.py flow/kit.tcl $<,$(LAYOUT_WORDS))
+
+$(BUILD)/%/final.odb: $(STAMPS)/layout-%-finish
+	$(call layout_stage,finish)
+	$(KLAYOUT_PYTHON) flow/gds_merge.py $(@D)/final.def $(@D)/final.gds > $(@D)/gds_merge.log 2>&1 \
+	  || { tail -20 $(@D)/gds_merge.log; exit 1; }
+	$(call layout_picture,final)
+
+# Files written beside a stage's database
+$(BUILD)/%/outline.csv $(BUILD)/%/macros.csv $(BUILD)/%/pins_west.txt $(BUILD)/%/pins_north.txt \
+  $(BUILD)/%/pins_east.txt $(BUILD)/%/pins_south.txt: $(BUILD)/%/floorplan.odb ;
+$(BUILD)/%/scan.v $(BUILD)/%/scan_chains.csv: $(BUILD)/%/scan_stitch.odb ;
+$(BUILD)/%/place_detail.def $(BUILD)/%/place_detail.v: $(BUILD)/%/place_detail.odb ;
+$(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+#------------------------------------------------------------------------------
+# Floorplan and scan check
+#------------------------------------------------------------------------------
+
+.PHONY: placed layout check-floorplan $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
+
+placed: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/place_detail.odb)
+layout: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/final.odb)
+
+check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
+
+# The check reads the placed DEF, the scan netlist before repair and, for the
+# narrowed outline, the base DEF whose pins and strip it is held to
+$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: $(BUILD)/%/place_detail.odb $(BASE_LAYOUT)/place_detail.odb
+	OUTLINE=$(OUTLINE_$*) DEF=$(BUILD)/$*/place_detail.def NETLIST=$(BASE_LAYOUT)/scan.v \
+	  BASE_DEF=$(BASE_LAYOUT)/place_detail.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/$*/floorplan_check.txt 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/$*/floorplan_check.txt; exit $$status
+
+#------------------------------------------------------------------------------
+# What the top Makefile reads
+#------------------------------------------------------------------------------
+
+CI_LAYOUT      := check-floorplan
+LAYOUT_RESULTS := layout check-floorplan
+SIGNOFF_INPUTS += $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+SIGNOFF_CHECKS += check-floorplan
+
+EARLY_INPUT_focus_est        := $(BASE_LAYOUT)/place_detail.def
+EARLY_INPUT_focus_est_narrow := $(BUILD)/focus_est_narrow/place_detail.def
+
+EQUIV_RUNS += layout
+EQUIV_NETLIST_layout := $(BASE_LAYOUT)/place_detail.v
