@@ -140,10 +140,10 @@ the pins, and of 2 um at both ends. Rows stop 2 um short of every macro.
 4.3 Column Position
 -------------------
 
-The column stands midway between the logic columns of the two revisions. The
-base east column is wider than the west column by half the strip, and the
-narrowed east column is narrower by as much, so that neither revision crowds
-one side. With 428.48 um of logic width beside the 784.48 um widest SRAM,
+The column position balances the narrowed revision. Its east column is made
+as wide as the west column, to within a site, so the base east column is
+wider than the west column by about the strip. With 428.48 um of logic width
+beside the 784.48 um widest SRAM,
 
 .. code-block:: text
 
@@ -250,8 +250,9 @@ gates. The SRAM clock pins are taken off their clock nets before the tree is
 built, because the builder otherwise gave them a shallow tree of their own
 that clocked them about 1 ns before the flops. After the tree is built, each
 SRAM clock pin gets a buffer of its own at the pin, driven from the nearest
-net of its own clock that feeds leaf buffers, which puts it at the depth of
-the flops around it.
+net of its own clock that feeds leaf buffers and still has fewer than eight
+loads, which puts it at the depth of the flops around it and keeps the
+fanout limit.
 
 A spine of placed buffers down the west column, with a tap at each channel,
 was built and measured first. Most registers sit behind clock gates, whose

@@ -75,9 +75,14 @@ for each event, in ``FRAMING_ERRORS``:
 * a line start without a patch start after a complete patch (a seventeenth line);
 * a patch start before the current patch is complete.
 
+While pixel beats are dropped, only a line start before the current line is
+complete counts, so a run of extra lines after a complete patch counts once.
+
 A framing error abandons the patch in progress. That patch issues no z command
-and writes no tile, and the fit discards its partial sums. Tag records that it
-has already sent stand. After a framing error the pixel beats are dropped until
+and writes no tile, and the fit discards its partial sums and every segment
+still in its pipeline. Records of segments that closed at least 24 cycles
+before the abandoning beat are sent. A record of a segment that closed less
+than 24 cycles before it may be sent or discarded. After a framing error the pixel beats are dropped until
 the next patch start, and a patch start is itself never dropped, so the patch
 that it begins is processed normally. Line boundaries are tracked all the same,
 so that packets are still recognised while beats are dropped.
@@ -119,8 +124,10 @@ start replaces it.
 Each patch has a tile index (0 to 511), set at its patch start. The first patch
 start after a swath start gets the swath's first tile. Every later patch start
 steps the tile by one in the swath's direction, modulo 512, whether or not the
-previous patch completed. The tap history of the predictor is cleared before
-the first patch after a swath start that reaches its line 15.
+previous patch completed. After a core reset the tile is 0 and steps up until
+the first swath start. The tap history of the predictor is cleared before the
+first patch after a swath start whose first line-15 segment reaches the fit.
+A patch abandoned before that point passes the clear on to the next patch.
 
 After a core reset no tile is written and no z command is issued until a
 patch that started after a swath start reaches the predictor.
@@ -162,12 +169,14 @@ segment order, and patches in order. The error is a two's complement number.
 ----------
 
 The tag buffer holds four segment records and, apart from them, one response
-slot. A segment record that finds the four places full is dropped whole and
-counted in ``DROPPED_TAGS``. A read packet that finds the response slot full,
-or a tile read still outstanding, is ignored and counted in ``IGNORED_READS``.
-The order between a response and the segment records in the buffer is free:
-the response is sent after the record in progress, before or after the records
-still waiting. The bench accepts either.
+slot. The record being sent keeps its place until its last byte has moved. A
+segment record that finds the four places full, including one that arrives at
+the edge on which a place is freed, is dropped whole and counted in
+``DROPPED_TAGS``. A response is sent next after the record in progress, ahead
+of the records still waiting. The response slot is full from the response
+until the edge that moves its last byte. A read packet that finds the slot
+full, or a tile read still outstanding, is ignored and counted in
+``IGNORED_READS``.
 
 5. z Command
 ============
@@ -203,8 +212,10 @@ synchronizer. While it is low and until it is released:
 * the pixel front is outside any line and waits for a patch start;
 * no swath is active, so no tile is written and no z command issued;
 * ``tag_valid`` is low, and a record in progress is cut;
-* the sending side of the z crossing is idle. A command whose request has not
-  reached the motion domain is lost, and no other command appears.
+* the sending side of the z crossing is idle. Its held command word has no
+  reset and keeps its value, so a request that the motion domain has already
+  begun to take is completed with the right word. A command whose request has
+  not reached the motion domain is lost, and no other command appears.
 
 After the release the predictor clears both height-map banks and the swath
 error memory, which takes 256 cycles. Beats sampled up to edge 259 after the
@@ -256,6 +267,7 @@ Address    Name                   Access  Reset value     Fields
 ``0x12``   ``CURVATURE_MIN``      RW      ``0x00000001``  [20:0] least curvature for a vertex
 ``0x13``   ``CONFIDENCE``         RW      ``0x00010004``  [3:0] confidence shift, [28:16] least patch weight
 ``0x14``   ``GAINS``              RW      ``0x00000100``  [9:0] error gain, [25:16] swath gain
+``0x15``   ``Z_BASE``             RW      ``0x00020000``  [17:0] height of a tile not written since reset
 ``0x20``   ``TILE_INDEX``         RW      ``0x00000000``  [8:0] tile for the two tile reads below
 ``0x21``   ``TILE_LOW``           R       ..              Height-map word [31:0] of tile ``TILE_INDEX``
 ``0x22``   ``TILE_HIGH``          R       ..              Height-map word [63:32] of tile ``TILE_INDEX``
@@ -265,8 +277,8 @@ Address    Name                   Access  Reset value     Fields
 7.2 Patch Set
 -------------
 
-``NOISE``, ``WEIGHTS``, ``CURVATURE_MIN``, ``CONFIDENCE``, ``GAINS`` and the taps
-form the patch set. A patch is computed with the values that the registers held
+``NOISE``, ``WEIGHTS``, ``CURVATURE_MIN``, ``CONFIDENCE``, ``GAINS``, ``Z_BASE``
+and the taps form the patch set. A patch is computed with the values that the registers held
 when its patch start was sampled, whatever is written later. A read returns
 the last value written. ``TILE_INDEX`` is not part of the set and acts at once.
 
@@ -311,7 +323,7 @@ against tile reads                  served in a free cycle, so it sees the word 
 Register write against patch start  A write sampled before the patch start belongs to that patch's set, a
                                     write after it to the next patch's set.
 Swath start against patch start     As for a register write.
-Tag buffer, response against        Free order, as in section 4.3.
+Tag buffer, response against        The response goes next after the record in progress (section 4.3).
 segment records
 Two read packets                    The second is ignored and counted while the first is outstanding.
 ==================================  ========================================================================

@@ -124,15 +124,18 @@ For a patch with error E at tile t:
    X = sum over i < PREDICTOR_TAPS of tap[i] * h[i]
    A = swath error stored at tile t (two's complement, 16 bits)
    D = ((g_E * E) >>> 8) + (X >>> 10) + ((g_S * A) >>> 8)
-   z_old = height word [17:0] of tile t
+   z_old = height word [17:0] of tile t if its bit 47 is set, else Z_BASE
    z_new = min(max(z_old + D, 0), 262143)
    slope = min(max(z_new - z_old, -32768), 32767)
 
 g_E and g_S are the error and swath gains of the patch set, unsigned, and the
 taps are two's complement. The predictor then writes the tile back as
-``{17'b0, W[12:0], slope[15:0], z_new[17:0]}``, stores E (sign-extended to 16
+``{16'b0, 1'b1, W[12:0], slope[15:0], z_new[17:0]}``, where bit 47 marks a
+written tile, stores E (sign-extended to 16
 bits) as the swath error of tile t, and issues z_new as the z command. The
-height map and the swath error memory read zero after a core reset.
+height map and the swath error memory read zero after a core reset, so every
+tile starts from the base height ``Z_BASE`` of the patch set until it is first
+written.
 
 3.6 Patch Set and Swath State
 -----------------------------
@@ -178,7 +181,9 @@ last two pixels of the previous beat are kept and a line needs no flush. The
 window on column 4b-1 belongs to the previous segment when b is a multiple of
 8, so segment s closes with beat 8s+8, and segment 31 with beat 255, seven
 beats after segment 30. The vertex divider takes seven cycles (radix 4, seven
-quotient digit pairs), so it is free again when the next segment arrives.
+quotient digit pairs), so it is free again when the next segment arrives. The
+same divider forms the patch mean three cycles after the vertex of segment 31,
+and the next patch's segment 0 comes at least 14 lines later.
 
 The latency from the edge that samples the last beat of a patch to the edge
 of ``motion_clk`` that sets ``z_valid`` is bounded at 96 core cycles. The

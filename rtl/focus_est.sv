@@ -112,6 +112,7 @@ module focus_est #(
   logic [12:0] weight_min;
   logic [9:0]  gain_error;
   logic [9:0]  gain_swath;
+  logic [17:0] z_base;
   logic [PREDICTOR_TAPS*12-1:0] taps;
   logic [8:0]  patch_tile;
   logic        patch_clear_history;
@@ -153,6 +154,7 @@ module focus_est #(
     .weight_min          (weight_min),
     .gain_error          (gain_error),
     .gain_swath          (gain_swath),
+    .z_base              (z_base),
     .taps                (taps),
     .patch_tile          (patch_tile),
     .patch_clear_history (patch_clear_history),
@@ -292,6 +294,7 @@ module focus_est #(
     .set_load            (set_load),
     .gain_error          (gain_error),
     .gain_swath          (gain_swath),
+    .z_base              (z_base),
     .taps                (taps),
     .patch_tile          (patch_tile),
     .patch_clear_history (patch_clear_history),

@@ -23,6 +23,7 @@ package focus_pkg;
   localparam int GAIN_W        = 10;
   localparam int Z_W           = 18;
   localparam int TILE_W        = 9;
+  localparam int TILE_WRITTEN  = 47;
 
   // Configuration packets
   localparam logic [15:0] PACKET_KEY   = 16'hF0C5;
@@ -44,6 +45,7 @@ package focus_pkg;
   localparam logic [7:0] ADDR_CURVATURE_MIN    = 8'h12;
   localparam logic [7:0] ADDR_CONFIDENCE       = 8'h13;
   localparam logic [7:0] ADDR_GAINS            = 8'h14;
+  localparam logic [7:0] ADDR_Z_BASE           = 8'h15;
   localparam logic [7:0] ADDR_TILE_INDEX       = 8'h20;
   localparam logic [7:0] ADDR_TILE_LOW         = 8'h21;
   localparam logic [7:0] ADDR_TILE_HIGH        = 8'h22;
@@ -55,6 +57,7 @@ package focus_pkg;
   localparam logic [31:0] RESET_CURVATURE_MIN = 32'h0000_0001;
   localparam logic [31:0] RESET_CONFIDENCE    = 32'h0001_0004;
   localparam logic [31:0] RESET_GAINS         = 32'h0000_0100;
+  localparam logic [31:0] RESET_Z_BASE        = 32'h0002_0000;
 
   // Tag records
   localparam logic [2:0] TAG_SEGMENT  = 3'b010;

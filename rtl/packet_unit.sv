@@ -28,6 +28,7 @@ module packet_unit #(
   output logic [12:0] weight_min,
   output logic [9:0]  gain_error,
   output logic [9:0]  gain_swath,
+  output logic [17:0] z_base,
   output logic [PREDICTOR_TAPS*12-1:0] taps,
   output logic [8:0]  patch_tile,
   output logic        patch_clear_history,
@@ -87,7 +88,7 @@ module packet_unit #(
   assign packet_known   = packet_opcode inside {OP_WRITE, OP_READ, OP_SWATH};
 
   assign packet_writable = packet_address inside {ADDR_NOISE, ADDR_WEIGHTS, ADDR_CURVATURE_MIN,
-                                                  ADDR_CONFIDENCE, ADDR_GAINS, ADDR_TILE_INDEX}
+                                                  ADDR_CONFIDENCE, ADDR_GAINS, ADDR_Z_BASE, ADDR_TILE_INDEX}
                         || (packet_address >= ADDR_TAP_BASE && packet_address < TAP_END);
 
   // Writes to read-only or unused addresses never open the register clock
@@ -125,6 +126,7 @@ module packet_unit #(
   logic [12:0]              shadow_weight_min;
   logic [9:0]               shadow_gain_error;
   logic [9:0]               shadow_gain_swath;
+  logic [Z_W-1:0]           shadow_z_base;
   logic [TILE_W-1:0]        tile_index;
   logic [TAP_W-1:0]         shadow_taps [PREDICTOR_TAPS];
 
@@ -149,6 +151,7 @@ module packet_unit #(
       shadow_weight_min       <= RESET_CONFIDENCE[28:16];
       shadow_gain_error       <= RESET_GAINS[9:0];
       shadow_gain_swath       <= RESET_GAINS[25:16];
+      shadow_z_base           <= RESET_Z_BASE[Z_W-1:0];
       tile_index              <= '0;
       for (int i = 0; i < PREDICTOR_TAPS; i++) begin
         shadow_taps[i] <= '0;
@@ -171,6 +174,9 @@ module packet_unit #(
         ADDR_GAINS: begin
           shadow_gain_error <= decoded_data[9:0];
           shadow_gain_swath <= decoded_data[25:16];
+        end
+        ADDR_Z_BASE: begin
+          shadow_z_base <= decoded_data[Z_W-1:0];
         end
         ADDR_TILE_INDEX: begin
           tile_index <= decoded_data[8:0];
@@ -219,6 +225,7 @@ module packet_unit #(
       weight_min          <= RESET_CONFIDENCE[28:16];
       gain_error          <= RESET_GAINS[9:0];
       gain_swath          <= RESET_GAINS[25:16];
+      z_base              <= RESET_Z_BASE[Z_W-1:0];
       taps                <= '0;
     end else if (patch_capture) begin
       tenengrad_threshold <= shadow_noise[15:0];
@@ -230,6 +237,7 @@ module packet_unit #(
       weight_min          <= shadow_weight_min;
       gain_error          <= shadow_gain_error;
       gain_swath          <= shadow_gain_swath;
+      z_base              <= shadow_z_base;
       for (int i = 0; i < PREDICTOR_TAPS; i++) begin
         taps[i*TAP_W +: TAP_W] <= shadow_taps[i];
       end
@@ -325,6 +333,7 @@ module packet_unit #(
       ADDR_CURVATURE_MIN:    read_value = {11'd0, shadow_curvature_min};
       ADDR_CONFIDENCE:       read_value = {3'd0, shadow_weight_min, 12'd0, shadow_confidence_shift};
       ADDR_GAINS:            read_value = {6'd0, shadow_gain_swath, 6'd0, shadow_gain_error};
+      ADDR_Z_BASE:           read_value = {14'd0, shadow_z_base};
       ADDR_TILE_INDEX:       read_value = {23'd0, tile_index};
       default: begin
       end

@@ -13,6 +13,7 @@ module predictor #(
   input  logic                         set_load,
   input  logic [9:0]                   gain_error,
   input  logic [9:0]                   gain_swath,
+  input  logic [17:0]                  z_base,
   input  logic [PREDICTOR_TAPS*12-1:0] taps,
   input  logic [8:0]                   patch_tile,
   input  logic                         patch_clear_history,
@@ -65,6 +66,7 @@ module predictor #(
   // Patch set
   logic [GAIN_W-1:0]       set_gain_error;
   logic [GAIN_W-1:0]       set_gain_swath;
+  logic [Z_W-1:0]          set_z_base;
   logic signed [TAP_W-1:0] set_tap [PREDICTOR_TAPS];
   logic [TILE_W-1:0]       set_tile;
   logic                    set_swath_valid;
@@ -73,6 +75,7 @@ module predictor #(
     if (set_load) begin
       set_gain_error <= gain_error;
       set_gain_swath <= gain_swath;
+      set_z_base     <= z_base;
       set_tile       <= patch_tile;
       for (int i = 0; i < PREDICTOR_TAPS; i++) begin
         set_tap[i] <= taps[TAP_W*i +: TAP_W];
@@ -218,7 +221,7 @@ module predictor #(
       swath_enable      <= 1'b1;
       swath_write       <= 1'b1;
       memory_address    <= set_tile[8:1];
-      height_write_data <= {17'd0, patch_weight, slope, z_new};
+      height_write_data <= {16'd0, 1'b1, patch_weight, slope, z_new};
       swath_write_data  <= swath_merged;
     end else if (read_issue) begin
       height_enable[0]  <= !read_index[0];
@@ -282,7 +285,8 @@ module predictor #(
   logic signed [ERROR_W-1:0] swath_error;
   logic signed [ERROR_W-1:0] tap_input [PREDICTOR_TAPS];
 
-  assign z_old       = height_word[set_tile[0]][Z_W-1:0];
+  // A tile not written since the reset clear starts from the base height
+  assign z_old       = height_word[set_tile[0]][TILE_WRITTEN] ? height_word[set_tile[0]][Z_W-1:0] : set_z_base;
   assign swath_error = set_tile[0] ? swath_word[31:16] : swath_word[15:0];
 
   always_comb begin
