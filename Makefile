@@ -40,6 +40,8 @@ endef
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/views.mk
+-include scripts/checks.mk
 
 #------------------------------------------------------------------------------
 # Settings that the layout flow may give

@@ -20,6 +20,10 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Setup repair on estimated wires, so that the placed timing shows the
+# logic's own paths rather than loads that no repair has split yet
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -424,32 +424,44 @@ foreach clock {core_clk motion_clk} {
   }
 }
 
+# Timing repair may put buffers or inverter pairs on scan nets
 proc buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# Pins that a net reaches through buffers
-proc reached {net pin_name} {
+proc inverter {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+proc stage_output {inst} {
+  return [[$inst findITerm [expr {[buffer $inst] ? "X" : "Y"}]] getNet]
+}
+
+# Pins that a net reaches through buffers and an even count of inverters
+proc reached {net pin_name {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq $pin_name} {
-      lappend found $iterm
-    } elseif {[buffer $inst]} {
-      lappend found {*}[reached [[$inst findITerm X] getNet] $pin_name]
+      if {!$inverted} {
+        lappend found $iterm
+      }
+    } elseif {[buffer $inst] || [inverter $inst]} {
+      lappend found {*}[reached [stage_output $inst] $pin_name [expr {$inverted ^ [inverter $inst]}]]
     }
   }
   return $found
 }
 
-proc reaches_port {net port} {
-  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+proc reaches_port {net port {inverted 0}} {
+  if {!$inverted && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
     return 1
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [buffer $inst] && [reaches_port [[$inst findITerm X] getNet] $port]} {
+    if {[$iterm isInputSignal] && ([buffer $inst] || [inverter $inst])
+        && [reaches_port [stage_output $inst] $port [expr {$inverted ^ [inverter $inst]}]]} {
       return 1
     }
   }
@@ -490,23 +502,24 @@ set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*
 verdict [expr {[llength $chain_faults] == 0 && $seen == [llength $scan_flops] && [llength $plain_flops] == 0 && $spread <= 2}] chains \
   "lengths $lengths, $seen of [llength $scan_flops] scan flops, [llength $plain_flops] plain flops[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 2]" : ""}]"
 
-# scan_en reaches every scan enable through buffers of fanout eight or less
-set level_nets [list [[$block findBTerm scan_en] getNet]]
+# scan_en reaches every scan enable through buffers and inverter pairs of fanout eight or less
+set level_nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 set depth 0
 set enables 0
 set worst_fanout 0
 while {[llength $level_nets] > 0} {
   set next {}
-  foreach net $level_nets {
+  foreach entry $level_nets {
+    lassign $entry net inverted
     set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       incr loads
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCE"} {
-        incr enables
-      } elseif {[buffer $inst]} {
-        lappend next [[$inst findITerm X] getNet]
+        incr enables [expr {!$inverted}]
+      } elseif {[buffer $inst] || [inverter $inst]} {
+        lappend next [list [stage_output $inst] [expr {$inverted ^ [inverter $inst]}]]
       }
     }
     set worst_fanout [expr {max($worst_fanout, $loads)}]
