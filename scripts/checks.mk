@@ -1,0 +1,103 @@
+#==============================================================================
+# checks.mk : own checks of both outlines beside sign-off
+#==============================================================================
+
+include tools/simulation.mk
+
+OPENROAD ?= openroad
+
+CHECK_DIR     := $(BUILD)/checks
+CLOCK_CORNERS := slow typical fast
+GATE_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
+
+SCAN_CHECKS     := $(addprefix check-scan-,$(LEVELS))
+RESET_CHECKS    := check-reset-rtl $(addprefix check-reset-,$(LEVELS))
+CLOCK_CHECKS    := $(foreach level,$(LEVELS),$(addprefix check-clocks-$(level)-,$(CLOCK_CORNERS)))
+WORKLOAD_CHECKS := $(addprefix check-workload-,$(LEVELS))
+
+.PHONY: checks check-scan check-reset check-clocks check-pins check-workload demo-reset-cut
+.PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS)
+.SECONDEXPANSION:
+
+checks: check-scan check-reset check-clocks check-pins check-workload
+
+#------------------------------------------------------------------------------
+# Scan shift through every chain
+#------------------------------------------------------------------------------
+
+check-scan: $(SCAN_CHECKS)
+
+$(SCAN_CHECKS): check-scan-%: $(BUILD)/%/final.v $(BUILD)/%/scan_chains.csv tb/scan_shift_tb.sv
+	@mkdir -p $(CHECK_DIR)/$*
+	tclsh scripts/scan_shift.tcl $(BUILD)/$*/scan_chains.csv $(CHECK_DIR)/$*/scan_shift.log \
+	  $(call simulate,scan_shift_tb) $(GATE_MODELS) $< tb/scan_shift_tb.sv \
+	  | tee $(CHECK_DIR)/$*/scan_shift.txt; exit $${PIPESTATUS[0]}
+
+#------------------------------------------------------------------------------
+# Control outputs known after reset
+#------------------------------------------------------------------------------
+
+check-reset: $(RESET_CHECKS)
+
+# $(call reset_known,NAME,SOURCES)
+define reset_known
+	@mkdir -p $(CHECK_DIR)/$(1)
+	tclsh scripts/reset_known.tcl $(CHECK_DIR)/$(1)/reset_known.log \
+	  $(call simulate,reset_known_tb) $(GATE_MODELS) $(2) tb/reset_known_tb.sv \
+	  | tee $(CHECK_DIR)/$(1)/reset_known.txt; exit $${PIPESTATUS[0]}
+endef
+
+check-reset-rtl: $(RTL_FILES) tb/reset_known_tb.sv
+	$(call reset_known,rtl,$(RTL_FILES))
+
+$(addprefix check-reset-,$(LEVELS)): check-reset-%: $(BUILD)/%/final.v tb/reset_known_tb.sv
+	$(call reset_known,$*,$<)
+
+# The demonstration that the check fails, on a copy of the base netlist whose
+# core reset input drives nothing: make demo-reset-cut ends in an error.
+demo-reset-cut: $(CHECK_DIR)/cut/final.v
+	$(call reset_known,cut,$<)
+
+$(CHECK_DIR)/cut/final.v: $(BUILD)/focus_est/final.v
+	@mkdir -p $(@D)
+	sed "s/(core_rst_n)/(1'b1)/" $< > $@
+	! cmp -s $< $@
+
+#------------------------------------------------------------------------------
+# Clock insertion delay and skew at each corner
+#------------------------------------------------------------------------------
+
+check-clocks: $(CLOCK_CHECKS)
+
+$(CLOCK_CHECKS): level = $(word 1,$(subst -, ,$*))
+$(CLOCK_CHECKS): corner = $(word 2,$(subst -, ,$*))
+$(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl
+	@mkdir -p $(CHECK_DIR)/$(level)
+	CORNER=$(corner) DEF=$< SPEF=$(CHECK_DIR)/$(level)/$(corner).spef MODE_SDC=sdc/func.sdc \
+	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl \
+	  > $(CHECK_DIR)/$(level)/clocks_$(corner).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/$(level)/clocks_$(corner).log > $(CHECK_DIR)/$(level)/clocks_$(corner).txt; \
+	  [ $$status = 0 ] || echo "FAIL run $(corner) clock report ended with code $$status" >> $(CHECK_DIR)/$(level)/clocks_$(corner).txt; \
+	  cat $(CHECK_DIR)/$(level)/clocks_$(corner).txt; exit $$status
+
+#------------------------------------------------------------------------------
+# Narrowed outline's pins against the base
+#------------------------------------------------------------------------------
+
+check-pins: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def
+	@mkdir -p $(CHECK_DIR)
+	tclsh scripts/pin_match.tcl $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def | tee $(CHECK_DIR)/pin_match.txt; exit $${PIPESTATUS[0]}
+
+#------------------------------------------------------------------------------
+# Throughput and patch latency of the final netlists
+#------------------------------------------------------------------------------
+
+check-workload: $(WORKLOAD_CHECKS)
+
+$(WORKLOAD_CHECKS): check-workload-%: $(BUILD)/%/final.v
+	@mkdir -p $(CHECK_DIR)/$*
+	tclsh scripts/workload.tcl signoff/$*.limits.toml $(CHECK_DIR)/$*/workload.log \
+	  $(call simulate,focus_est_tb) $(GATE_MODELS) $< tb/focus_model.sv tb/focus_est_tb.sv \
+	  | tee $(CHECK_DIR)/$*/workload.txt; exit $${PIPESTATUS[0]}
+
+SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload

@@ -1,0 +1,124 @@
+#==============================================================================
+# pin_match.tcl : narrowed outline's pins against the base
+#==============================================================================
+
+# Words: base DEF, narrowed DEF
+lassign $argv base_def narrow_def
+
+# Signal pins of a DEF as {name {layer shape x y orient}}, with the die box
+proc read_pins {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+)} $text -> units]} {
+    error "$path has no UNITS"
+  }
+  if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x1 y1 x2 y2]} {
+    error "$path has no DIEAREA"
+  }
+  set start [string first "\nPINS " $text]
+  set stop [string first "\nEND PINS" $text]
+  if {$start < 0 || $stop < 0} {
+    error "$path has no PINS section"
+  }
+  set pins {}
+  foreach entry [lrange [split [string map {"\n    - " "\x01"} [string range $text $start $stop]] "\x01"] 1 end] {
+    set entry [string map {"\n" " "} $entry]
+    if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) (\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} \
+            $entry -> name layer shape x y orient]} {
+      error "$path: pin entry not understood: [string range $entry 0 80]"
+    }
+    dict set pins $name [list $layer $shape $x $y $orient]
+  }
+  return [list $units [list $x1 $y1 $x2 $y2] $pins]
+}
+
+# Side of the die edge nearest to a pin's position
+proc side {die x y} {
+  lassign $die x1 y1 x2 y2
+  set distances [list [expr {$x - $x1}] west [expr {$x2 - $x}] east [expr {$y - $y1}] south [expr {$y2 - $y}] north]
+  return [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+}
+
+set failures 0
+proc verdict {ok name detail} {
+  global failures
+  puts [format "%s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+if {[catch {
+  lassign [read_pins $base_def] base_units base_die base_pins
+  lassign [read_pins $narrow_def] units narrow_die narrow_pins
+} message]} {
+  puts "FAIL read           $message"
+  exit 1
+}
+
+#------------------------------------------------------------------------------
+# Same pins
+#------------------------------------------------------------------------------
+
+set base_names [lsort [dict keys $base_pins]]
+set narrow_names [lsort [dict keys $narrow_pins]]
+verdict [expr {$base_names eq $narrow_names && [llength $base_names] > 0}] pin_set \
+  "[llength $base_names] signal pins in the base, [llength $narrow_names] in the narrowed outline"
+
+#------------------------------------------------------------------------------
+# Kept edges
+#------------------------------------------------------------------------------
+
+set edges {west {} north {} south {} east {}}
+dict for {name pin} $base_pins {
+  dict lappend edges [side $base_die {*}[lrange $pin 2 3]] $name
+}
+
+verdict [expr {$base_units == $units}] units "$units database units per micron in both"
+
+foreach edge {west north south} {
+  set count 0
+  set moved {}
+  foreach name [dict get $edges $edge] {
+    set pin [dict get $base_pins $name]
+    incr count
+    if {![dict exists $narrow_pins $name] || [dict get $narrow_pins $name] ne $pin} {
+      lappend moved $name
+    }
+  }
+  verdict [expr {$count > 0 && [llength $moved] == 0}] ${edge}_pins \
+    "$count pins, [llength $moved] moved or changed layer[expr {[llength $moved] ? ", such as [lrange $moved 0 2]" : ""}]"
+}
+
+#------------------------------------------------------------------------------
+# East edge
+#------------------------------------------------------------------------------
+
+set east [lmap name [dict get $edges east] {list $name [lindex [dict get $base_pins $name] 3]}]
+set base_order [lmap entry [lsort -integer -index 1 $east] {lindex $entry 0}]
+set narrow_east {}
+set off_edge {}
+foreach name $base_order {
+  if {![dict exists $narrow_pins $name]} {
+    lappend off_edge $name
+    continue
+  }
+  set pin [dict get $narrow_pins $name]
+  if {[side $narrow_die {*}[lrange $pin 2 3]] ne "east"} {
+    lappend off_edge $name
+  }
+  lappend narrow_east [list $name [lindex $pin 3]]
+}
+set narrow_order [lmap entry [lsort -integer -index 1 $narrow_east] {lindex $entry 0}]
+verdict [expr {[llength $base_order] > 0 && [llength $off_edge] == 0}] east_edge \
+  [format "%d pins on the new east edge at x = %.2f um%s" [llength $narrow_east] [expr {double([lindex $narrow_die 2]) / $units}] \
+    [expr {[llength $off_edge] ? ", not there: [lrange $off_edge 0 2]" : ""}]]
+set differ [lsearch -all -not -exact [lmap a $base_order b $narrow_order {expr {$a eq $b}}] 1]
+verdict [expr {[llength $base_order] > 0 && [llength $differ] == 0}] east_order [expr {[llength $differ] ?
+  "place [lindex $differ 0] from the south holds [lindex $narrow_order [lindex $differ 0]], the base [lindex $base_order [lindex $differ 0]]" :
+  "south to north from [lindex $narrow_order 0] to [lindex $narrow_order end], as in the base"}]
+
+puts "pin_match: $failures failed"
+exit [expr {$failures > 0}]
