@@ -29,7 +29,10 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Timing at global route
+# Routed wires from the SRAM read pins came out over the macros' 64 fF limit
+# while the placement estimate was under it, so capacitance keeps a margin
 estimate_parasitics -global_routing
+repair_design -cap_margin 25 -slew_margin 15
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
