@@ -61,7 +61,7 @@
       "+test=config +seed=2",
       "+test=framing +seed=3",
       "+test=swaths +seed=4 +phase_ns=11.7",
-      "+test=features +seed=5",
+      "+test=featureless +seed=5",
       "+test=tag_hold +seed=6",
       "+test=core_reset +seed=7 +phase_ns=5.3",
       "+test=core_handshake +seed=8",

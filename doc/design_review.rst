@@ -60,7 +60,7 @@ the second (rows 11 to 15) and of the review of the changed plan (rows 16 to
      - high
      - Gate enables include every pipeline valid. Fit and predictor stay
        clocked while they hold work.
-     - ``test=idle`` (swath ends with a long idle, command within 96
+     - ``test=swaths`` (swath ends with a long idle, command within 96
        cycles).
    * - 5
      - A featureless patch divides 0 by 0 and a full-scale error enters the
@@ -83,8 +83,8 @@ the second (rows 11 to 15) and of the review of the changed plan (rows 16 to
      - medium
      - The east receiver shares the core reset. One response slot is kept
        and one read may be outstanding.
-     - ``test=tags`` (ready low for two patches with reads, core reset
-       mid-record).
+     - ``test=tag_hold`` (ready low for two patches with reads),
+       ``test=core_reset`` (core reset mid-record).
    * - 8
      - Back-to-back macros short VDD to VSS on their Metal4 stripes and break
        Metal2 spacing.
@@ -110,14 +110,14 @@ the second (rows 11 to 15) and of the review of the changed plan (rows 16 to
      - high
      - Line boundaries are tracked while beats are dropped, and every beat
        outside a line is decoded as a packet.
-     - ``test=framing``, ``test=resets``.
+     - ``test=framing``, ``test=core_reset``.
    * - 12
      - A core reset alone can raise a spurious z command when the toggle and
        the reset reach the motion domain in different cycles.
      - high
      - Four-phase request whose idle level is the reset level, so a reset can
        end a handshake but never start one.
-     - ``test=core_reset`` (core reset in each cycle of a handshake).
+     - ``test=core_handshake`` (core reset in each cycle of a handshake).
    * - 13
      - A swath start between the last pixel of one patch and the next patch
        start changes the tile and clears the history under the previous

@@ -124,8 +124,9 @@ start replaces it.
 Each patch has a tile index (0 to 511), set at its patch start. The first patch
 start after a swath start gets the swath's first tile. Every later patch start
 steps the tile by one in the swath's direction, modulo 512, whether or not the
-previous patch completed. After a core reset the tile is 0 and steps up until
-the first swath start. The tap history of the predictor is cleared before the
+previous patch completed. After a core reset the tile counter is 0 and counts
+up, and every patch start steps it before the patch takes it, so the first
+patch after a reset has tile 1 unless a swath start sets the tile. The tap history of the predictor is cleared before the
 first patch after a swath start whose first line-15 segment reaches the fit.
 A patch abandoned before that point passes the clear on to the next patch.
 

@@ -1,0 +1,238 @@
+==================================
+Focus Estimator Verification Plan
+==================================
+
+1. Testbench
+============
+
+The testbench ``focus_est_tb`` drives the west port of one ``focus_est``
+instance, takes the part of the east neighbor and of the focus servo, and
+checks every tag record, read response and z command against a reference
+model. The model is the package ``focus_model``. It follows section 3 of the
+design specification bit for bit and keeps the state that the interface
+specification defines at the ports: registers and counters, framing, swaths and
+tiles, the height map, the swath errors and the tap history. Bench and model
+were written from the two specifications alone.
+
+Each run is selected by plusargs. The following table lists them.
+
+===================  ============================================================
+Plusarg              Effect
+===================  ============================================================
+``+test=NAME``       Run to perform (section 5)
+``+seed=N``          Seed of the stimulus
+``+phase_ns=T``      Time of the first ``motion_clk`` edge, 3.1 ns if not given
+``+period_ns=T``     Period of ``core_clk``, 7.299 ns in every sign-off run
+``+verbose``         Logs every read response and every z command with its error
+===================  ============================================================
+
+``motion_clk`` runs at 20 ns. A run passes when its last line is
+``BENCH PASS``. Each mismatch prints a line starting with ``BENCH FAIL``. A run
+stops after 25 mismatches, or when its watchdog expires after 1 ms of simulated
+time (3 ms for the three reset sweeps). Every run starts by reading ``ID`` and
+takes the tap count from it.
+
+2. Stimulus
+===========
+
+Inputs change 1 ns after the rising edge of ``core_clk``. Idle cycles carry
+random data and random markers, which the block must ignore. Resets are
+asserted and released asynchronously, at least 0.3 ns away from any clock edge,
+and every pulse lasts the minimum of 80 ns unless a case needs it longer.
+Nothing at the outputs is judged before a reset has been applied, so a run may
+start from any state.
+
+The images are made so that the fit is meaningful. The following table lists
+the kinds of patch image.
+
+=========  ========================================================================
+Image      Content
+=========  ========================================================================
+texture    One random texture, scaled in each plane by a contrast that follows a
+           parabola in the plane position around the segment's focus. The focus
+           tilts across the line, and runs of three segments can be made flat.
+flat       Each plane at a constant level, so every energy is 0
+stripes    Vertical stripes of amplitude 10, 20 and 30 in planes 0 to 2, so the
+           three metrics lie exactly on a line (curvature 0, slope not 0)
+convex     Plane 1 at a quarter of the contrast of planes 0 and 2 (negative
+           curvature)
+wild       Independent random contrast for each plane and segment (clamped errors,
+           curvature below its minimum, full confidence)
+=========  ========================================================================
+
+The texture focus is mostly positive so that z stays clear of its lower clamp
+and every command carries the tap and swath terms.
+
+3. Checks
+=========
+
+The following table lists what is checked at each port.
+
+========================  =========================================================================
+Item                      Check
+========================  =========================================================================
+Segment records           Every byte against the model, in order. A record may be missing only if
+                          its patch was abandoned less than 24 cycles after the segment closed, or
+                          if ``tag_ready`` was low in the 200 cycles before the segment closed.
+                          A record that may not be missing must arrive within 300 cycles.
+Read responses            Address and data. Registers exactly, counters between their model value
+                          at the read and at the response, tile words from before or after an
+                          update that meets the read.
+Tile read timing          First byte within 16 cycles of the read, when no record is waiting and
+                          ``tag_ready`` stays high.
+Tag handshake             ``tag_data`` and ``tag_last`` hold while ``tag_valid`` is high and
+                          ``tag_ready`` low. ``tag_last`` only on byte 5. ``tag_valid`` low while
+                          ``core_rst_n`` is low. No unknown value once a reset has acted.
+z commands                Value and order against the model. ``z_valid`` high for one
+                          ``motion_clk`` cycle. ``z_command`` holds between commands and is 0
+                          while the motion domain is in reset. At most 96 cycles from the last
+                          beat of line 15, in every run.
+Counters                  All six read at the end of every run, after every expected record,
+                          response and command has arrived or been accounted for.
+``DROPPED_TAGS``          Exactly the records generated less the records delivered.
+``DROPPED_COMMANDS``      Commands missing for a motion reset or a stopped ``motion_clk``. One
+                          command lost in flight at each motion reset may go uncounted.
+========================  =========================================================================
+
+4. Outcomes Left Open
+=====================
+
+Where the specification allows more than one outcome, the bench accepts each
+of them and checks the counts. The following table lists these cases.
+
+==========================================  ===============================================================
+Case                                        Accepted
+==========================================  ===============================================================
+Command in flight at a core reset           Delivered with the right word, or lost. Nothing else appears.
+Command near a motion reset                 Delivered, or dropped and counted. One loss per motion reset
+                                            may go uncounted. A command issued from edge 3 after the
+                                            release must arrive, and one issued while the motion domain is
+                                            seen in reset must not.
+Record of an abandoned patch                Sent or discarded if its segment closed less than 24 cycles
+                                            before the abandoning beat.
+Tile read against the update of its tile    The word from before or from after the update.
+Records dropped under random back-pressure  Any, with ``DROPPED_TAGS`` equal to generated less delivered.
+                                            Under a hold the first record, the response and three records
+                                            come in that order.
+Counter read while it changes               Any value between its value at the read and at the response.
+==========================================  ===============================================================
+
+5. Runs
+=======
+
+The following table lists the runs, what each covers, the rows of the design
+review (section 2 of the Focus Estimator Design Review) that each answers, and
+its wall time in Verilator on the RTL. All eleven together take about 5.2 s.
+
+=============================================  =========================================================  ============  ======
+Run                                            Content                                                    Review rows   Time
+=============================================  =========================================================  ============  ======
+``+test=workload +seed=1``                     Six patches at full rate with no blanking after a swath    1, 10, 17     0.2 s
+                                               start, random patch set with non-zero ``Z_BASE``, tile
+                                               reads of the six tiles. Prints both figures.
+``+test=config +seed=2``                       Register map: reset values, every bit, read-only and       3, 15         0.2 s
+                                               unused addresses, taps beyond the tap count, reserved
+                                               field. Full patch sets written right after line 15 at
+                                               minimum blanking, and between lines 0 and 1. Least
+                                               weight 0 with a flat patch, weight above any sum.
+``+test=framing +seed=3``                      Idle cycles inside lines. Short line 7 with packets        6, 11, 14,    0.4 s
+                                               after it, long line, missing line marker, patch start      18, 20
+                                               after 15 lines, short line 15, seventeenth line,
+                                               dropped lines cut short, a swath whose first patch is
+                                               cut before line 15. Bad key, check and opcode.
+                                               ``BAD_PACKETS`` driven to 65,535.
+``+test=swaths +seed=4 +phase_ns=11.7``        Swaths of 4, 3, 3 and 2 patches, alternating               2, 4, 13, 17  0.4 s
+                                               directions and wrapping at tile 511. A swath start one
+                                               cycle after the last pixel and its patch one cycle
+                                               later. A long idle after a swath, a long gap before the
+                                               first patch of the next. A tile read meeting its update.
+``+test=featureless +seed=5``                  Flat and striped patches, noise thresholds, convex and     5, 15         0.4 s
+                                               wild patches, least weight 0, curvature at exactly its
+                                               minimum and weight at exactly the least weight, z driven
+                                               to both clamps, slope clamped.
+``+test=tag_hold +seed=6``                     ``tag_ready`` low across line 15 of two patches with four  7, 19, 23     0.2 s
+                                               reads (one answered, three ignored), order of the record
+                                               and response after the hold, random back-pressure.
+``+test=core_reset +seed=7 +phase_ns=5.3``     Core reset in a slow line (its later beats counted as      2, 6, 7, 11   0.2 s
+                                               bad packets), a patch with no swath start, a reset
+                                               with a record half sent and ``tag_ready`` low, beats
+                                               during the memory clear, a write at edge 259 (ignored)
+                                               and a swath start at edge 260 (taken).
+``+test=core_handshake +seed=8``               Core reset in each core cycle from 16 before to 20 after   12, 16        1.1 s
+                                               the measured latency of a patch, 37 trials.
+``+test=motion_reset +seed=9 +phase_ns=17.2``  Motion reset in each core cycle of the same window, in     12            1.1 s
+                                               mid-line, held across a patch end, released three edges
+                                               before the last beat. ``motion_clk`` stopped across two
+                                               patch ends.
+``+test=reset_both +seed=10 +phase_ns=8.8``    Random traffic with no reset, then both resets at          12, 16        0.6 s
+                                               minimum length in random order. Both resets every
+                                               second cycle of the handshake window, and in mid-line.
+``+test=mixed +seed=11 +phase_ns=14.4``        Ten patches of every image kind with idle gaps, random     3, 11         0.3 s
+                                               packets in the blanking, swath starts and 85%
+                                               ``tag_ready``.
+=============================================  =========================================================  ============  ======
+
+Rows 8, 9, 21 and 22 are covered by floorplan and layout checks, not by the
+bench. The assertion of row 1 that a segment never finds the divider busy lies
+inside the RTL, out of the bench's reach.
+
+6. Figures
+==========
+
+The workload run prints the two figures that the limits hold. The following
+table gives their values on the RTL.
+
+============================  ==============  ===========================================================
+Figure                        RTL value       Definition
+============================  ==============  ===========================================================
+``pixels_per_cycle``          4.000           Pixels per plane of the checked patches, per cycle from the
+                                              first to the last beat of each of their lines
+``patch_latency_cycles``      44.79           Worst patch, from the ``core_clk`` edge that samples the
+                                              last beat of line 15 to the ``motion_clk`` edge that sets
+                                              ``z_valid``, in core cycles
+============================  ==============  ===========================================================
+
+The latency depends on the phase of ``motion_clk`` and lay between 44.8 and
+45.1 cycles over fifteen phases of the workload. Over all runs it lay between
+35.6 cycles (patches of zero weight) and 45.2
+cycles, apart from the command held while ``motion_clk`` was stopped.
+
+7. Simulation Files
+===================
+
+The bench is built from the RTL (``focus_pkg.sv`` first), the kit's SRAM
+models ``RM_IHPSG13_1P_64x64_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
+``RM_IHPSG13_1P_core_behavioral_bm_bist`` and
+``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal`` with ``FUNCTIONAL`` defined,
+the clock gate model ``tb/models/sg13g2_slgcp_1.v``, then ``tb/focus_model.sv``
+and ``tb/focus_est_tb.sv``. The bench files carry a time scale of 1 ns / 1 ps.
+The clock gate model holds its enable in a latch that is open while ``CLK`` is
+low and gives ``GCLK = CLK & latched (GATE | SCE)``. It serves the project's own
+RTL simulations only.
+
+8. Assumptions
+==============
+
+The bench takes the following readings where the specification leaves room.
+
+* After a core reset the tile counter is 0 and steps at each patch start, so
+  the first patch after the reset gets tile 1.
+* A beat that is both a line start inside an unfinished line and a patch
+  start before a complete patch counts one framing error.
+* The response slot is full until the edge that moves the response's last
+  byte. The bench sends no read in the four cycles after a response.
+* A patch outside any swath may or may not count in ``LOW_CONFIDENCE``,
+  because it issues no command.
+
+9. Limits
+=========
+
+The bench sees only the ports. It cannot tell when the fit hands a record to
+the tag buffer, so under random back-pressure only the number of dropped
+records is exact, and the response order is checked exactly only after a full
+hold. Counter saturation is driven for ``BAD_PACKETS`` alone. A motion reset
+may excuse one uncounted lost command, so ``DROPPED_COMMANDS`` has a range in
+the motion reset runs. Scan shift, ``test_mode`` and clock periods other than
+the rated ones are not exercised, and clock gating is checked only through the
+function that it must not disturb.
