@@ -6,21 +6,24 @@ Focus Estimator Integration Notes
 ===========
 
 Each revision is handed to chip integration as the following views, all built
-by ``make`` from this repository. The base outline is level ``focus_est`` and
-the narrowed outline level ``focus_est_narrow``.
+by ``make views`` from this repository. The base outline is level ``focus_est``
+and the narrowed outline level ``focus_est_narrow``.
 
-==================  ==============================================  ==========================================
-View                Base                                            Narrowed
-==================  ==============================================  ==========================================
-GDS                 ``build/focus_est/final.gds``                   ``build/focus_est_narrow/final.gds``
-Netlist             ``build/focus_est/final.v``                     ``build/focus_est_narrow/final.v``
-SDC                 ``sdc/func.sdc``, ``sdc/shift.sdc``             the same files
-LEF                 ``build/views/focus_est.lef``                   ``build/views/focus_est_narrow.lef``
-Timing abstract     ``build/views/focus_est_<corner>.lib``          ``build/views/focus_est_narrow_<corner>.lib``
-Parasitics          ``build/focus_est/<corner>.spef``               ``build/focus_est_narrow/<corner>.spef``
-Pin order           ``build/focus_est/pins_<edge>.txt``             ``build/focus_est_narrow/pins_<edge>.txt``
-Run records         ``runs/``                                       ``runs/``
-==================  ==============================================  ==========================================
+===============  =========================================  ================================================
+View             Base                                       Narrowed
+===============  =========================================  ================================================
+GDS              ``build/views/focus_est.gds``              ``build/views/focus_est_narrow.gds``
+Netlist          ``build/views/focus_est.v``                ``build/views/focus_est_narrow.v``
+SDC              ``build/views/focus_est_<mode>.sdc``       ``build/views/focus_est_narrow_<mode>.sdc``
+LEF              ``build/views/focus_est.lef``              ``build/views/focus_est_narrow.lef``
+Timing abstract  ``build/views/focus_est_<corner>.lib``     ``build/views/focus_est_narrow_<corner>.lib``
+Parasitics       ``build/views/focus_est_<corner>.spef``    ``build/views/focus_est_narrow_<corner>.spef``
+Pin order        ``build/views/focus_est_pins_<edge>.txt``  ``build/views/focus_est_narrow_pins_<edge>.txt``
+Run records      ``runs/``                                  ``runs/``
+===============  =========================================  ================================================
+
+The corners are ``slow``, ``typ`` and ``fast``, the modes ``func`` and
+``shift``, and the edges ``west``, ``north``, ``east`` and ``south``.
 
 2. Neighbors
 ============
