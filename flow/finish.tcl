@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
 
-read_db $results/route.odb
+read_db $results/eco.odb
 
 # Fill cells only: the kit's decap cells break rule M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

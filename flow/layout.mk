@@ -115,7 +115,13 @@ $(STAMPS)/layout-%-route: $(BUILD)/%/cts.odb FORCE
 $(BUILD)/%/route.odb: $(STAMPS)/layout-%-route
 	$(call layout_stage,route)
 
-$(STAMPS)/layout-%-finish: $(BUILD)/%/route.odb FORCE
+$(STAMPS)/layout-%-eco: $(BUILD)/%/route.odb FORCE
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(LAYOUT_SDC),$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco.odb: $(STAMPS)/layout-%-eco
+	$(call layout_stage,eco)
+
+$(STAMPS)/layout-%-finish: $(BUILD)/%/eco.odb FORCE
 	$(call content_stamp,flow/finish.tcl flow/gds_merge.py flow/kit.tcl $<,$(LAYOUT_WORDS))
 
 $(BUILD)/%/final.odb: $(STAMPS)/layout-%-finish
