@@ -65,3 +65,9 @@ modes  = ["func"]
 from   = ["motion_rst_n"]
 to     = ["u_motion_reset.first_stage", "u_motion_reset.second_stage", "u_motion_reset_core.first_stage", "u_motion_reset_core.second_stage"]
 reason = "asynchronous motion reset, released through its synchronizers in both domains"
+
+# The narrowed revision re-places the base's scan-inserted netlist
+[frozen]
+start  = "build/focus_est/scan.v"
+keep   = ["ports", "logic"]
+reason = "the narrowed outline is laid out from the frozen scan-inserted netlist of the base; its pins on the kept edges are compared by the project's pin check"
