@@ -118,7 +118,7 @@ bench:
 # CI
 #------------------------------------------------------------------------------
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-function ci-layout equiv early
 

@@ -93,7 +93,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 {*}$setup_repair_options
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

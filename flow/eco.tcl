@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 10
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.1 {*}$setup_repair_options
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 

@@ -29,6 +29,14 @@ set pin_layer_sides {west Metal3 east Metal3 north Metal2 south Metal2}
 set site_width      0.48
 set row_height      3.78
 
+# Setup repair
+# The narrowed revision lays out the base's frozen netlist, so its repairs
+# size cells and add buffers but rebuild no logic and swap no pins.
+set setup_repair_options {}
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "narrow"} {
+  set setup_repair_options {-skip_pin_swap}
+}
+
 # Global routing keeps room on the crowded lower layers for the detailed router
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

@@ -22,7 +22,7 @@ repair_design
 
 # Setup repair on estimated wires, so that the placed timing shows the
 # logic's own paths rather than loads that no repair has split yet
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 
 detailed_placement
 optimize_mirroring

@@ -33,7 +33,7 @@ global_route -end_incremental
 # while the placement estimate was under it, so capacitance keeps a margin
 estimate_parasitics -global_routing
 repair_design -cap_margin 25 -slew_margin 15
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 {*}$setup_repair_options
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental
