@@ -236,3 +236,47 @@ may excuse one uncounted lost command, so ``DROPPED_COMMANDS`` has a range in
 the motion reset runs. Scan shift, ``test_mode`` and clock periods other than
 the rated ones are not exercised, and clock gating is checked only through the
 function that it must not disturb.
+
+10. Mutants
+===========
+
+Five mutants of the sign-off draw survive the bench. None of them changes a
+port in function mode, where the bench holds ``scan_en`` and ``test_mode``
+low: each costs only power, or shows only in a scan test. The design is kept as
+it is. The following table lists them by their number in the draw.
+
+=======  ======================  ==========================  ==========================================================
+Mutant   Place                   Change                      Why no port shows it
+=======  ======================  ==========================  ==========================================================
+10       ``divider.sv:113``      ``busy`` of the divider     The divider steps on after each divide, raises ``done``
+                                 never falls once the fit    every eight cycles and keeps the fit clock open. Every
+                                 clock has run               start reloads the step count, and the fit takes the
+                                                             quotient only seven cycles after its own start, for a
+                                                             record and for a patch mean alike. The RTL assertion that
+                                                             a segment never finds the divider busy fails in every run
+                                                             of ``make bench``, but sign-off reads the RTL without
+                                                             assertions.
+11       ``clock_gate.sv:12``    The clock gate of plane 1   Every register of the plane that keeps state between beats
+                                 is held open in function    loads only with a valid stage or an abort, and the stages
+                                 mode                        without an enable recompute their held inputs. Plane 1
+                                                             gives the same outputs on every edge and only draws more
+                                                             power. The gate follows its enable only with
+                                                             ``test_mode`` high, in a scan test.
+23       ``segment_acc.sv:176``  An abort in the cycle of a  The read word of the sum macro is used only at the close
+                                 sum write of plane 1 turns  of a segment whose own read came one edge earlier, so the
+                                 the cancelled write into a  extra read is always overwritten before any sum uses it.
+                                 read
+25       ``pixel_front.sv:74``   A line start that cuts an   The cut is a framing error, so the patch is abandoned and
+                                 active line passes one      the beats are dropped until the next patch start. The
+                                 extra beat to the planes,   extra beat closes no segment. It restarts the running sum
+                                 as beat 0 of the cut line   of segment 0, writes address 0 of the line buffers and may
+                                                             load the bank and the noise thresholds at line 2, and the
+                                                             next patch sets all of these again before it uses them.
+                                                             The line start keeps precedence in the line tracking, so
+                                                             a line cut at 255 beats stays short.
+107      ``packet_unit.sv:159``  The taps load on every      In function mode the configuration clock ticks only for a
+                                 edge of the configuration   write to a writable address, or in reset, where the reset
+                                 clock that finds a tap      holds the registers. The write condition is therefore
+                                 address                     already in the clock gate. Only ``test_mode``, which holds
+                                                             the gate open in a scan test, could show the change.
+=======  ======================  ==========================  ==========================================================
