@@ -101,3 +101,21 @@ $(WORKLOAD_CHECKS): check-workload-%: $(BUILD)/%/final.v
 	  | tee $(CHECK_DIR)/$*/workload.txt; exit $${PIPESTATUS[0]}
 
 SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload
+
+#------------------------------------------------------------------------------
+# SRAM paths by class
+#------------------------------------------------------------------------------
+
+SRAM_REPORTS := $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(BUILD)/checks/$(level)/sram_paths_$(corner).txt))
+
+.PHONY: report-sram
+report-sram: $(SRAM_REPORTS)
+
+$(BUILD)/checks/%/sram_paths_slow.txt $(BUILD)/checks/%/sram_paths_fast.txt: check-clocks-%-slow check-clocks-%-fast scripts/sram_paths.tcl
+	for corner in slow fast; do \
+	  CORNER=$$corner DEF=$(BUILD)/$*/final.def SPEF=$(BUILD)/checks/$*/$$corner.spef MODE_SDC=sdc/func.sdc \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/sram_paths.tcl \
+	    > $(BUILD)/checks/$*/sram_paths_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(corner|slow|fast) ' $(BUILD)/checks/$*/sram_paths_$$corner.log > $(BUILD)/checks/$*/sram_paths_$$corner.txt; \
+	  cat $(BUILD)/checks/$*/sram_paths_$$corner.txt; \
+	done

@@ -1,0 +1,47 @@
+==============
+Focus Estimator Runs
+==============
+
+1. Table of Runs
+================
+
+The following table lists the runs that decided something. Timing is at the
+slow corner (1.08 V, 125 C) with 5% derates. Placement figures are read with
+ideal clocks, routed figures from the flow's own extraction, and sign-off
+figures from the sign-off command. Overflow is the count of global-route
+edges over the reduced capacity that the router aims at; no edge ran out of
+tracks in any run. DRC counts the router's markers and, where given, the
+kit's deck. Area is the standard-cell area of the stage.
+
+======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
+Run     Level and change              Stage reached    WNS ns    TNS ns    Hold ns   Overflow    DRC          Area um2
+======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
+01      synthesis, 8 taps             synthesis        +0.03     ..        ..        ..          ..           657,880
+01      synthesis, 4 taps             synthesis        ..        ..        ..        ..          ..           596,013
+02      synthesis margin, 4 taps      synthesis        +0.22     ..        ..        ..          ..           599,510
+03      base, first layout            route            +0.17     0.00      +0.08     347         0            724,249
+04      base, Z_BASE netlist          detailed place   -0.823    -22.588   ..        ..          ..           730,338
+04      base, setup repair            detailed place   +0.507    0.000     ..        ..          ..           724,947
+05      base, sign-off                sign-off         +0.238    0.000     +0.067    ..          0, deck 0    771,270
+06      narrowed, first layout        sign-off slack   -0.105    -0.105    +0.037    ..          0            ..
+07      base, ECO stage               route, ECO       +0.48     0.00      +0.10     1,633       0            ..
+07      narrowed, ECO stage           route, ECO       +0.62     0.00      +0.10     3,846       0            729,744
+08      base, full sign-off           sign-off         +0.468    0.000     +0.047    ..          0, deck 0    768,440
+======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
+
+2. Records
+==========
+
+Each run that decided something has a record beside this file.
+
+=======================================  ==================================================
+Record                                   Decision
+=======================================  ==================================================
+``01_cell_count.rst``                    ``PREDICTOR_TAPS`` set to 4
+``02_synthesis_margin.rst``              Derate and aim in the synthesis estimate
+``03_clock_tree.rst``                    Tree builder in place of the planned spine
+``04_placement_repair.rst``              Setup repair at detailed placement
+``05_first_signoff.rst``                 Capacitance margin at global route
+``06_narrowed_eco.rst``                  ECO stage and frozen logic in the narrowed flow
+``07_full_signoff.rst``                  Full sign-off of both outlines
+=======================================  ==================================================
