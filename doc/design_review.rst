@@ -1,6 +1,6 @@
-=========================
+=============================
 Focus Estimator Design Review
-=========================
+=============================
 
 1. Scope
 ========

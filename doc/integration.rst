@@ -1,6 +1,6 @@
-================================
+=================================
 Focus Estimator Integration Notes
-================================
+=================================
 
 1. Hand-off
 ===========

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Focus Estimator Interface Specification
-=====================================
+=======================================
 
 1. Overview
 ===========
@@ -253,27 +253,27 @@ not listed read as zero. A write to a read-only or unused address is ignored,
 and a read of an unused address returns zero. The counters are 16 bits wide,
 stop at 65,535 and clear only on a core reset.
 
-=========  =====================  ======  ==============  =================================================
-Address    Name                   Access  Reset value     Fields
-=========  =====================  ======  ==============  =================================================
-``0x00``   ``ID``                 R       see text        ``{16'hF0C5, 8'h01, PREDICTOR_TAPS[7:0]}``
-``0x01``   ``BAD_PACKETS``        R       0               [15:0] packets dropped by key, check or opcode
-``0x02``   ``FRAMING_ERRORS``     R       0               [15:0] framing errors
-``0x03``   ``LOW_CONFIDENCE``     R       0               [15:0] patches whose error was forced to zero
-``0x04``   ``DROPPED_TAGS``       R       0               [15:0] segment records dropped in the tag buffer
-``0x05``   ``IGNORED_READS``      R       0               [15:0] read packets ignored
-``0x06``   ``DROPPED_COMMANDS``   R       0               [15:0] z commands dropped at the crossing
-``0x10``   ``NOISE``              RW      ``0x00000000``  [15:0] Tenengrad threshold, [25:16] Laplacian threshold
-``0x11``   ``WEIGHTS``            RW      ``0x00004040``  [7:0] Tenengrad weight, [15:8] Laplacian weight
-``0x12``   ``CURVATURE_MIN``      RW      ``0x00000001``  [20:0] least curvature for a vertex
-``0x13``   ``CONFIDENCE``         RW      ``0x00010004``  [3:0] confidence shift, [28:16] least patch weight
-``0x14``   ``GAINS``              RW      ``0x00000100``  [9:0] error gain, [25:16] swath gain
-``0x15``   ``Z_BASE``             RW      ``0x00020000``  [17:0] height of a tile not written since reset
-``0x20``   ``TILE_INDEX``         RW      ``0x00000000``  [8:0] tile for the two tile reads below
-``0x21``   ``TILE_LOW``           R       ..              Height-map word [31:0] of tile ``TILE_INDEX``
-``0x22``   ``TILE_HIGH``          R       ..              Height-map word [63:32] of tile ``TILE_INDEX``
-``0x40+i`` ``TAP_i``              RW      ``0x00000000``  [11:0] predictor tap i, two's complement, i < ``PREDICTOR_TAPS``
-=========  =====================  ======  ==============  =================================================
+==========  =====================  ======  ==============  =================================================
+Address     Name                   Access  Reset value     Fields
+==========  =====================  ======  ==============  =================================================
+``0x00``    ``ID``                 R       see text        ``{16'hF0C5, 8'h01, PREDICTOR_TAPS[7:0]}``
+``0x01``    ``BAD_PACKETS``        R       0               [15:0] packets dropped by key, check or opcode
+``0x02``    ``FRAMING_ERRORS``     R       0               [15:0] framing errors
+``0x03``    ``LOW_CONFIDENCE``     R       0               [15:0] patches whose error was forced to zero
+``0x04``    ``DROPPED_TAGS``       R       0               [15:0] segment records dropped in the tag buffer
+``0x05``    ``IGNORED_READS``      R       0               [15:0] read packets ignored
+``0x06``    ``DROPPED_COMMANDS``   R       0               [15:0] z commands dropped at the crossing
+``0x10``    ``NOISE``              RW      ``0x00000000``  [15:0] Tenengrad threshold, [25:16] Laplacian threshold
+``0x11``    ``WEIGHTS``            RW      ``0x00004040``  [7:0] Tenengrad weight, [15:8] Laplacian weight
+``0x12``    ``CURVATURE_MIN``      RW      ``0x00000001``  [20:0] least curvature for a vertex
+``0x13``    ``CONFIDENCE``         RW      ``0x00010004``  [3:0] confidence shift, [28:16] least patch weight
+``0x14``    ``GAINS``              RW      ``0x00000100``  [9:0] error gain, [25:16] swath gain
+``0x15``    ``Z_BASE``             RW      ``0x00020000``  [17:0] height of a tile not written since reset
+``0x20``    ``TILE_INDEX``         RW      ``0x00000000``  [8:0] tile for the two tile reads below
+``0x21``    ``TILE_LOW``           R       ..              Height-map word [31:0] of tile ``TILE_INDEX``
+``0x22``    ``TILE_HIGH``          R       ..              Height-map word [63:32] of tile ``TILE_INDEX``
+``0x40+i``  ``TAP_i``              RW      ``0x00000000``  [11:0] predictor tap i, two's complement, i < ``PREDICTOR_TAPS``
+==========  =====================  ======  ==============  =================================================
 
 7.2 Patch Set
 -------------

@@ -1,6 +1,6 @@
-==============================
+===============================
 Run 02: Synthesis Timing Margin
-==============================
+===============================
 
 1. Cause
 ========

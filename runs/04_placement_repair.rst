@@ -1,6 +1,6 @@
-================================
+===========================
 Run 04: Timing at Placement
-================================
+===========================
 
 1. Cause
 ========

@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 05: First Sign-off of the Routed Base Layout
-===============================================
+================================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=========================================
+==============================================
 Run 06: Narrowed Outline, ECO and Frozen Logic
-=========================================
+==============================================
 
 1. Cause
 ========

@@ -1,6 +1,6 @@
-==============
+====================
 Focus Estimator Runs
-==============
+====================
 
 1. Table of Runs
 ================
