@@ -58,3 +58,23 @@ feed the straps at both ends or cross them with TopMetal2. The mutant check
 left five survivors, each shown to change no port in function mode
 (verification document, section 10). DRC density was not checked, since a
 block's fill comes at the top level.
+
+4. SRAM Paths
+=============
+
+The following table gives the worst slack by class of the SRAM paths
+(``make report-sram``), at the corner where each is thinnest.
+
+==================================  ======  ==============  ==============
+Class                               Corner  Base (ns)       Narrowed (ns)
+==================================  ======  ==============  ==============
+Address into the SRAMs, hold        fast    +0.094          +0.092
+Data into the SRAMs, hold           fast    +0.030          +0.066
+Control into the SRAMs, hold        fast    +0.088          +0.081
+Control into the SRAMs, setup       slow    +2.771          +2.776
+Read word into its register, setup  slow    +0.428          +0.500
+==================================  ======  ==============  ==============
+
+Hold into the SRAM inputs is the thinnest class, and the read paths are the
+closest setup paths of the SRAMs, as the plan expected from their 5.3 to 5.5 ns
+clock-to-output.
