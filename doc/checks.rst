@@ -110,9 +110,9 @@ Scan chains 0 to 6, flops                   760 or 761          760 or 761
 Scan chain 7, flops                         24                  24
 Chains that shift exactly                   8 of 8              8 of 8
 Unknown control output samples              0 of 958            0 of 958
-Insertion, slow / typical / fast            2.51 / 1.61 / 1.06  2.44 / 1.59 / 1.07
-Skew, slow / typical / fast                 0.46 / 0.30 / 0.20  0.53 / 0.37 / 0.28
-``motion_clk`` skew, slow                   0.004               0.014
+Insertion, slow / typical / fast            2.47 / 1.58 / 1.04  2.19 / 1.41 / 0.94
+Skew, slow / typical / fast                 0.46 / 0.28 / 0.19  0.27 / 0.20 / 0.16
+``motion_clk`` skew, slow                   0.005               0.004
 Pins kept on west, north and south edges    ..                  99, 22, 19 of 140
 East pins in base order                     ..                  11 of 11
 Pixels per cycle                            4.000               4.000

@@ -18,19 +18,19 @@ off the east edge. SRAMs and the pins of the west, north and south edges keep
 their base positions, and the east pins move with the edge.
 
 The following table gives the main sizes of both revisions for the current
-synthesized netlist (41,357 cells, 5,294 flip-flops). All sizes follow from
+synthesized netlist (41,700 cells, 5,348 flip-flops). All sizes follow from
 the netlist by the rules of sections 2 to 4 and change with it.
 
 ===========================  ==================  ==================
 Size                         Base                Narrowed
 ===========================  ==================  ==================
-Die (um)                     1233.12 x 1969.38   1144.32 x 1969.38
-Core (um)                    1212.96 x 1946.70   1124.16 x 1946.70
-Core area less SRAMs (um2)   1,396,353           1,223,486
-Utilization                  48.98%              55.89%
-West column (um)             170.24              170.24
-SRAM column (um)             180.32 to 964.80    180.32 to 964.80
-East column (um)             258.24              169.44
+Die (um)                     1235.04 x 1973.16   1145.76 x 1973.16
+Core (um)                    1214.88 x 1950.48   1125.60 x 1950.48
+Core area less SRAMs (um2)   1,404,682           1,230,544
+Utilization                  48.99%              55.92%
+West column (um)             170.72              170.72
+SRAM column (um)             180.80 to 965.28    180.80 to 965.28
+East column (um)             259.68              170.40
 ===========================  ==================  ==================
 
 2. Outline
@@ -59,13 +59,13 @@ within 0.2% of 1.6:1. The following table gives the derivation.
 =====================================  ===============
 Quantity                               Value
 =====================================  ===============
-Cells, flops at scan area (um2)        683,916
-of which scan_en tree (um2)            7,399
+Cells, flops at scan area (um2)        688,140
+of which scan_en tree (um2)            7,477
 SRAM outlines (um2)                    964,917
-Core area needed at 49.0% (um2)        2,360,664
-Core, 2527 sites by 515 rows (um)      1212.96 x 1946.70
-Die height over width                  1.5971
-Utilization                            48.98%
+Core area needed at 49.0% (um2)        2,369,285
+Core, 2531 sites by 516 rows (um)      1214.88 x 1950.48
+Die height over width                  1.5976
+Utilization                            48.99%
 =====================================  ===============
 
 3. Narrowed Outline
@@ -78,11 +78,11 @@ than one eighth of its free area.
 
 .. code-block:: text
 
-   strip = ceil(1,396,353 / 8 / 1969.38 / 0.48) x 0.48 = 88.80 um
+   strip = ceil(1,404,682 / 8 / 1973.16 / 0.48) x 0.48 = 89.28 um
 
-The strip covers 174,881 um2 of die against the 174,544 um2 of one eighth.
-The narrowed core loses 172,867 um2 of free area, which leaves 1,223,486 um2
-and a utilization of 55.89%, within the limit of 56%. No SRAM, north pin or
+The strip covers 176,164 um2 of die against the 175,585 um2 of one eighth.
+The narrowed core loses 174,139 um2 of free area, which leaves 1,230,544 um2
+and a utilization of 55.92%, within the limit of 56%. No SRAM, north pin or
 south pin lies in the strip.
 
 4. SRAM Column
@@ -123,9 +123,9 @@ turn. The following table gives the result.
 =========================  =========================================
 Quantity                   Value
 =========================  =========================================
-Channels 1 to 6 (um)       90.72, 94.50, 94.50, 94.50, 90.72, 90.72
+Channels 1 to 6 (um)       90.72, 94.50, 94.50, 94.50, 94.50, 90.72
 Back gaps (um)             2.79, 2.79, 2.00, 2.79, 4.36
-Rows in each channel       24, 25, 25, 25, 24, 24
+Rows in each channel       24, 25, 25, 25, 25, 24
 =========================  =========================================
 
 4.2 Gaps and Keep-outs
@@ -142,12 +142,12 @@ the pins, and of 2 um at both ends. Rows stop 2 um short of every macro.
 
 The column position balances the narrowed revision. Its east column is made
 as wide as the west column, to within a site, so the base east column is
-wider than the west column by about the strip. With 428.48 um of logic width
+wider than the west column by about the strip. With 430.40 um of logic width
 beside the 784.48 um widest SRAM,
 
 .. code-block:: text
 
-   east column = (428.48 + 88.80) / 2 = 258.24 um (rounded down to the site)
+   east column = (430.40 + 89.28) / 2 = 259.68 um (rounded down to the site)
 
 A trial placement then measures the standard-cell density of the west column
 with its channels, up to the east edge of the column, and of the east
@@ -171,20 +171,20 @@ Pins are on Metal3 on the west and east edges and on Metal2 on the north and
 south edges, four routing tracks apart (1.68 um and 1.92 um). The following
 table gives their placement.
 
-=======  ==============================================  ========  =============================================
-Edge     Pins                                            Layer     Position
-=======  ==============================================  ========  =============================================
-West     ``pixel_data[31:0]``                            Metal3    centred on channel 1, bit 0 south
-West     ``pixel_data[63:32]``, then ``pixel_valid``,    Metal3    centred on channel 3
+=======  =================================================  ========  =============================================
+Edge     Pins                                               Layer     Position
+=======  =================================================  ========  =============================================
+West     ``pixel_data[31:0]``                               Metal3    centred on channel 1, bit 0 south
+West     ``pixel_data[63:32]``, then ``pixel_valid``,       Metal3    centred on channel 3
          ``pixel_line_start``, ``pixel_patch_start``
-West     ``pixel_data[95:64]``                           Metal3    centred on channel 4
-East     ``tag_data[7:0]``, ``tag_valid``, ``tag_last``,  Metal3    centred on the core height, south to north
+West     ``pixel_data[95:64]``                              Metal3    centred on channel 4
+East     ``tag_data[7:0]``, ``tag_valid``, ``tag_last``,    Metal3    centred on the core height, south to north
          ``tag_ready``
-North    ``scan_in[7:0]``, ``scan_en``, ``test_mode``,    Metal2    centred over the west column, west to east
+North    ``scan_in[7:0]``, ``scan_en``, ``test_mode``,      Metal2    centred over the west column, west to east
          ``core_rst_n``, ``core_clk``, ``motion_clk``,
          ``motion_rst_n``, ``scan_out[7:0]``
-South    ``z_command[17:0]``, ``z_valid``                Metal2    centred over the west column, west to east
-=======  ==============================================  ========  =============================================
+South    ``z_command[17:0]``, ``z_valid``                   Metal2    centred over the west column, west to east
+=======  =================================================  ========  =============================================
 
 The pin order of each edge is written to ``build/LEVEL/pins_EDGE.txt``
 (order, name, layer and centre), for the base and the narrowed revision. The
@@ -221,24 +221,25 @@ the end. ``VDD`` and ``VSS`` are block pins on the TopMetal1 straps.
 
 The drop is estimated for 180 mW, the typical-corner power of the placed
 netlist with its clock tree at an input activity of 0.15, which is 150 mA
-over the 2.36 mm2 core, or 0.064 A/mm2. The table below gives each share.
+over the 2.37 mm2 core, or 0.063 A/mm2. The table below gives each share.
 
 =================================================  ===============  ==========
 Path                                               Drop mV          Share
 =================================================  ===============  ==========
-TopMetal1 strap, 1,947 um, fed at both ends        12.6             1.05%
+TopMetal1 strap, 1,950 um, fed at both ends        12.6             1.05%
 Metal1 rail between straps, 0.44 um, 100 um        0.1              0.01%
 Via stack, Metal1 to TopMetal1, about 8 ohm        0.2              0.02%
 Metal5 over an SRAM, 100 um between straps         below 0.1        below 0.01%
 =================================================  ===============  ==========
 
 A TopMetal1 strap of 0.021 ohm per square and 5 um width has 4.2 mohm/um and
-carries 6.0 uA/um from its 100 um share of the core. Fed at both ends, its
+carries 6.3 uA/um from its 100 um share of the core. Fed at both ends, its
 drop is I R L^2 / 8. The block therefore stays under 1.1% when the top level
 feeds each strap at the north and south edges, and far below that when its
 TopMetal2 straps cross the block at 200 um or less. A feed at one end only
-would drop 4.2% and must not be used. These figures are estimates, and the
-sign-off run measures the drop from the block pins.
+would drop 4.2% and must not be used. These figures are estimates. The
+sign-off of run 07 measured a static drop of 0.12% on the base and 0.15% on
+the narrowed revision, with every TopMetal1 block pin fed.
 
 7. Clock Tree
 =============
@@ -282,9 +283,9 @@ its stitch stage checks link by link.
 =====================  ===================================
 Item                   Value
 =====================  ===================================
-Chains 0 to 6          752 or 753 flops
+Chains 0 to 6          760 or 761 flops
 Chain 7                24 flops
-scan_en tree           662, 83, 11 and 2 buffers by level
+scan_en tree           669, 84, 11 and 2 buffers by level
 =====================  ===================================
 
 9. Results
@@ -294,37 +295,45 @@ The layout flow runs with ``make layout`` and the floorplan and scan check
 with ``make check-floorplan``, which holds each placed revision to sections 2
 to 8 (``scripts/check_floorplan.tcl``). Timing is at the slow corner with 5%
 derates, by the function mode constraints, and clock figures include the
-derates. The following table gives the figures of the current netlist.
+derates. The figures are those of the layouts signed off in run 07
+(``runs/07_full_signoff.rst``). The following table gives them.
 
 =============================================  ==================  ==================
 Figure                                         Base                Narrowed
 =============================================  ==================  ==================
-Utilization of the scan netlist                48.97%              55.89%
-Global placement, west and east density        48.3%, 48.7%        55.4%, 57.2%
-Detailed placement, utilization after repair   52.0%               59.6%
-Detailed placement, west and east density      53.0%, 50.1%        59.9%, 58.7%
-Global placement, setup WNS / TNS (ns)         -0.81 / -2.28       -0.30 / -2.91
-Detailed placement, setup WNS / TNS (ns)       -1.95 / -4.45       -0.66 / -6.30
-Congestion at detailed placement, edges        347                 1628
-Routed, core clock insertion, slow (ns)        1.84 to 2.30        1.62 to 2.10
-Routed, core clock skew, slow / fast (ns)      0.45 / 0.36         0.48 / 0.32
-Routed, setup WNS / TNS (ns)                   +0.17 / 0.00        +0.03 / 0.00
-Routed, hold WNS (ns)                          +0.08               +0.09
+Utilization of the scan netlist                48.98%              55.92%
+Global placement, west and east density        48.3%, 48.7%        54.9%, 58.6%
+Detailed placement, utilization after repair   51.6%               59.3%
+Detailed placement, west and east density      52.6%, 49.9%        59.2%, 59.7%
+Global placement, setup WNS / TNS (ns)         -0.74 / -8.68       -1.27 / -19.96
+Detailed placement, setup WNS / TNS (ns)       +0.51 / 0.00        +0.65 / 0.00
+Congestion at detailed placement, edges        848                 3176
+Routed, core clock insertion, slow (ns)        1.83 to 2.56        1.74 to 2.25
+Routed, core clock skew, slow / fast (ns)      0.72 / 0.47         0.52 / 0.39
+Routed, setup WNS / TNS (ns)                   +0.20 / 0.00        -0.13 / -0.13
+Routed, hold WNS (ns)                          +0.10               +0.04
+After the ECO, setup WNS / TNS (ns)            +0.48 / 0.00        +0.62 / 0.00
+After the ECO, hold WNS (ns)                   +0.10               +0.10
 Router violations, antenna violations          0, 0                0, 0
-Signal wire length (m)                         2.72                2.96
-Sign-off, setup and hold slack (ns)            +0.384, +0.035      +0.454, +0.047
-Sign-off, mean clock latency and skew (ns)     2.02, 0.24          1.76, 0.24
+Signal wire length (m)                         2.87                3.18
+Sign-off, worst setup and hold slack (ns)      +0.468, +0.047      +0.499, +0.075
+Sign-off, mean clock latency and skew (ns)     1.99, 0.43          1.87, 0.25
 =============================================  ==================  ==================
 
-Placement timing is read with ideal clocks and estimated wires, before any
-timing repair, which starts after the clock tree. Global placement keeps the
-netlist as synthesized until the chains are stitched, so its timing is read
-after a repair of slew and fanout in the report's own session. Congestion is
-the count of gcell edges over the reduced capacity that global routing aims
-at (0.65 of Metal2, 0.5 of Metal3 and 0.15 above). No edge ran out of tracks,
-so the channel mouths needed no soft blockages. The routed rows rest on the
-flow's own extraction and include the derates in the clock figures. The
-sign-off rows come from its placement, macros, grid, antenna, routing, slack,
-clocks and electrical checks, which passed on both revisions. Its power, IR
-drop, DRC and LVS checks have not been run on these layouts, so the static IR
-drop of section 6 is an estimate.
+Placement timing is read with ideal clocks and estimated wires. Detailed
+placement repairs setup on those estimated wires before its timing is read,
+and the rest of the timing repair starts after the clock tree. Global
+placement of the base keeps the netlist as synthesized until the chains are
+stitched, and the narrowed revision places the base's stitched netlist, so
+global placement timing is read after a repair of slew and fanout in the
+report's own session. Congestion is the count of gcell edges over the reduced
+capacity that global routing aims at (0.65 of Metal2, 0.5 of Metal3 and 0.15
+above). No edge ran out of tracks, so the channel mouths needed no soft
+blockages. The routed rows are read after detailed routing, and the ECO rows
+after the ECO stage, which repairs timing and loads on the routed database
+before the fill. Both are timed on estimated wires, because the flow's own
+extraction does not reach its timing. The router violations and the wire
+length are those of the final layout after the ECO stage. The sign-off rows
+come from the full sign-off of run 07, which passed on both revisions with
+its power, IR drop, DRC and LVS checks included. Section 6.2 gives its static
+IR drop.

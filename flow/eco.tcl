@@ -19,8 +19,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Routed parasitics
-# Extraction is nominal, so the repairs keep the 12% of the slow corner's
-# extra capacitance as margin.
+# The extraction reaches the timer only through a SPEF, which this stage does
+# not read back, so the repairs below work on the timer's own estimates with
+# margins, and sign-off judges the extracted result.
 extract_parasitics -ext_model_file $rcx_rules
 report_worst_slack -max
 report_worst_slack -min

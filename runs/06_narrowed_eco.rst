@@ -25,10 +25,12 @@ keep the base's scan-inserted netlist up to sizes and buffers.
 2. Fix
 ======
 
-An ECO stage runs on the routed database of both outlines. It extracts the
-routed layout, repairs loads, setup and hold with margins for the slow
-corner's 12% of extra capacitance, and reroutes only the nets of new or
-resized cells. In the narrowed flow every setup repair swaps no pins and
+An ECO stage runs on the routed database of both outlines. It repairs loads,
+setup and hold with margins, and reroutes only the nets of new or resized
+cells. Its repairs work on the timer's own estimates, because the layout's
+extraction reaches the timer only through a SPEF that the stage does not read
+back, so the stage's own slack figures below are estimates and sign-off
+judges the result (run 07). In the narrowed flow every setup repair swaps no pins and
 rebuilds no logic, so only sizes and buffers change.
 
 3. Result
@@ -39,8 +41,8 @@ The following table gives the narrowed outline.
 ==============================  ===========  ===========
 Figure                          Before       After
 ==============================  ===========  ===========
-Setup WNS after routing (ns)    -0.13        +0.62
-Hold WNS after routing (ns)     +0.04        +0.10
+Setup WNS, flow's figure (ns)   -0.13        +0.62
+Hold WNS, flow's figure (ns)    +0.04        +0.10
 Router violations               0            0
 Frozen logic check              1,501 fail   pass
 ==============================  ===========  ===========
