@@ -18,7 +18,7 @@ read_sdc $::env(MODE_SDC)
 # Reference pins
 # The port budgets count from the register nearest the mean clock arrival.
 # That register is found here at the slow and fast corners and named in the
-# hand-off copy, which then needs neither the sign-off helper nor a layout.
+# hand-off copy, which then needs neither the sign-off procedures nor a layout.
 set reference_pins {}
 foreach clock [all_clocks] {
   set words [at_mean_arrival [get_name $clock]]

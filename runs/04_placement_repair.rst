@@ -41,4 +41,4 @@ Cells                          48,056       47,984
 Utilization after repair       51.99%       51.61%
 =============================  ===========  ===========
 
-The issue's bar for placed timing was a WNS of -0.365 ns or better.
+The target for placed timing was a WNS of -0.365 ns or better, 5% of the period.
