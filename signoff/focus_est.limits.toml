@@ -83,3 +83,9 @@ min = 4.0
 [[goal]]
 figure = "bench_patch_latency_cycles"   # FIGURE patch_latency_cycles: worst patch, last pixel to z_valid
 max = 96
+
+# Outline fixed at RTL freeze: 1235.04 x 1973.16 um, 49% utilization of the scan netlist
+[[goal]]
+figure = "die_area_um2"
+min = 2436000
+max = 2437000

@@ -83,3 +83,9 @@ min = 4.0
 [[goal]]
 figure = "bench_patch_latency_cycles"   # FIGURE patch_latency_cycles: worst patch, last pixel to z_valid
 max = 96
+
+# Narrowed outline: 1145.76 x 1973.16 um, the base less a full-height east strip of 89.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 2260000
+max = 2261000
