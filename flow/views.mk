@@ -58,7 +58,7 @@ $(STAMPS)/views-%-model_check: FORCE
 
 define corner_views
 $(STAMPS)/views-%-parasitics_$(1): $(BUILD)/%/final.def FORCE
-	$$(call content_stamp,$(BUILD)/$$*/final.def flow/parasitics.tcl flow/kit.tcl,CORNER=$(1) THREADS=$(VIEW_THREADS))
+	$$(call content_stamp,$(BUILD)/$$*/final.def flow/parasitics.tcl flow/extract.tcl flow/kit.tcl,CORNER=$(1) THREADS=$(VIEW_THREADS))
 
 $(STAMPS)/views-%-model_$(1): FORCE
 	$$(call content_stamp,flow/views.tcl flow/kit.tcl,CORNER=$(1) THREADS=$(VIEW_THREADS))

@@ -71,7 +71,7 @@ check-clocks: $(CLOCK_CHECKS)
 
 $(CLOCK_CHECKS): level = $(word 1,$(subst -, ,$*))
 $(CLOCK_CHECKS): corner = $(word 2,$(subst -, ,$*))
-$(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl
+$(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl flow/extract.tcl
 	@mkdir -p $(CHECK_DIR)/$(level)
 	CORNER=$(corner) DEF=$< SPEF=$(CHECK_DIR)/$(level)/$(corner).spef MODE_SDC=sdc/func.sdc \
 	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl \

@@ -13,14 +13,9 @@ read_kit_lefs
 read_corner $corner
 read_def $::env(DEF)
 
-# Extraction
-# The slow and fast corners take the maximum and minimum RC, which are the
-# nominal values of the rules times 1.12 and 0.88.
-set rc_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
-write_spef $::env(SPEF)
+# Extraction, with the flow's rules and corner scaling
+source [file join [file dirname [info script]] .. flow extract.tcl]
+extract_corner $corner $::env(SPEF)
 read_spef $::env(SPEF)
 
 read_sdc $::env(MODE_SDC)
