@@ -7,8 +7,9 @@ Focus Estimator Own Checks
 
 The sign-off command judges both outlines, but it does not trace the scan
 chains, look for unknown outputs, hold the clock tree to its insertion and
-skew targets, compare the narrowed pins with the base or time the workload on
-the final netlists. Five short checks of the project's own cover these. Each
+skew targets, compare the positions of the narrowed pins with the base, time
+the workload on the final netlists or show that the final GDS holds no
+TopMetal2. Six short checks of the project's own cover these. Each
 prints one PASS or FAIL line per item with its figure and exits non-zero on a
 FAIL. A missing file, a crash, a line that the check cannot read and a run
 that reaches its time limit are each a FAIL. ``make signoff`` runs every check
@@ -24,14 +25,17 @@ Reset           ``check-reset``       ``tag_valid``, ``tag_last`` and ``z_valid`
                                       reset on, on the RTL and both final netlists
 Clocks          ``check-clocks``      Insertion delay and skew of ``core_clk`` and skew    Insertion 3.0 ns, skew 0.6 ns
                                       of ``motion_clk``, each layout at each corner
-Pins            ``check-pins``        Narrowed pins against the base                       Identical, east in base order
+Pins            ``check-pins``        Narrowed west, north and south pins against the      Identical, every base pin on
+                                      base, and the edge of every base pin                 its edge
 Workload        ``check-workload``    Throughput and patch latency of both final           4.0 pixels a cycle, 96 cycles
                                       netlists
+TopMetal2       ``check-tm2``         Shapes on the TopMetal2 layer of each final GDS,     None
+                                      flattened
 ==============  ====================  ===================================================  ==============================
 
 Each check also has a target for each level, such as
-``check-scan-focus_est_narrow``, ``check-reset-rtl`` or
-``check-clocks-focus_est-slow``.
+``check-scan-focus_est_narrow``, ``check-reset-rtl``,
+``check-clocks-focus_est-slow`` or ``check-tm2-focus_est``.
 
 2. Method
 =========
@@ -80,11 +84,18 @@ spread of those same arrivals. The SDC sets no ``set_max_transition
 The check reads the signal pins of both final DEFs. Supply pins are left out,
 because their straps follow the width of each outline. Every pin that lies on
 the west, north or south edge of the base must have the same layer, shape,
-position and orientation in the narrowed outline. The east pins must lie on the
-narrowed outline's east edge, in the base order from south to north.
-``scripts/check_floorplan.tcl`` makes the same comparison on the placed DEFs,
-together with checks of the placed design that do not carry over to the final
-one, so this check repeats the comparison on the final DEFs.
+position and orientation in the narrowed outline. Every base pin must also
+exist in the narrowed outline on the same edge, which puts the east pins on
+the new east edge.
+
+The order of the east pins is judged by the ``pin_order`` entry of the
+sign-off command's ``[frozen]`` table, against the base's DEF after scan
+stitching. The check therefore only reports the east pins and the position of
+the new edge in an ``INFO`` line and does not judge their order.
+``scripts/check_floorplan.tcl`` compares the kept pins and the east order on
+the placed DEFs, together with checks of the placed design that do not carry
+over to the final one, so this check repeats the comparison of the kept pins
+on the final DEFs.
 
 2.5 Workload
 ------------
@@ -95,6 +106,19 @@ the kit's models and ``scan_en`` and ``test_mode`` tied low by the testbench.
 It must end with ``BENCH PASS``, and its figures ``pixels_per_cycle`` and
 ``patch_latency_cycles`` must meet the bounds of the ``[[goal]]`` tables in
 ``signoff/LEVEL.limits.toml``.
+
+2.6 TopMetal2
+-------------
+
+TopMetal2 is left to the top level and carries nothing in the block
+(floorplan document, section 6.1). Each final GDS is read with KLayout's
+Python module, and every shape on every datatype of the TopMetal2 layer is
+counted through all cell levels from the top cell down, so the standard cells
+and SRAMs are included. The layer number (134) is read from the kit's KLayout
+layer properties at each run. The count must be zero, so that the kit's
+TM2.bR spacing rule has nothing to judge inside the block. A GDS that is
+missing, cannot be read or holds no drawn cell is a FAIL, because a zero
+count from it would mean nothing.
 
 3. Results
 ==========
@@ -114,17 +138,19 @@ Insertion, slow / typical / fast            2.47 / 1.58 / 1.04  2.19 / 1.41 / 0.
 Skew, slow / typical / fast                 0.46 / 0.28 / 0.19  0.27 / 0.20 / 0.16
 ``motion_clk`` skew, slow                   0.005               0.004
 Pins kept on west, north and south edges    ..                  99, 22, 19 of 140
-East pins in base order                     ..                  11 of 11
+Base pins on the same edge                  ..                  151 of 151
 Pixels per cycle                            4.000               4.000
 Patch latency, cycles                       44.79               44.79
+TopMetal2 shapes                            0                   0
 ==========================================  ==================  ==================
 
 4. Failure Demonstrations
 =========================
 
 Each check was run once on a bad input and failed. The following table gives
-the input and the lines that it printed. The reset case is kept as
-``make demo-reset-cut``, which ends in an error.
+the input and the lines that it printed. The reset and TopMetal2 cases are
+kept as ``make demo-reset-cut`` and ``make demo-tm2-added``, which end in an
+error.
 
 ==========  ==========================================================  =====================================================
 Check       Bad input                                                   Result
@@ -136,9 +162,20 @@ Reset       Base netlist with ``core_rst_n`` driving nothing            ``FAIL``
 Clocks      Base DEF with a delay cell (``sg13g2_dlygate4sd3_1``) in    ``FAIL`` insertion 3.014 ns and skew 0.969 ns at the
             place of the buffer at the clock pin of                     slow corner
             ``u_plane_2.u_acc.u_sums``
-Pins        Narrowed DEF with ``pixel_data[5]`` moved by one track      ``FAIL west_pins`` and ``FAIL east_order``
-            and ``tag_data[0]`` swapped with ``tag_data[1]``
+Pins        Narrowed DEF with ``scan_in[0]`` moved east by one Metal2   ``FAIL north_pins``, 1 of 22 moved
+            track (0.48 um)
+Pins        Narrowed DEF without the ``tag_ready`` pin                  ``FAIL same_edges``, 1 of 151 missing or on another
+                                                                        edge
 Pins        Narrowed DEF missing                                        ``FAIL read``
 Workload    Netlist of an earlier RTL, before unwritten tiles started   ``FAIL bench`` with 26 failure lines, ``FAIL``
             from ``Z_BASE``                                             ``pixels_per_cycle`` 0.000
+TopMetal2   Base GDS with one 10 um box on 134/0 at the die centre      ``FAIL topmetal2``, 1 shape on 134/0
+            (``make demo-tm2-added``)
+TopMetal2   Base GDS with a box on 134/0 in ``sg13g2_inv_1`` and a      ``FAIL topmetal2``, 5607 shapes on 134/0 and 1 on
+            text on 134/25 in the top cell                              134/25
+TopMetal2   Base GDS cut off after its first 1,000,000 bytes            ``FAIL read``, unexpected end of file
 ==========  ==========================================================  =====================================================
+
+A copy of the narrowed DEF with ``tag_data[0]`` and ``tag_data[1]`` swapped
+passes the pin check, which reports the east pins in its ``INFO`` line and
+leaves their order to sign-off.

@@ -14,12 +14,13 @@ SCAN_CHECKS     := $(addprefix check-scan-,$(LEVELS))
 RESET_CHECKS    := check-reset-rtl $(addprefix check-reset-,$(LEVELS))
 CLOCK_CHECKS    := $(foreach level,$(LEVELS),$(addprefix check-clocks-$(level)-,$(CLOCK_CORNERS)))
 WORKLOAD_CHECKS := $(addprefix check-workload-,$(LEVELS))
+TM2_CHECKS      := $(addprefix check-tm2-,$(LEVELS))
 
-.PHONY: checks check-scan check-reset check-clocks check-pins check-workload demo-reset-cut
-.PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS)
+.PHONY: checks check-scan check-reset check-clocks check-pins check-workload check-tm2 demo-reset-cut demo-tm2-added
+.PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS) $(TM2_CHECKS)
 .SECONDEXPANSION:
 
-checks: check-scan check-reset check-clocks check-pins check-workload
+checks: check-scan check-reset check-clocks check-pins check-workload check-tm2
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -100,7 +101,35 @@ $(WORKLOAD_CHECKS): check-workload-%: $(BUILD)/%/final.v
 	  $(call simulate,focus_est_tb) $(GATE_MODELS) $< tb/focus_model.sv tb/focus_est_tb.sv \
 	  | tee $(CHECK_DIR)/$*/workload.txt; exit $${PIPESTATUS[0]}
 
-SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload
+#------------------------------------------------------------------------------
+# No TopMetal2 in the final GDS
+#------------------------------------------------------------------------------
+
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+KIT_LAYER_PROPS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+check-tm2: $(TM2_CHECKS)
+
+# $(call topmetal2_count,NAME,GDS)
+define topmetal2_count
+	@mkdir -p $(CHECK_DIR)/$(1)
+	$(KLAYOUT_PYTHON) scripts/topmetal2_count.py $(2) $(KIT_LAYER_PROPS) 2>&1 \
+	  | tee $(CHECK_DIR)/$(1)/topmetal2.txt; exit $${PIPESTATUS[0]}
+endef
+
+$(TM2_CHECKS): check-tm2-%: $(BUILD)/%/final.gds scripts/topmetal2_count.py
+	$(call topmetal2_count,$*,$<)
+
+# The demonstration that the check fails, on a copy of the base GDS with one
+# TopMetal2 box at the die centre: make demo-tm2-added ends in an error.
+demo-tm2-added: $(CHECK_DIR)/tm2_added/final.gds
+	$(call topmetal2_count,tm2_added,$<)
+
+$(CHECK_DIR)/tm2_added/final.gds: $(BUILD)/focus_est/final.gds scripts/topmetal2_add.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/topmetal2_add.py $< $(KIT_LAYER_PROPS) $@
+
+SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload check-tm2
 
 #------------------------------------------------------------------------------
 # SRAM paths by class

@@ -58,17 +58,10 @@ if {[catch {
   exit 1
 }
 
-#------------------------------------------------------------------------------
-# Same pins
-#------------------------------------------------------------------------------
-
-set base_names [lsort [dict keys $base_pins]]
-set narrow_names [lsort [dict keys $narrow_pins]]
-verdict [expr {$base_names eq $narrow_names && [llength $base_names] > 0}] pin_set \
-  "[llength $base_names] signal pins in the base, [llength $narrow_names] in the narrowed outline"
+verdict [expr {$base_units == $units}] units "$units database units per micron in both"
 
 #------------------------------------------------------------------------------
-# Kept edges
+# Base pins by edge
 #------------------------------------------------------------------------------
 
 set edges {west {} north {} south {} east {}}
@@ -76,7 +69,9 @@ dict for {name pin} $base_pins {
   dict lappend edges [side $base_die {*}[lrange $pin 2 3]] $name
 }
 
-verdict [expr {$base_units == $units}] units "$units database units per micron in both"
+#------------------------------------------------------------------------------
+# Kept edges
+#------------------------------------------------------------------------------
 
 foreach edge {west north south} {
   set count 0
@@ -93,32 +88,27 @@ foreach edge {west north south} {
 }
 
 #------------------------------------------------------------------------------
-# East edge
+# Every base pin on its edge
 #------------------------------------------------------------------------------
 
-set east [lmap name [dict get $edges east] {list $name [lindex [dict get $base_pins $name] 3]}]
-set base_order [lmap entry [lsort -integer -index 1 $east] {lindex $entry 0}]
-set narrow_east {}
 set off_edge {}
-foreach name $base_order {
-  if {![dict exists $narrow_pins $name]} {
-    lappend off_edge $name
-    continue
+set tally {}
+foreach edge {west north south east} {
+  lappend tally "$edge [llength [dict get $edges $edge]]"
+  foreach name [dict get $edges $edge] {
+    if {![dict exists $narrow_pins $name] ||
+        [side $narrow_die {*}[lrange [dict get $narrow_pins $name] 2 3]] ne $edge} {
+      lappend off_edge $name
+    }
   }
-  set pin [dict get $narrow_pins $name]
-  if {[side $narrow_die {*}[lrange $pin 2 3]] ne "east"} {
-    lappend off_edge $name
-  }
-  lappend narrow_east [list $name [lindex $pin 3]]
 }
-set narrow_order [lmap entry [lsort -integer -index 1 $narrow_east] {lindex $entry 0}]
-verdict [expr {[llength $base_order] > 0 && [llength $off_edge] == 0}] east_edge \
-  [format "%d pins on the new east edge at x = %.2f um%s" [llength $narrow_east] [expr {double([lindex $narrow_die 2]) / $units}] \
-    [expr {[llength $off_edge] ? ", not there: [lrange $off_edge 0 2]" : ""}]]
-set differ [lsearch -all -not -exact [lmap a $base_order b $narrow_order {expr {$a eq $b}}] 1]
-verdict [expr {[llength $base_order] > 0 && [llength $differ] == 0}] east_order [expr {[llength $differ] ?
-  "place [lindex $differ 0] from the south holds [lindex $narrow_order [lindex $differ 0]], the base [lindex $base_order [lindex $differ 0]]" :
-  "south to north from [lindex $narrow_order 0] to [lindex $narrow_order end], as in the base"}]
+verdict [expr {[dict size $base_pins] > 0 && [llength $off_edge] == 0}] same_edges \
+  "[dict size $base_pins] base pins ([join $tally {, }]), [llength $off_edge] missing or on another edge[expr {[llength $off_edge] ? ", such as [lrange $off_edge 0 2]" : ""}]"
+
+# East order is judged by sign-off's frozen pin_order against the base's
+# stitched DEF, so it is only reported here.
+puts [format "INFO %-14s %d pins on the east edge at x = %.2f um, order left to sign-off's frozen pin_order check" \
+  east_order [llength [dict get $edges east]] [expr {double([lindex $narrow_die 2]) / $units}]]
 
 puts "pin_match: $failures failed"
 exit [expr {$failures > 0}]

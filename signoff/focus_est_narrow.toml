@@ -66,8 +66,10 @@ from   = ["motion_rst_n"]
 to     = ["u_motion_reset.first_stage", "u_motion_reset.second_stage", "u_motion_reset_core.first_stage", "u_motion_reset_core.second_stage"]
 reason = "asynchronous motion reset, released through its synchronizers in both domains"
 
-# The narrowed revision re-places the base's scan-inserted netlist
+# The narrowed revision re-places the base's scan-inserted netlist. The base's
+# DEF after scan stitching holds that netlist and the base pins, so the check
+# also holds every edge's pin order to the base.
 [frozen]
-start  = "build/focus_est/scan.v"
-keep   = ["ports", "logic"]
-reason = "the narrowed outline is laid out from the frozen scan-inserted netlist of the base; its pins on the kept edges are compared by the project's pin check"
+start  = "build/focus_est/scan_stitch.def"
+keep   = ["ports", "logic", "pin_order"]
+reason = "the narrowed outline is laid out from the frozen scan-inserted netlist of the base and keeps the base pins in their order on every edge; the exact positions of the west, north and south pins are compared by the project's pin check"
