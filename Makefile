@@ -60,7 +60,7 @@ EARLY_INPUT_focus_est_narrow ?= $(SYNTH_NETLIST)
 # SIGNOFF_INPUTS, SIGNOFF_CHECKS: what sign-off reads, and the project's own checks beside it
 
 .PHONY: all synth equiv lint bench ci ci-function ci-layout early signoff clean FORCE
-.PHONY: $(foreach level,$(LEVELS),early-$(level) signoff-$(level))
+.PHONY: signoff-runs $(foreach level,$(LEVELS),early-$(level) signoff-$(level))
 .SECONDEXPANSION:
 
 # Every result is kept, stamps of pattern rules too
@@ -138,14 +138,24 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 # Sign-off
 #------------------------------------------------------------------------------
 
-# One whole sign-off at a time, the narrowed outline after the base
-signoff: signoff-focus_est signoff-focus_est_narrow $(SIGNOFF_CHECKS)
+# make signoff builds whatever is missing, runs both sign-offs side by side and
+# every own check, goes on after a miss, and fails at the end if anything
+# missed. SIGNOFF_FLAGS passes --record or --release to both sign-offs.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
 
-signoff-focus_est: $(SIGNOFF_INPUTS)
-	$(SIGNOFF) run signoff/focus_est.toml
+signoff:
+	@$(MAKE) --no-print-directory -k signoff-runs; status=$$?; \
+	  echo "== sign-off verdicts"; \
+	  for level in $(LEVELS); do tail -1 $(BUILD)/signoff_$$level.log 2>/dev/null || echo "$$level: no sign-off log"; done; \
+	  echo "== make signoff ended with status $$status"; exit $$status
 
-signoff-focus_est_narrow: $(SIGNOFF_INPUTS) | signoff-focus_est
-	$(SIGNOFF) run signoff/focus_est_narrow.toml
+signoff-runs: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(SIGNOFF_INPUTS)
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/signoff_$*.log; exit $$status
 
 #------------------------------------------------------------------------------
 # Clean

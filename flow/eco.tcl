@@ -19,11 +19,14 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Routed parasitics
-# The extraction reaches the timer only through a SPEF, which this stage does
-# not read back, so the repairs below work on the timer's own estimates with
-# margins, and sign-off judges the extracted result.
-extract_parasitics -ext_model_file $rcx_rules
+# The repairs work on the layout's own extraction at each corner, the one
+# that the clock check reads. Nets that a repair changes fall back to
+# estimates until they are routed and extracted again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/route_$corner.spef
+}
 report_worst_slack -max
+report_tns
 report_worst_slack -min
 
 # Repairs
@@ -66,8 +69,3 @@ check_antennas -report_file $results/eco_antennas.rpt
 
 write_db  $results/eco.odb
 write_def $results/eco.def
-
-extract_parasitics -ext_model_file $rcx_rules
-report_worst_slack -max
-report_tns
-report_worst_slack -min

@@ -56,6 +56,15 @@ define layout_picture
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/$(1)_picture.log 2>&1
 endef
 
+# $(call layout_extract,STAGE): the stage's DEF extracted at the slow and fast corners
+define layout_extract
+	for corner in slow fast; do \
+	  DEF=$(@D)/$(1).def CORNER=$$corner SPEF=$(@D)/$(1)_$$corner.spef THREADS=$(LAYOUT_THREADS) \
+	    $(OPENROAD) -no_init -exit flow/parasitics.tcl > $(@D)/$(1)_$${corner}_extract.log 2>&1 \
+	    || { tail -20 $(@D)/$(1)_$${corner}_extract.log; exit 1; }; \
+	done
+endef
+
 LAYOUT_LEVELS := focus_est focus_est_narrow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -115,11 +124,37 @@ $(STAMPS)/layout-%-route: $(BUILD)/%/cts.odb FORCE
 $(BUILD)/%/route.odb: $(STAMPS)/layout-%-route
 	$(call layout_stage,route)
 
-$(STAMPS)/layout-%-eco: $(BUILD)/%/route.odb FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(LAYOUT_SDC),$(LAYOUT_WORDS))
+$(STAMPS)/layout-%-route_extract: $(BUILD)/%/route.odb FORCE
+	$(call content_stamp,flow/parasitics.tcl flow/extract.tcl flow/kit.tcl $(BUILD)/$*/route.def,$(LAYOUT_WORDS))
+
+$(BUILD)/%/route_slow.spef: $(STAMPS)/layout-%-route_extract
+	$(call layout_extract,route)
+
+$(STAMPS)/layout-%-eco: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef FORCE
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/route_slow.spef $(BUILD)/$*/route_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco.odb: $(STAMPS)/layout-%-eco
 	$(call layout_stage,eco)
+
+# Slack of the repaired layout on its own extraction, in each sign-off mode
+$(STAMPS)/layout-%-eco_extract: $(BUILD)/%/eco.odb FORCE
+	$(call content_stamp,flow/parasitics.tcl flow/extract.tcl flow/kit.tcl $(BUILD)/$*/eco.def,$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco_slow.spef: $(STAMPS)/layout-%-eco_extract
+	$(call layout_extract,eco)
+
+$(STAMPS)/layout-%-eco_report: $(BUILD)/%/eco_slow.spef FORCE
+	$(call content_stamp,flow/eco_report.tcl flow/kit.tcl $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_slow.spef $(BUILD)/$*/eco_fast.spef sdc/func.sdc sdc/shift.sdc sdc/common.sdc,$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco_slack.txt: $(STAMPS)/layout-%-eco_report
+	for mode in func shift; do \
+	  $(LAYOUT_ENV) MODE=$$mode MODE_SDC=sdc/$$mode.sdc $(PNR_RUN) flow/eco_report.tcl > $(@D)/eco_report_$$mode.log 2>&1 \
+	    || { tail -20 $(@D)/eco_report_$$mode.log; exit 1; }; \
+	done
+	grep -h '^eco_slack ' $(@D)/eco_report_func.log $(@D)/eco_report_shift.log > $@.next
+	test $$(wc -l < $@.next) = 2 || { echo "eco_slack: a mode gave no slack line"; exit 1; }
+	mv $@.next $@
+	cat $@
 
 $(STAMPS)/layout-%-finish: $(BUILD)/%/eco.odb FORCE
 	$(call content_stamp,flow/finish.tcl flow/gds_merge.py flow/kit.tcl $<,$(LAYOUT_WORDS))
@@ -133,9 +168,13 @@ $(BUILD)/%/final.odb: $(STAMPS)/layout-%-finish
 # Files written beside a stage's database
 $(BUILD)/%/outline.csv $(BUILD)/%/macros.csv $(BUILD)/%/pins_west.txt $(BUILD)/%/pins_north.txt \
   $(BUILD)/%/pins_east.txt $(BUILD)/%/pins_south.txt: $(BUILD)/%/floorplan.odb ;
-$(BUILD)/%/scan.v $(BUILD)/%/scan_chains.csv: $(BUILD)/%/scan_stitch.odb ;
+$(BUILD)/%/scan.v $(BUILD)/%/scan_chains.csv $(BUILD)/%/scan_stitch.def: $(BUILD)/%/scan_stitch.odb ;
 $(BUILD)/%/place_detail.def $(BUILD)/%/place_detail.v: $(BUILD)/%/place_detail.odb ;
 $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+$(BUILD)/%/route_fast.spef: $(BUILD)/%/route_slow.spef ;
+$(BUILD)/%/eco_fast.spef: $(BUILD)/%/eco_slow.spef ;
+$(BUILD)/%/route.def: $(BUILD)/%/route.odb ;
+$(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 
 #------------------------------------------------------------------------------
 # Floorplan and scan check
@@ -144,7 +183,7 @@ $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v: $(BUILD)/%/final.o
 .PHONY: placed layout check-floorplan $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
 placed: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/place_detail.odb)
-layout: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/final.odb)
+layout: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/eco_slack.txt)
 
 check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
@@ -162,7 +201,7 @@ $(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: $(BUILD)/%/pl
 
 CI_LAYOUT      := check-floorplan
 LAYOUT_RESULTS := layout check-floorplan
-SIGNOFF_INPUTS += $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+SIGNOFF_INPUTS += $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/eco_slack.txt)
 SIGNOFF_CHECKS += check-floorplan
 
 EARLY_INPUT_focus_est        := $(BASE_LAYOUT)/place_detail.def
