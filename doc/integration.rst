@@ -2,68 +2,369 @@
 Focus Estimator Integration Notes
 =================================
 
-1. Hand-off
-===========
+1. Design
+=========
 
-Each revision is handed to chip integration as the following views, all built
-by ``make views`` from this repository. The base outline is level ``focus_est``
-and the narrowed outline level ``focus_est_narrow``.
+The focus estimator is a hard block of the sensor front-end ASIC. It is
+delivered in two revisions with the same ports and function: the base outline
+(level ``focus_est``) and the narrowed outline (level ``focus_est_narrow``),
+whose east neighbor takes a full-height strip of the base's east edge. The
+block takes the pixel bus on its west edge, sends tags on its east edge and
+z commands on its south edge, and receives clocks, resets and scan on its
+north edge. It runs on ``core_clk`` (137 MHz) and ``motion_clk`` (50 MHz),
+holds 12 SRAM macros and has its supply pins on TopMetal1.
 
-===============  =========================================  ================================================
-View             Base                                       Narrowed
-===============  =========================================  ================================================
-GDS              ``build/views/focus_est.gds``              ``build/views/focus_est_narrow.gds``
-Netlist          ``build/views/focus_est.v``                ``build/views/focus_est_narrow.v``
-SDC              ``build/views/focus_est_<mode>.sdc``       ``build/views/focus_est_narrow_<mode>.sdc``
-LEF              ``build/views/focus_est.lef``              ``build/views/focus_est_narrow.lef``
-Timing abstract  ``build/views/focus_est_<corner>.lib``     ``build/views/focus_est_narrow_<corner>.lib``
-Parasitics       ``build/views/focus_est_<corner>.spef``    ``build/views/focus_est_narrow_<corner>.spef``
-Pin order        ``build/views/focus_est_pins_<edge>.txt``  ``build/views/focus_est_narrow_pins_<edge>.txt``
-Run records      ``runs/``                                  ``runs/``
-===============  =========================================  ================================================
+Every figure below names the make target or run that made it.
+``make integration-figures`` prints the clock and scan figures of both
+revisions into ``build/views/integration_figures.txt``, so that sections 4
+and 6 can be brought up to date from a later layout.
 
-The corners are ``slow``, ``typ`` and ``fast``, the modes ``func`` and
-``shift``, and the edges ``west``, ``north``, ``east`` and ``south``.
+2. Hand-off Views
+=================
 
-2. Neighbors
-============
+``make views`` builds the following views of each revision into
+``build/views/``, with ``LEVEL`` standing for ``focus_est`` or
+``focus_est_narrow``.
 
-2.1 Sensor Readout (West)
+==================  ======================================  ==================================================
+View                File                                    Content
+==================  ======================================  ==================================================
+GDS                 ``LEVEL.gds``                           Final layout with fill cells, no TopMetal2
+Netlist             ``LEVEL.v``                             Final netlist with the scan chains
+Abstract            ``LEVEL.lef``                           Outline, signal pins, supply pins and obstructions
+Timing, function    ``LEVEL_CORNER.lib``                    Timing model of the ``func`` mode
+Timing, shift       ``LEVEL_shift_CORNER.lib``              Timing model of the ``shift`` mode
+Parasitics          ``LEVEL_CORNER.spef``                   Extracted parasitics of the final layout
+Constraints         ``LEVEL_MODE.sdc``                      Stand-alone SDC of the ``func`` or ``shift`` mode
+Pin order           ``LEVEL_pins_EDGE.txt``                 Pins of one edge in order, with layer and centre
+Picture             ``LEVEL.png``                           Macros, cells and Metal5 routing
+==================  ======================================  ==================================================
+
+The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast``
+(1.32 V, -40 C, with the SRAMs at -55 C, the nearest view of the kit). The
+modes are ``func`` and ``shift``, and the edges ``west``, ``north``, ``east``
+and ``south``.
+
+2.1 What Each View Models
 -------------------------
 
-The pixel bus has no ready. The readout neighbor must keep to the framing of
-the interface specification (section 3) and send configuration packets only
-between lines. Its launch is budgeted at 2.6 ns after the mean clock arrival
-at the block's port registers, so the core clock tree of both blocks must be
-balanced to within the skew stated in section 3.
+The following table gives what each view models and what it leaves out.
 
-2.2 Defect Detection (East)
----------------------------
+==============  ==========================================  ===================================================
+View            Models                                      Leaves out
+==============  ==========================================  ===================================================
+GDS             Every mask shape of the block               Seal ring, density fill of the metals (left to the
+                                                            top), any TopMetal2
+Netlist         Every cell of the layout, the SRAMs as      The SRAMs' contents
+                instances of the kit's macros
+Abstract        Outline, pins, TopMetal1 supply pins,       Antenna values of the pins, the TopMetal1 wiring
+                obstructions on Metal1 to Metal5            other than the pins
+Timing models   Port arcs of one mode at one corner, clock  Paths inside the block, path exceptions with
+                tree latency, pin capacitance               ``-through`` or ``-to`` (the model may be tighter
+                                                            than the block), power
+Parasitics      Every routed net, with the flow's nominal   Rule sets of their own for the slow and fast
+                extraction rules scaled by 1.12 at slow     corners
+                and 0.88 at fast
+Constraints     Clocks, port budgets, loads, drivers,       The sign-off command's procedures, in whose place
+                exceptions and case analysis of one mode    the reference registers are named
+==============  ==========================================  ===================================================
 
-The tag stream's receiver must share ``core_rst_n`` with this block, because a
-core reset cuts a record in progress. Outputs and ``tag_ready`` are budgeted at
-3.3 ns. In the narrowed revision the east neighbor takes a full-height strip of
-the base's east edge, and the tag pins move with the edge in the same order.
+Each timing model is written in a session of its own, with one corner
+loaded, from the mode's SDC without its ``set_driving_cell`` lines, because a
+driver on the clock port would be counted into every arc. Its delay arcs
+hold the block's delays without derates, and its setup and hold arcs hold
+the block's internal paths with the derates of the SDC (0.95 early, 1.05
+late). A top that applies the same derates to the model therefore sees the
+block's own timing. Each model is checked against the flat layout with the
+same SPEF: its ports against the netlist, an arc at every port except
+``scan_en`` and ``test_mode``, the same arc count at every corner, and the
+clock-to-output (late and early) and input setup of one port group, to
+within 0.02 ns. The groups are ``tag_data`` and ``pixel_data`` in ``func``,
+and ``scan_out[6:0]`` and ``scan_in[6:0]`` in ``shift``. The following table
+gives the results of ``make views`` on the final layouts, model against flat
+layout, which agree to within 4 ps.
 
-2.3 Focus Servo (South)
------------------------
+=====================================  ==========  ==========  ==========  ==========
+Figure (ns)                            Base func   Base shift  Narr. func  Narr. shift
+=====================================  ==========  ==========  ==========  ==========
+Clock-to-output, late, slow            3.696       4.473       4.176       5.383
+Clock-to-output, early, fast           1.228       1.135       1.117       1.074
+Input setup, slow                      0.007       -0.071      -0.304      -0.089
+=====================================  ==========  ==========  ==========  ==========
 
-``z_command`` and ``z_valid`` are launched from ``motion_clk`` flip-flops with
-9.0 ns of output budget. ``z_valid`` is a one-cycle pulse and ``z_command``
-holds until the next command.
+The abstract check reads the LEF against the kit's technology LEF with the
+netlist and finds every port with its direction, the supply pins on
+TopMetal1 only (12 straps of each net on the base, 11 on the narrowed
+revision) and obstructions on Metal1 to Metal5.
 
-3. Clocks and Resets
-====================
+3. Placement
+============
 
-Both clocks enter on the north edge. The core clock's insertion delay is at
-most 3.0 ns and its skew at most 0.6 ns, over the flip-flops and the 18 SRAM
-clock pins, so that the pixel and tag budgets of both neighbors hold. The
-resets are asynchronous inputs. Each must be held low for at least four
-cycles of the slower clock.
+3.1 Outline
+-----------
 
-4. Power
+The following table gives the outline of both revisions. The core lies
+10.08 um inside the die on the west and east edges and 11.34 um on the north
+and south edges, and this margin holds only the pin access.
+
+===========================  ==================  ==================
+Size                         Base                Narrowed
+===========================  ==================  ==================
+Die (um)                     1235.04 x 1973.16   1145.76 x 1973.16
+Core (um)                    1214.88 x 1950.48   1125.60 x 1950.48
+TopMetal1 straps per net     12                  11
+===========================  ==================  ==================
+
+The narrowed revision keeps every west, north and south pin of the base at
+the same place. Its east pins move with the east edge and keep their heights
+and order.
+
+3.2 Pins
+--------
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges. The following table gives the groups.
+
+=======  =================================================  ========
+Edge     Pins, in order                                     Layer
+=======  =================================================  ========
+West     ``pixel_data[31:0]``, ``pixel_data[63:32]``,       Metal3
+         ``pixel_valid``, ``pixel_line_start``,
+         ``pixel_patch_start``, ``pixel_data[95:64]``,
+         south to north
+East     ``tag_data[7:0]``, ``tag_valid``, ``tag_last``,    Metal3
+         ``tag_ready``, south to north
+North    ``scan_in[7:0]``, ``scan_en``, ``test_mode``,      Metal2
+         ``core_rst_n``, ``core_clk``, ``motion_clk``,
+         ``motion_rst_n``, ``scan_out[7:0]``, west to east
+South    ``z_command[17:0]``, ``z_valid``, west to east     Metal2
+=======  =================================================  ========
+
+Each pin order file is plain text with one header line and one line for each
+pin, in the columns below. The neighbors place their own pins from these
+files.
+
+=========  ==============================================================
+Column     Content
+=========  ==============================================================
+``order``  Position on the edge from 0, west to east or south to north
+``pin``    Port name, bus bits as ``name[bit]``
+``layer``  Pin layer
+``x_um``   Pin centre from the die's lower left corner (um)
+``y_um``   Pin centre from the die's lower left corner (um)
+=========  ==============================================================
+
+4. Clocks
+=========
+
+4.1 Insertion Delay
+-------------------
+
+Both clocks enter on the north edge. The following table gives the insertion
+delay from the clock port to the clock pins of the flip-flops and the 18 SRAM
+clock pins (5,342 pins on ``core_clk``, 24 on ``motion_clk``). The figures
+count from an ideal edge at the port, without a driver and without derates,
+on the final layout with the parasitics of the flow's extraction, and come
+from ``make integration-figures``.
+
+==========  ======  =====================  =====================
+Clock       Corner  Base (ns)              Narrowed (ns)
+                    earliest/latest/mean   earliest/latest/mean
+==========  ======  =====================  =====================
+core_clk    slow    1.825 / 2.259 / 1.955  1.748 / 2.001 / 1.831
+core_clk    typ     1.183 / 1.451 / 1.265  1.114 / 1.300 / 1.180
+core_clk    fast    0.787 / 0.965 / 0.846  0.721 / 0.872 / 0.785
+motion_clk  slow    0.485 / 0.490 / 0.488  0.546 / 0.550 / 0.547
+motion_clk  typ     0.318 / 0.321 / 0.320  0.355 / 0.358 / 0.356
+motion_clk  fast    0.218 / 0.220 / 0.219  0.242 / 0.244 / 0.242
+==========  ======  =====================  =====================
+
+The port budgets of section 4.2 count from the register nearest the mean
+arrival, so the neighbors balance their own trees to the mean of this table.
+The clock tree paths of the timing models give the same latest arrival at an
+ideal edge (2.259 ns at the slow corner of the base).
+
+4.2 Port Budgets
+----------------
+
+The following table gives the external delays that the constraints of both
+modes assume. Each delay counts from the clock edge at the register of this
+block nearest the mean clock arrival, and every minimum delay is 0 ns.
+
+============================================  ==========  ==========  ==========
+Ports                                         Clock       func (ns)   shift (ns)
+============================================  ==========  ==========  ==========
+``pixel_*`` inputs                            core_clk    2.6         12.0
+``tag_ready`` input                           core_clk    3.3         12.0
+``tag_data``, ``tag_valid``, ``tag_last``     core_clk    3.3         12.0
+``z_command``, ``z_valid``                    motion_clk  9.0         12.0
+``scan_in[6:0]``, ``scan_en``, ``test_mode``  core_clk    2.19        12.0
+``scan_out[6:0]``                             core_clk    2.19        12.0
+``scan_in[7]``, ``scan_out[7]``               motion_clk  6.0         12.0
+============================================  ==========  ==========  ==========
+
+The constraints drive every input with ``sg13g2_buf_4`` and the clock ports
+with ``sg13g2_buf_8``, and load ``tag_*`` and ``scan_out`` with 0.020 pF and
+``z_*`` with 0.030 pF. The clock uncertainty is 0.22 ns on ``core_clk`` and
+0.60 ns on ``motion_clk`` for setup and 0.05 ns for hold. The two clocks are
+asynchronous, and the z command crosses between them inside the block.
+
+5. Power
 ========
 
-The block's supply pins ``VDD`` and ``VSS`` are on TopMetal1. TopMetal2 is
-free for the top level. The static IR drop inside the block is held to its
-share of the 3% limit per rail (section 6 of the floorplan document).
+5.1 Supply Pins
+---------------
+
+``VDD`` and ``VSS`` are pins on the block's vertical TopMetal1 straps (5 um
+wide, 100 um pitch, VDD and VSS 50 um apart), which run the full core height.
+The block draws nothing on TopMetal2, which is left to the top level's grid.
+The top joins the straps from its own TopMetal2 straps by vias only. The
+block has no decap cells, because the kit's decap cells placed after routing
+broke rule M1.b, so only fill cells fill the rows.
+
+5.2 Static Drop
+---------------
+
+Run 07 (Full Sign-off of Both Outlines) measured the static drop below with
+the whole length of every TopMetal1 pin held at the supply. It covers the
+rails, the via stacks and the Metal5 straps over the SRAMs, but not the
+drop along the TopMetal1 straps themselves.
+
+======  ========================  ========================
+Rail    Base                      Narrowed
+======  ========================  ========================
+VDD     1.49 mV (0.12%)           1.84 mV (0.15%)
+VSS     0.99 mV (0.08%)           1.56 mV (0.13%)
+======  ========================  ========================
+
+The drop along a strap depends on how the top feeds it. The floorplan
+document (section 6.2) estimates it for 180 mW over the core, which is more
+than the 98.5 mW of run 07. The following table gives the estimate and the
+share of the 3% per rail that is left to the top level's grid, since the
+drops add.
+
+==============================================  ==============  ===================
+Feed of each TopMetal1 strap                    Strap drop      Left to the top
+==============================================  ==============  ===================
+Both ends (north and south edge)                1.05%           1.8%
+Crossed by TopMetal2 straps at 200 um or less   0.01% or less   2.8%
+One end only                                    4.2%            none, not allowed
+==============================================  ==============  ===================
+
+Every strap must therefore be fed at both ends, or crossed by TopMetal2
+straps of the same net at a pitch of 200 um or less. The shares above count
+the block's measured drop at 0.15%, the worst rail of both revisions.
+
+6. Test
+=======
+
+6.1 Scan Chains
+---------------
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
+following table gives them as ``make integration-figures`` traces them in the
+final netlist, which matched the chain lists of the layout at both ends of
+every chain. Both revisions have the same chains.
+
+=====  =====  ==========  ========================================  ========================================
+Chain  Flops  Clock       First flop                                Last flop
+=====  =====  ==========  ========================================  ========================================
+0      760    core_clk    ``u_plane_0.u_win.square_x[8]``           ``u_pred.swath_word[21]``
+1      761    core_clk    ``u_plane_0.u_win.previous_bottom[4]``    ``u_plane_0.u_win.previous_middle[4]``
+2      760    core_clk    ``u_plane_0.u_win.previous_middle[2]``    ``u_plane_0.u_win.laplacian_column[12]``
+3      761    core_clk    ``u_plane_0.u_line.row_middle[17]``       ``u_plane_0.u_line.row_middle[22]``
+4      760    core_clk    ``u_plane_0.u_win.window_laplacian[12]``  ``u_plane_1.u_win.square_x[12]``
+5      761    core_clk    ``u_plane_1.u_win.square_y[15]``          ``u_plane_1.u_win.square_y[14]``
+6      761    core_clk    ``u_plane_1.u_win.square_x[55]``          ``u_plane_1.u_win.square_y[50]``
+7      24     motion_clk  ``u_motion_reset.first_stage``            ``u_z.z_command[10]``
+=====  =====  ==========  ========================================  ========================================
+
+Every chain holds the flops of one clock only, so no chain needs a lockup
+latch. The first stage of a synchronizer never ends a chain.
+
+6.2 Modes
+---------
+
+The following table gives the values of the mode inputs. They must be static
+while either clock runs.
+
+==========  ===========  =============  ==============================================
+Mode        ``scan_en``  ``test_mode``  Clocks
+==========  ===========  =============  ==============================================
+Function    0            0              ``core_clk`` 137 MHz, ``motion_clk`` 50 MHz
+Shift       1            1              Both 25 MHz
+Capture     0            1              As the tester gives them
+==========  ===========  =============  ==============================================
+
+``test_mode`` opens every clock gate and takes both resets straight from
+their ports. In shift and capture the tester must therefore release the
+resets away from the clock edges, because no removal check covers them.
+Sign-off times the function and shift modes only. The layout's own
+constraints leave ``scan_en`` and ``test_mode`` free at the function clocks,
+so capture paths were timed and repaired during layout, but they were not
+signed off.
+
+7. Resets
+=========
+
+Both resets are active low and asynchronous, and each domain releases its
+own through a two-flop synchronizer in function mode. The following table
+gives the least length of each reset pulse, four cycles of the slower clock.
+
+================  ===============  ===============
+Reset             Function mode    Shift mode
+================  ===============  ===============
+``core_rst_n``    80 ns            160 ns
+``motion_rst_n``  80 ns            160 ns
+================  ===============  ===============
+
+The constraints allow each assertion one core period (7.299 ns) from the
+port to every register that it clears. The following table gives what a reset of one domain alone does at
+the ports.
+
+================  ===============================================================
+Reset alone       Effect at the ports
+================  ===============================================================
+``core_rst_n``    ``tag_valid`` falls and a record in progress is cut. Pixel
+                  beats are ignored up to edge 259 of ``core_clk`` after the
+                  release, and the beat at edge 260 is the first taken. The z
+                  outputs hold. A command whose request has not reached the
+                  motion domain is lost.
+``motion_rst_n``  ``z_command`` and ``z_valid`` are low and a command in flight
+                  is dropped. The core domain goes on, and commands that it
+                  issues while it sees the motion reset are dropped and counted
+                  in ``DROPPED_COMMANDS``. A command issued from edge 3 of
+                  ``core_clk`` after the release is delivered.
+================  ===============================================================
+
+The resets may be asserted together or alone, in any order and from any
+state. The top must keep the following order:
+
+* The east neighbor's tag receiver is reset by ``core_rst_n``, the same
+  signal as this block, because a core reset cuts a record.
+* The sensor readout sends no pixel line or packet before edge 260 of
+  ``core_clk`` after the release of ``core_rst_n``.
+* The focus servo ignores ``z_valid`` while ``motion_rst_n`` is low.
+
+8. Estimates and Open Points
+============================
+
+The following figures are estimates:
+
+* The drop along the TopMetal1 straps (section 5.2) is a hand calculation of
+  the floorplan document, for a power above the measured one.
+* The measured static drop rests on the sign-off's power at the typical
+  corner and on the SRAMs' abstract views, which carry no internal grid.
+* The parasitics at the slow and fast corners scale the flow's nominal
+  extraction rules by 12%, in place of the kit's corner rule sets.
+* The fast corner pairs cells at -40 C with SRAMs at -55 C.
+
+The following points were not checked:
+
+* Capture mode timing at sign-off (section 6.2).
+* Reset release in shift and capture mode, which has no removal check.
+* The hold arcs of the timing models at the input ports. The check compares
+  the early clock-to-output and the input setup only.
+* Antennas on nets that cross the block's edge, because the abstract has no
+  antenna values. The top must check them in its own GDS.
+* Metal density, since the block's metal fill comes at the top level.
