@@ -94,6 +94,40 @@ Counters                  All six read at the end of every run, after every expe
                           command lost in flight at each motion reset may go uncounted.
 ========================  =========================================================================
 
+The project's own bench build (``make bench``) also checks the RTL's
+internals through hierarchical references. They are compiled only when
+``RTL_CHECKS`` is defined, which the file ``tb/models/rtl_checks.v`` does in
+that build alone. Sign-off, the gate-level simulations and the workload check
+never read that file. Their netlists have no RTL hierarchy, and sign-off fails
+a bench that reaches inside the design, so the checks must stay out of those
+builds. Each check is judged at the falling edge of ``core_clk``, from the
+edge after the one that releases the synchronized core reset. The following
+table lists them.
+
+===================  ================================================================================
+Item                 Check
+===================  ================================================================================
+Plane clocks         Each plane's gated clock runs on exactly the edges for which a line was active,
+                     a beat was at the plane's input or in a line buffer or accumulator stage, a sum
+                     access was pending, or an abort had to clear the stages.
+Fit clock            Runs on exactly the edges for which a segment or an abort arrived, a stage held
+                     a segment or a patch mean, or a divide was within its seven cycles. The bench
+                     counts the seven cycles from each divider start itself and does not read the
+                     divider's ``busy``.
+Predictor clock      Runs on exactly the edges for which a patch set, a result or a tile read
+                     arrived, the memory clear was running, an update or a tile read was in
+                     progress, or a macro access was pending.
+Register clock       Runs on exactly the edges for which a decoded write to a writable register was
+                     pending.
+Test mode            Every gated clock runs on every edge while ``test_mode`` is high.
+Divider free         A segment with a vertex never finds the divider busy. The RTL holds the same
+                     assertion, which sign-off does not read.
+Beat order           Beats reach the planes in line order. Beat 0 starts a new line or a new patch,
+                     and every other beat follows the previous beat of its line.
+Sum reads            Reads of a plane's sum macro come at least seven cycles apart, because segments
+                     close at least seven beats apart.
+===================  ================================================================================
+
 4. Outcomes Left Open
 =====================
 
@@ -135,7 +169,11 @@ Run                                            Content                          
                                                field. Full patch sets written right after line 15 at
                                                minimum blanking, and between lines 0 and 1. Least
                                                weight 0 with a flat patch, weight above any sum.
-``+test=framing +seed=3``                      Idle cycles inside lines. Short line 7 with packets        6, 11, 14,    0.4 s
+                                               ``test_mode`` high at full rate with ``scan_en`` low:
+                                               tap reads and a bad packet that carry other data, and
+                                               one patch.
+``+test=framing +seed=3``                      Idle cycles inside lines. Line 4 cut by a patch start in   6, 11, 14,    0.4 s
+                                               the cycle of a sum write. Short line 7 with packets
                                                after it, long line, missing line marker, patch start      18, 20
                                                after 15 lines, short line 15, seventeenth line,
                                                dropped lines cut short, a swath whose first patch is
@@ -173,8 +211,9 @@ Run                                            Content                          
 =============================================  =========================================================  ============  ======
 
 Rows 8, 9, 21 and 22 are covered by floorplan and layout checks, not by the
-bench. The assertion of row 1 that a segment never finds the divider busy lies
-inside the RTL, out of the bench's reach.
+bench. The rule of row 1 that a segment never finds the divider busy is held by
+an RTL assertion and by the checks of the project's own bench build (section
+3), not by the sign-off runs.
 
 6. Figures
 ==========
@@ -206,8 +245,9 @@ models ``RM_IHPSG13_1P_64x64_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
 ``RM_IHPSG13_1P_core_behavioral_bm_bist`` and
 ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal`` with ``FUNCTIONAL`` defined,
 the clock gate model ``tb/models/sg13g2_slgcp_1.v``, then ``tb/focus_model.sv``
-and ``tb/focus_est_tb.sv``. The bench files carry a time scale of 1 ns / 1 ps.
-The clock gate model holds its enable in a latch that is open while ``CLK`` is
+and ``tb/focus_est_tb.sv``. ``make bench`` also reads ``tb/models/rtl_checks.v``
+ahead of the RTL, which defines ``RTL_CHECKS``. The bench files carry a time
+scale of 1 ns / 1 ps. The clock gate model holds its enable in a latch that is open while ``CLK`` is
 low and gives ``GCLK = CLK & latched (GATE | SCE)``. It serves the project's own
 RTL simulations only.
 
@@ -233,50 +273,58 @@ the tag buffer, so under random back-pressure only the number of dropped
 records is exact, and the response order is checked exactly only after a full
 hold. Counter saturation is driven for ``BAD_PACKETS`` alone. A motion reset
 may excuse one uncounted lost command, so ``DROPPED_COMMANDS`` has a range in
-the motion reset runs. Scan shift, ``test_mode`` and clock periods other than
-the rated ones are not exercised, and clock gating is checked only through the
-function that it must not disturb.
+the motion reset runs. Scan shift and clock periods other than the rated ones
+are not exercised. ``test_mode`` is raised only in the config run, at full rate
+with ``scan_en`` low. Clock gating is checked directly only in the project's
+own bench build, and the sign-off runs see it only through the function that
+it must not disturb.
 
 10. Mutants
 ===========
 
-Five mutants of the sign-off draw survive the bench. None of them changes a
-port in function mode, where the bench holds ``scan_en`` and ``test_mode``
-low: each costs only power, or shows only in a scan test. The design is kept as
-it is. The following table lists them by their number in the draw.
+Five mutants of the sign-off draw survived the bench of run 07. Each changes
+a port only with ``test_mode`` high, or changes no port at all. The design is
+kept as it is, and each mutant has been given a test. Sign-off simulates every
+mutant on a flat netlist that keeps no RTL names, so only a test at the ports
+can catch one there. The ports show mutant 107 alone, in the test mode part of
+the config run. The checks of section 3 catch the other four in the project's
+own bench build. The following table lists the five by their number in the
+draw, with the test that sees each.
 
-=======  ======================  ==========================  ==========================================================
-Mutant   Place                   Change                      Why no port shows it
-=======  ======================  ==========================  ==========================================================
-10       ``divider.sv:113``      ``busy`` of the divider     The divider steps on after each divide, raises ``done``
-                                 never falls once the fit    every eight cycles and keeps the fit clock open. Every
-                                 clock has run               start reloads the step count, and the fit takes the
-                                                             quotient only seven cycles after its own start, for a
-                                                             record and for a patch mean alike. The RTL assertion that
-                                                             a segment never finds the divider busy fails in every run
-                                                             of ``make bench``, but sign-off reads the RTL without
-                                                             assertions.
-11       ``clock_gate.sv:12``    The clock gate of plane 1   Every register of the plane that keeps state between beats
-                                 is held open in function    loads only with a valid stage or an abort, and the stages
-                                 mode                        without an enable recompute their held inputs. Plane 1
-                                                             gives the same outputs on every edge and only draws more
-                                                             power. The gate follows its enable only with
-                                                             ``test_mode`` high, in a scan test.
-23       ``segment_acc.sv:176``  An abort in the cycle of a  The read word of the sum macro is used only at the close
-                                 sum write of plane 1 turns  of a segment whose own read came one edge earlier, so the
-                                 the cancelled write into a  extra read is always overwritten before any sum uses it.
+=======  ======================  ==========================  ============================================
+Mutant   Place                   Change                      Seen by
+=======  ======================  ==========================  ============================================
+10       ``divider.sv:113``      ``busy`` of the divider     Divider free, within the first patch of every
+                                 never falls once it has     run. The fit clock check fails too, once the
+                                 been set                    first patch has left the fit.
+11       ``clock_gate.sv:12``    Test enable of the plane 1  Plane clocks, in the first cycles after reset
+                                 gate inverted, so the gate  in every run
+                                 is open in function mode
+23       ``segment_acc.sv:176``  An abort in the cycle of a  Sum reads, at the cut of line 4 in the framing
+                                 sum write of plane 1 turns  run
+                                 the cancelled write into a
                                  read
-25       ``pixel_front.sv:74``   A line start that cuts an   The cut is a framing error, so the patch is abandoned and
-                                 active line passes one      the beats are dropped until the next patch start. The
-                                 extra beat to the planes,   extra beat closes no segment. It restarts the running sum
-                                 as beat 0 of the cut line   of segment 0, writes address 0 of the line buffers and may
-                                                             load the bank and the noise thresholds at line 2, and the
-                                                             next patch sets all of these again before it uses them.
-                                                             The line start keeps precedence in the line tracking, so
-                                                             a line cut at 255 beats stays short.
-107      ``packet_unit.sv:159``  The taps load on every      In function mode the configuration clock ticks only for a
-                                 edge of the configuration   write to a writable address, or in reset, where the reset
-                                 clock that finds a tap      holds the registers. The write condition is therefore
-                                 address                     already in the clock gate. Only ``test_mode``, which holds
-                                                             the gate open in a scan test, could show the change.
-=======  ======================  ==========================  ==========================================================
+25       ``pixel_front.sv:74``   A line start that cuts an   Beat order, at the cut of line 7 in the
+                                 active line passes one      framing run
+                                 extra beat to the planes,
+                                 as beat 0 of the cut line
+107      ``packet_unit.sv:159``  The taps load on every      The ports, in the test mode part of the config
+                                 edge of the register clock  run. A tap reads back the data of the read or
+                                 that finds a tap address    bad packet sent to its address.
+=======  ======================  ==========================  ============================================
+
+Mutants 10, 11, 23 and 25 still survive sign-off, because no port shows them.
+Mutant 10 keeps the fit clock open and raises ``done`` every eight cycles, but
+every start reloads the step count and the fit takes the quotient seven cycles
+after its own start, for a record and for a patch mean alike. Mutant 11 only
+costs power, because every register of a plane that keeps state between beats
+loads only with a valid stage or an abort, and the stages without an enable
+recompute their held inputs. With ``test_mode`` high the plane 1 gate follows
+its enable, which scan shift would show but a function run cannot. Mutant 23
+adds a read of the sum macro, and the read word is used only at the close of a
+segment whose own read came one edge earlier, so the extra word is always
+overwritten before any sum uses it. Mutant 25 passes a beat of a patch that
+the cut has already abandoned. The beat closes no segment. It restarts the
+running sum of segment 0, writes address 0 of the line buffers and may load
+the bank and the noise thresholds at line 2, and the next patch sets all of
+these again before it uses them.

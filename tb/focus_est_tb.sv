@@ -67,6 +67,7 @@ module focus_est_tb;
   logic [17:0] z_command;
   logic        z_valid;
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   focus_est dut (
     .core_clk          (core_clk),
@@ -74,7 +75,7 @@ module focus_est_tb;
     .core_rst_n        (core_rst_n),
     .motion_rst_n      (motion_rst_n),
     .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_in           (8'h00),
     .scan_out          (scan_out),
     .pixel_data        (pixel_data),
@@ -406,11 +407,12 @@ module focus_est_tb;
   logic [31:0] last_response;
   longint      last_response_cycle = 0;
 
-  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+  task automatic read_register(logic [7:0] address, output logic [31:0] data,
+                               input logic [31:0] field = 32'h0);
     int seen;
     int waited;
     seen = responses_seen;
-    send_packet(OP_READ, address, 32'h0);
+    send_packet(OP_READ, address, field);
     waited = 0;
     while (responses_seen == seen && waited < 3000) begin
       drive_idle(1);
@@ -421,9 +423,9 @@ module focus_est_tb;
     drive_idle(2);
   endtask
 
-  task automatic read_only(logic [7:0] address);
+  task automatic read_only(logic [7:0] address, logic [31:0] field = 32'h0);
     logic [31:0] data;
-    read_register(address, data);
+    read_register(address, data, field);
   endtask
 
   task automatic read_tile(int tile_number);
@@ -839,6 +841,138 @@ module focus_est_tb;
     end
   end
 
+`ifdef RTL_CHECKS
+  // ===========================================================================
+  // Checks on RTL internals
+  // ===========================================================================
+
+  localparam int    GATED_UNITS       = 6;
+  localparam int    DIVIDE_CYCLES     = 7;
+  localparam int    SEGMENT_BEATS_MIN = 7;
+  localparam string UNIT_NAMES [GATED_UNITS] = '{"plane 0", "plane 1", "plane 2", "fit", "predictor",
+                                                "configuration"};
+
+  int                   unit_ticks [GATED_UNITS];
+  bit [GATED_UNITS-1:0] unit_due;
+  bit                   internal_ready = 1'b0;
+  int                   divide_left = 0;
+  bit                   beat_seen = 1'b0;
+  logic [7:0]           beat_last_index;
+  logic [3:0]           beat_last_line;
+  logic                 beat_last_bank;
+  longint               sum_read_cycle [PLANES];
+
+  always @(posedge dut.u_plane_0.plane_clk) unit_ticks[0]++;
+  always @(posedge dut.u_plane_1.plane_clk) unit_ticks[1]++;
+  always @(posedge dut.u_plane_2.plane_clk) unit_ticks[2]++;
+  always @(posedge dut.u_fit.gated_clk)     unit_ticks[3]++;
+  always @(posedge dut.u_pred.gated_clk)    unit_ticks[4]++;
+  always @(posedge dut.u_packet.config_clk) unit_ticks[5]++;
+
+  // Stages of one plane that hold a valid beat or a macro access
+  `define PLANE_STAGES(plane) {plane.u_line.read_valid, plane.u_line.fetch_valid, plane.u_line.row_valid, \
+                               plane.u_acc.gradient_valid, plane.u_acc.square_valid, plane.u_acc.energy_valid, \
+                               plane.u_acc.close_valid, plane.u_acc.sums_enable}
+
+  // An abort also opens a plane for the edge that clears its stages
+  function automatic bit plane_work(logic [7:0] stages);
+    return (dut.line_active | dut.beat_valid | dut.patch_abort | (|stages)) === 1'b1;
+  endfunction
+
+  function automatic bit fit_work(bit dividing);
+    return dividing || (dut.u_fit.final_valid | dut.u_fit.patch_abort | dut.u_fit.input_valid
+                        | dut.u_fit.metric_valid | dut.u_fit.shape_valid | dut.u_fit.vertex_valid
+                        | dut.u_fit.wait_valid | dut.u_fit.record_valid | dut.u_fit.sums_final
+                        | dut.u_fit.mean_valid | dut.u_fit.mean_pending | dut.u_fit.result_valid) === 1'b1;
+  endfunction
+
+  // Requests, the memory clear, an update, a tile read or a macro access
+  function automatic bit predictor_work();
+    return (dut.u_pred.set_load | dut.u_pred.result_valid | dut.u_pred.tile_read_request
+            | ~dut.u_pred.clear_done | dut.u_pred.update_active | dut.u_pred.read_pending
+            | dut.u_pred.read_memory | dut.u_pred.read_output | dut.u_pred.read_capture
+            | dut.u_pred.tile_read_valid | dut.u_pred.height_enable[0] | dut.u_pred.height_enable[1]
+            | dut.u_pred.swath_enable) === 1'b1;
+  endfunction
+
+  // Beats reach the planes in line order
+  function automatic void check_beat_order();
+    if (dut.beat_valid !== 1'b1) return;
+    if (dut.beat_index == 8'd0) begin
+      if (beat_seen && dut.beat_line == beat_last_line && dut.beat_bank == beat_last_bank)
+        fail($sformatf("beat 0 of line %0d reached the planes again after beat %0d", dut.beat_line,
+                       beat_last_index));
+    end else if (!beat_seen || dut.beat_index != beat_last_index + 8'd1 || dut.beat_line != beat_last_line
+                 || dut.beat_bank != beat_last_bank) begin
+      fail($sformatf("beat %0d of line %0d reached the planes after beat %0d of line %0d", dut.beat_index,
+                     dut.beat_line, beat_last_index, beat_last_line));
+    end
+    beat_seen       = 1'b1;
+    beat_last_index = dut.beat_index;
+    beat_last_line  = dut.beat_line;
+    beat_last_bank  = dut.beat_bank;
+  endfunction
+
+  // Segments close at least seven beats apart, so do the reads of their sums
+  function automatic void check_sum_read(int plane, logic enable, logic write);
+    if (enable !== 1'b1 || write !== 1'b0) return;
+    if (cycle - sum_read_cycle[plane] < SEGMENT_BEATS_MIN)
+      fail($sformatf("plane %0d read its sums %0d cycles after the previous read", plane,
+                     cycle - sum_read_cycle[plane]));
+    sum_read_cycle[plane] = cycle;
+  endfunction
+
+  // Each falling edge judges the rising edge before it against the work seen
+  // at the falling edge before that, which the gate's latch held.
+  always @(negedge core_clk) begin
+    bit [GATED_UNITS-1:0] work;
+    bit                   dividing;
+    bit                   in_reset;
+
+    in_reset = core_rst_n !== 1'b1 || dut.core_reset_n !== 1'b1;
+    dividing = divide_left > 0;
+    if (dividing) divide_left--;
+    if (dut.u_fit.u_divider.start === 1'b1) divide_left = DIVIDE_CYCLES;
+
+    work[0] = plane_work(`PLANE_STAGES(dut.u_plane_0));
+    work[1] = plane_work(`PLANE_STAGES(dut.u_plane_1));
+    work[2] = plane_work(`PLANE_STAGES(dut.u_plane_2));
+    work[3] = fit_work(dividing);
+    work[4] = predictor_work();
+    work[5] = dut.u_packet.config_write === 1'b1;
+
+    if (internal_ready && !in_reset && core_reset_acted) begin
+      for (int unit = 0; unit < GATED_UNITS; unit++) begin
+        if (unit_due[unit] && unit_ticks[unit] == 0)
+          fail($sformatf("%s clock stopped while due", UNIT_NAMES[unit]));
+        if (!unit_due[unit] && unit_ticks[unit] > 0)
+          fail($sformatf("%s clock ran with no work", UNIT_NAMES[unit]));
+      end
+
+      if (dut.u_fit.vertex_start === 1'b1 && dut.u_fit.divide_busy !== 1'b0)
+        fail($sformatf("segment %0d found the divider busy", dut.u_fit.vertex_segment));
+
+      check_beat_order();
+      check_sum_read(0, dut.u_plane_0.u_acc.sums_enable, dut.u_plane_0.u_acc.sums_write);
+      check_sum_read(1, dut.u_plane_1.u_acc.sums_enable, dut.u_plane_1.u_acc.sums_write);
+      check_sum_read(2, dut.u_plane_2.u_acc.sums_enable, dut.u_plane_2.u_acc.sums_write);
+    end
+
+    if (in_reset) begin
+      beat_seen   = 1'b0;
+      divide_left = 0;
+      foreach (sum_read_cycle[plane]) sum_read_cycle[plane] = -SEGMENT_BEATS_MIN;
+    end
+
+    // Test mode holds every gate open
+    foreach (unit_ticks[unit]) unit_ticks[unit] = 0;
+    unit_due       = work | {GATED_UNITS{test_mode === 1'b1}};
+    internal_ready = !in_reset;
+  end
+
+  `undef PLANE_STAGES
+`endif
+
   // ===========================================================================
   // Run control
   // ===========================================================================
@@ -933,6 +1067,7 @@ module focus_est_tb;
     logic [7:0] writable [$] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h20};
     logic [7:0] read_only_addresses [$] = '{8'h00, 8'h01, 8'h03, 8'h06, 8'h07, 8'h16, 8'h21, 8'h22, 8'h30,
                                             8'hFF};
+    logic [31:0] tap_values [MAX_TAPS];
 
     start_run();
 
@@ -987,8 +1122,27 @@ module focus_est_tb;
     make_texture(0);
     send_patch();
 
+    // Test mode at full rate. Every gate is open, so a read or a bad packet
+    // that names a tap must still leave the tap alone.
     settle();
-    for (int t = 200; t < 206; t++) read_tile(t);
+    step();
+    test_mode = 1'b1;
+    for (int i = 0; i < ref_model.taps_count; i++) begin
+      tap_values[i] = 32'($urandom_range(1, 4095));
+      write_register(8'(int'(REG_TAP_BASE) + i), tap_values[i]);
+    end
+    for (int i = 0; i < ref_model.taps_count; i++) begin
+      read_only(8'(int'(REG_TAP_BASE) + i), ~tap_values[i]);
+      send_corrupt(CORRUPT_CHECK, OP_WRITE, 8'(int'(REG_TAP_BASE) + i), ~tap_values[i]);
+      read_only(8'(int'(REG_TAP_BASE) + i));
+    end
+    make_texture(0);
+    send_patch();
+    settle();
+    step();
+    test_mode = 1'b0;
+
+    for (int t = 200; t < 207; t++) read_tile(t);
     check_counters();
   endtask
 
@@ -1002,6 +1156,11 @@ module focus_est_tb;
     // Gaps inside lines
     make_texture();
     send_patch(20, 3);
+
+    // Line 4 cut after beat 14, so that the abort meets the sum write of segment 0
+    make_texture();
+    send_lines(0, 3);
+    send_line(4, 0, 14);
 
     // Short line 7, then packets
     make_texture();
