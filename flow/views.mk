@@ -37,6 +37,10 @@ $(addprefix views-,$(VIEW_LEVELS)): views-%: $$(call level_views,$$*) \
 
 LAYOUT_RESULTS += views
 
+# make signoff builds the views too, so that they and their checks come from
+# the same layouts as the sign-off
+SIGNOFF_CHECKS += views integration-figures
+
 #------------------------------------------------------------------------------
 # Stamps
 #------------------------------------------------------------------------------
