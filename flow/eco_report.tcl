@@ -16,8 +16,8 @@ foreach corner {slow fast} {
 }
 
 # Setup at slow, hold at fast
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
+report_checks -path_delay max -corner slow -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -digits 3
+report_checks -path_delay min -corner fast -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -digits 3
 report_tns
 set setup [worst_slack -max -corner slow]
 set hold  [worst_slack -min -corner fast]
