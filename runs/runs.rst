@@ -5,13 +5,15 @@ Focus Estimator Runs
 1. Table of Runs
 ================
 
-The following table lists the runs that decided something. Timing is at the
-slow corner (1.08 V, 125 C) with 5% derates. Placement figures are read with
-ideal clocks, routed figures from the flow's own extraction, and sign-off
-figures from the sign-off command. Overflow is the count of global-route
-edges over the reduced capacity that the router aims at; no edge ran out of
-tracks in any run. DRC counts the router's markers and, where given, the
-kit's deck. Area is the standard-cell area of the stage.
+The following table lists the runs that decided something, one row for each
+level that a run laid out. Timing is at the slow corner (1.08 V, 125 C) for
+setup and at the fast corner for hold, with 5% derates. Placement figures are
+read with ideal clocks, the ECO stage's from the flow's own extraction, and
+sign-off figures from the sign-off command. Overflow is the count of entries
+in the global router's congestion report, edges over the reduced capacity
+that the router aims at; no edge ran out of tracks in any run. DRC counts the
+router's markers and, where given, the kit's deck. Area is the standard-cell
+area of the stage. Two dots mark a figure that the run did not measure.
 
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 Run     Level and change              Stage reached    WNS ns    TNS ns    Hold ns   Overflow    DRC          Area um2
@@ -24,9 +26,15 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 04      base, setup repair            detailed place   +0.507    0.000     ..        ..          ..           724,947
 05      base, sign-off                sign-off         +0.238    0.000     +0.067    ..          0, deck 0    771,270
 06      narrowed, first layout        sign-off slack   -0.105    -0.105    +0.037    ..          0            ..
-07      base, ECO stage               route, ECO       +0.48     0.00      +0.10     1,633       0            ..
-07      narrowed, ECO stage           route, ECO       +0.62     0.00      +0.10     3,846       0            729,744
-08      base, full sign-off           sign-off         +0.468    0.000     +0.047    ..          0, deck 0    768,440
+06      base, ECO stage               route, ECO       +0.48     0.00      +0.10     1,633       0            ..
+06      narrowed, ECO stage           route, ECO       +0.62     0.00      +0.10     3,846       0            729,744
+07      base, full sign-off           sign-off         +0.468    0.000     +0.047    ..          0, deck 0    768,440
+07      narrowed, full sign-off       sign-off         +0.499    0.000     +0.075    ..          0, deck 0    763,496
+08      bench, mutant tests           bench            ..        ..        ..        ..          ..           ..
+09      base, ECO on extraction       sign-off         +0.302    0.000     +0.131    1,289       0, deck 0    777,759
+09      narrowed, ECO on extraction   sign-off         +0.294    0.000     +0.113    2,974       0, deck 0    773,874
+10      base, clean rebuild           release          +0.302    0.000     +0.131    1,289       0, deck 0    777,759
+10      narrowed, clean rebuild       release          +0.294    0.000     +0.113    2,974       0, deck 0    773,874
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -44,4 +52,7 @@ Record                                   Decision
 ``05_first_signoff.rst``                 Capacitance margin at global route
 ``06_narrowed_eco.rst``                  ECO stage and frozen logic in the narrowed flow
 ``07_full_signoff.rst``                  Full sign-off of both outlines
+``08_mutant_tests.rst``                  Bench checks for the surviving mutants
+``09_eco_extraction.rst``                ECO on the layout's extraction, and correlation
+``10_clean_signoff.rst``                 Clean rebuild by one command, release 1.0
 =======================================  ==================================================
