@@ -102,7 +102,8 @@ on the final DEFs.
 
 The final netlist runs the testbench's workload run (``+test=workload
 +seed=1`` of ``design.json``) with no delays, the cells and SRAMs taken from
-the kit's models and ``scan_en`` and ``test_mode`` tied low by the testbench.
+the kit's models, ``scan_en`` tied low and ``test_mode`` held low (the
+testbench raises it only in its configuration run).
 It must end with ``BENCH PASS``, and its figures ``pixels_per_cycle`` and
 ``patch_latency_cycles`` must meet the bounds of the ``[[goal]]`` tables in
 ``signoff/LEVEL.limits.toml``.

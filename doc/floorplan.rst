@@ -238,7 +238,7 @@ drop is I R L^2 / 8. The block therefore stays under 1.1% when the top level
 feeds each strap at the north and south edges, and far below that when its
 TopMetal2 straps cross the block at 200 um or less. A feed at one end only
 would drop 4.2% and must not be used. These figures are estimates. The
-sign-off of run 07 measured a static drop of 0.12% on the base and 0.15% on
+sign-off of run 10 measured a static drop of 0.12% on the base and 0.16% on
 the narrowed revision, with every TopMetal1 block pin fed.
 
 7. Clock Tree
@@ -295,8 +295,8 @@ The layout flow runs with ``make layout`` and the floorplan and scan check
 with ``make check-floorplan``, which holds each placed revision to sections 2
 to 8 (``scripts/check_floorplan.tcl``). Timing is at the slow corner with 5%
 derates, by the function mode constraints, and clock figures include the
-derates. The figures are those of the layouts signed off in run 07
-(``runs/07_full_signoff.rst``). The following table gives them.
+derates. The figures are those of the layouts signed off in run 10
+(``runs/10_clean_signoff.rst``). The following table gives them.
 
 =============================================  ==================  ==================
 Figure                                         Base                Narrowed
@@ -308,16 +308,16 @@ Detailed placement, west and east density      52.6%, 49.9%        59.2%, 59.7%
 Global placement, setup WNS / TNS (ns)         -0.74 / -8.68       -1.27 / -19.96
 Detailed placement, setup WNS / TNS (ns)       +0.51 / 0.00        +0.65 / 0.00
 Congestion at detailed placement, edges        848                 3176
-Routed, core clock insertion, slow (ns)        1.83 to 2.56        1.74 to 2.25
-Routed, core clock skew, slow / fast (ns)      0.72 / 0.47         0.52 / 0.39
-Routed, setup WNS / TNS (ns)                   +0.20 / 0.00        -0.13 / -0.13
-Routed, hold WNS (ns)                          +0.10               +0.04
-After the ECO, setup WNS / TNS (ns)            +0.48 / 0.00        +0.62 / 0.00
-After the ECO, hold WNS (ns)                   +0.10               +0.10
+Routed, setup WNS / TNS (ns)                   +0.27 / 0.00        -0.04 / -0.04
+Routed, hold WNS (ns)                          +0.04               +0.04
+After the ECO, setup WNS / TNS (ns)            +0.268 / 0.00       +0.218 / 0.00
+After the ECO, hold WNS (ns)                   +0.125              +0.125
+Final, core clock insertion, slow (ns)         2.02 to 2.48        1.93 to 2.19
+Final, core clock skew, slow / fast (ns)       0.46 / 0.20         0.26 / 0.15
 Router violations, antenna violations          0, 0                0, 0
-Signal wire length (m)                         2.87                3.18
-Sign-off, worst setup and hold slack (ns)      +0.468, +0.047      +0.499, +0.075
-Sign-off, mean clock latency and skew (ns)     1.99, 0.43          1.87, 0.25
+Signal wire length (m)                         2.89                3.19
+Sign-off, worst setup and hold slack (ns)      +0.302, +0.131      +0.294, +0.113
+Sign-off, mean clock latency and skew (ns)     1.99, 0.43          1.87, 0.24
 =============================================  ==================  ==================
 
 Placement timing is read with ideal clocks and estimated wires. Detailed
@@ -329,11 +329,13 @@ global placement timing is read after a repair of slew and fanout in the
 report's own session. Congestion is the count of gcell edges over the reduced
 capacity that global routing aims at (0.65 of Metal2, 0.5 of Metal3 and 0.15
 above). No edge ran out of tracks, so the channel mouths needed no soft
-blockages. The routed rows are read after detailed routing, and the ECO rows
-after the ECO stage, which repairs timing and loads on the routed database
-before the fill. Both are timed on estimated wires, because the flow's own
-extraction does not reach its timing. The router violations and the wire
-length are those of the final layout after the ECO stage. The sign-off rows
-come from the full sign-off of run 07, which passed on both revisions with
-its power, IR drop, DRC and LVS checks included. Section 6.2 gives its static
+blockages. The routed rows are read after detailed routing with the flow SDC,
+and the ECO rows after the ECO stage, which repairs timing and loads on the
+routed database before the fill, in the function mode. Both are timed on the
+layout's own extraction at slow and fast (resistance and capacitance scaled by
+1.12 and 0.88). The final clock rows come from the own clock check, whose
+insertion includes the 5% derates. The router violations and the wire length
+are those of the final layout. The sign-off rows come from the release
+sign-off of run 10, which passed on both revisions with its power, IR drop,
+DRC and LVS checks included. Section 6.2 gives its static
 IR drop.

@@ -81,15 +81,15 @@ same SPEF: its ports against the netlist, an arc at every port except
 clock-to-output (late and early) and input setup of one port group, to
 within 0.02 ns. The groups are ``tag_data`` and ``pixel_data`` in ``func``,
 and ``scan_out[6:0]`` and ``scan_in[6:0]`` in ``shift``. The following table
-gives the results of ``make views`` on the final layouts, model against flat
-layout, which agree to within 4 ps.
+gives the results of ``make views`` on the final layouts of run 10, model
+against flat layout, which agree to within 4 ps.
 
 =====================================  ==========  ==========  ==========  ==========
 Figure (ns)                            Base func   Base shift  Narr. func  Narr. shift
 =====================================  ==========  ==========  ==========  ==========
-Clock-to-output, late, slow            3.696       4.473       4.176       5.383
-Clock-to-output, early, fast           1.228       1.135       1.117       1.074
-Input setup, slow                      0.007       -0.071      -0.304      -0.089
+Clock-to-output, late, slow            3.962       4.454       3.438       5.375
+Clock-to-output, early, fast           1.333       1.115       1.109       1.075
+Input setup, slow                      0.003       -0.062      -0.297      0.177
 =====================================  ==========  ==========  ==========  ==========
 
 The abstract check reads the LEF against the kit's technology LEF with the
@@ -164,25 +164,25 @@ Both clocks enter on the north edge. The following table gives the insertion
 delay from the clock port to the clock pins of the flip-flops and the 18 SRAM
 clock pins (5,342 pins on ``core_clk``, 24 on ``motion_clk``). The figures
 count from an ideal edge at the port, without a driver and without derates,
-on the final layout with the parasitics of the flow's extraction, and come
-from ``make integration-figures``.
+on the final layouts of run 10 with the parasitics of the flow's extraction,
+and come from ``make integration-figures``.
 
 ==========  ======  =====================  =====================
 Clock       Corner  Base (ns)              Narrowed (ns)
                     earliest/latest/mean   earliest/latest/mean
 ==========  ======  =====================  =====================
-core_clk    slow    1.825 / 2.259 / 1.955  1.748 / 2.001 / 1.831
-core_clk    typ     1.183 / 1.451 / 1.265  1.114 / 1.300 / 1.180
-core_clk    fast    0.787 / 0.965 / 0.846  0.721 / 0.872 / 0.785
-motion_clk  slow    0.485 / 0.490 / 0.488  0.546 / 0.550 / 0.547
-motion_clk  typ     0.318 / 0.321 / 0.320  0.355 / 0.358 / 0.356
-motion_clk  fast    0.218 / 0.220 / 0.219  0.242 / 0.244 / 0.242
+core_clk    slow    1.832 / 2.269 / 1.949  1.748 / 1.997 / 1.829
+core_clk    typ     1.178 / 1.459 / 1.261  1.113 / 1.298 / 1.179
+core_clk    fast    0.782 / 0.970 / 0.844  0.723 / 0.866 / 0.784
+motion_clk  slow    0.482 / 0.487 / 0.485  0.549 / 0.553 / 0.551
+motion_clk  typ     0.316 / 0.320 / 0.318  0.358 / 0.360 / 0.359
+motion_clk  fast    0.216 / 0.219 / 0.218  0.243 / 0.245 / 0.244
 ==========  ======  =====================  =====================
 
 The port budgets of section 4.2 count from the register nearest the mean
 arrival, so the neighbors balance their own trees to the mean of this table.
 The clock tree paths of the timing models give the same latest arrival at an
-ideal edge (2.259 ns at the slow corner of the base).
+ideal edge (2.269 ns at the slow corner of the base).
 
 4.2 Port Budgets
 ----------------
@@ -225,7 +225,7 @@ broke rule M1.b, so only fill cells fill the rows.
 5.2 Static Drop
 ---------------
 
-Run 07 (Full Sign-off of Both Outlines) measured the static drop below with
+Run 10 (Clean Rebuild and Release of Both Outlines) measured the static drop below with
 the whole length of every TopMetal1 pin held at the supply. It covers the
 rails, the via stacks and the Metal5 straps over the SRAMs, but not the
 drop along the TopMetal1 straps themselves.
@@ -233,13 +233,13 @@ drop along the TopMetal1 straps themselves.
 ======  ========================  ========================
 Rail    Base                      Narrowed
 ======  ========================  ========================
-VDD     1.49 mV (0.12%)           1.84 mV (0.15%)
+VDD     1.49 mV (0.12%)           1.88 mV (0.16%)
 VSS     0.99 mV (0.08%)           1.56 mV (0.13%)
 ======  ========================  ========================
 
 The drop along a strap depends on how the top feeds it. The floorplan
 document (section 6.2) estimates it for 180 mW over the core, which is more
-than the 98.5 mW of run 07. The following table gives the estimate and the
+than the 98.6 mW of run 10. The following table gives the estimate and the
 share of the 3% per rail that is left to the top level's grid, since the
 drops add.
 
@@ -253,7 +253,7 @@ One end only                                    4.2%            none, not allowe
 
 Every strap must therefore be fed at both ends, or crossed by TopMetal2
 straps of the same net at a pitch of 200 um or less. The shares above count
-the block's measured drop at 0.15%, the worst rail of both revisions.
+the block's measured drop at 0.16%, the worst rail of both revisions.
 
 6. Test
 =======
