@@ -127,7 +127,26 @@ register nearest the mean clock arrival.
                                 -0.0897    0.8426   library hold time
                                            0.1129   slack (MET)
 
-5. Notes
+5. SRAM Paths
+=============
+
+The following table gives the worst slack by class of the SRAM paths, from
+``make report-sram`` run afterwards in the same build folder (the flow's
+extraction and the kit's Liberty, one corner a session), at the corner where
+each is thinnest. Hold into the SRAM data inputs, 0.030 ns in run 07, is now
+0.145 ns on the base.
+
+==================================  ======  ==============  ==============
+Class                               Corner  Base (ns)       Narrowed (ns)
+==================================  ======  ==============  ==============
+Address into the SRAMs, hold        fast    +0.128          +0.139
+Data into the SRAMs, hold           fast    +0.145          +0.125
+Control into the SRAMs, hold        fast    +0.125          +0.135
+Control into the SRAMs, setup       slow    +3.544          +2.944
+Read word into its register, setup  slow    +0.273          +0.265
+==================================  ======  ==============  ==============
+
+6. Notes
 ========
 
 The IR drop is fed over all the block's TopMetal1 pins, as sign-off does
