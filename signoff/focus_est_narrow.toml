@@ -11,6 +11,25 @@ synth = "build/synth/focus_est.v"
 def   = "build/focus_est_narrow/final.def"
 gds   = "build/focus_est_narrow/final.gds"
 
+# Corners
+# The kit's standard-cell and SRAM Liberty, the files that the layout flow
+# reads at each corner. The kit's SRAM views of the fast corner are given at
+# -55 C, the nearest that it ships to the cells' -40 C.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Modes
 [[mode]]
 name = "func"
@@ -23,15 +42,19 @@ sdc  = ["sdc/shift.sdc"]
 # Kit macros
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Scan
 [[inserted]]
@@ -69,7 +92,10 @@ reason = "asynchronous motion reset, released through its synchronizers in both 
 # The narrowed revision re-places the base's scan-inserted netlist. The base's
 # DEF after scan stitching holds that netlist and the base pins, so the check
 # also holds every edge's pin order to the base.
+# Spare cells are added after that point in both outlines, each level
+# siting its own clusters over its own placement.
 [frozen]
 start  = "build/focus_est/scan_stitch.def"
 keep   = ["ports", "logic", "pin_order"]
-reason = "the narrowed outline is laid out from the frozen scan-inserted netlist of the base and keeps the base pins in their order on every edge; the exact positions of the west, north and south pins are compared by the project's pin check"
+except = ["spare_*"]
+reason = "the narrowed outline is laid out from the frozen scan-inserted netlist of the base and keeps the base pins in their order on every edge; the exact positions of the west, north and south pins are compared by the project's pin check. The spare cells (spare_*) are excepted because each outline places its own spare clusters after global placement, over its own logic, with inputs tied and outputs open, so they add no logic"
