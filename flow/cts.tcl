@@ -14,6 +14,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_fill_* sg13g2_decap_*}
 set block [ord::get_db_block]
 
+# The spare flip-flops are sinks of core_clk, and the tree builder stops on a
+# dont_touch sink, so they are free while the tree is built
+hold_spares 0
+
 # SRAM clock pins held aside
 # The tree builder puts macro clock pins on a shallow tree of their own,
 # which clocked the SRAMs a nanosecond before the flops. They are taken off
@@ -84,6 +88,7 @@ foreach {iterm net} $held {
 }
 puts "sram clock leaves: $count"
 detailed_placement
+hold_spares
 
 # Repair against the built tree
 # Port budgets count from the mean arrival at the registers, which the

@@ -1,30 +1,45 @@
 #==============================================================================
 # eco.tcl : timing and load repair on the routed database
 #==============================================================================
+#
+# Two steps, each in a session with one corner loaded, as sign-off times
+# them: with both corners in one session the port budgets, which count from
+# the mean clock arrival at the registers, take the slow corner's arrival at
+# the fast corner too, and fast-corner hold then reads up to 70 ps better
+# than alone (revision 1.1 record).
+#
+#   ECO_STEP=setup  route.odb      -> eco_setup.odb  loads and setup at slow
+#   ECO_STEP=hold   eco_setup.odb  -> eco.odb        hold at fast
+#
+# Each step reads the layout's own extraction at its corner (flow/extract.tcl),
+# repairs, legalizes the new cells in the sites that the decap cells left
+# free, and routes the changed nets again.
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
+set step $::env(ECO_STEP)
+set corner [dict get {setup slow hold fast} $step]
+set source_db [dict get {setup route hold eco_setup} $step]
+set target_db [dict get {setup eco_setup hold eco} $step]
 
-read_db $results/route.odb
-read_corners
+read_db $results/$source_db.odb
+read_corner $corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $rc_settings
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_fill_* sg13g2_decap_*}
+hold_spares
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Routed parasitics
-# The repairs work on the layout's own extraction at each corner, the one
-# that the clock check reads. Nets that a repair changes fall back to
-# estimates until they are routed and extracted again.
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/route_$corner.spef
-}
+# Nets that a repair changes fall back to estimates until they are routed
+# and extracted again.
+read_spef $results/${source_db}_$corner.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -37,16 +52,24 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 10
-repair_timing -setup -setup_margin 0.1 {*}$setup_repair_options
-repair_timing -hold -hold_margin 0.1
+# The hold step sees only the fast corner, and its buffers and moves took up
+# to 80 ps of slow-corner setup from paths that share their nets, so the
+# setup step leaves twice the usual margin
+if {$step eq "setup"} {
+  repair_design -cap_margin 15 -slew_margin 10
+  repair_timing -setup -setup_margin 0.2 {*}$setup_repair_options
+} else {
+  repair_timing -hold -hold_margin 0.1
+}
 detailed_placement
 
 # Nets of new or resized cells lose their wires and are routed again
 set touched {}
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr added [expr {![dict exists $before $name]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -61,11 +84,11 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco nets rerouted: [dict size $touched]"
+puts "eco $step: cells added $added, nets rerouted [dict size $touched]"
 global_route -end_incremental
 
-detailed_route -output_drc $results/eco_drc.rpt -verbose 0
-check_antennas -report_file $results/eco_antennas.rpt
+detailed_route -output_drc $results/${target_db}_drc.rpt -verbose 0
+check_antennas -report_file $results/${target_db}_antennas.rpt
 
-write_db  $results/eco.odb
-write_def $results/eco.def
+write_db  $results/$target_db.odb
+write_def $results/$target_db.def

@@ -8,7 +8,8 @@ set results $::env(RESULTS)
 
 read_db $results/eco.odb
 
-# Fill cells only: the kit's decap cells break rule M1.b
+# Fill cells in the sites left free; the decap cells were placed before the
+# detailed route (flow/route.tcl), which wired around them
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -37,6 +37,82 @@ if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "narrow"} {
   set setup_repair_options {-skip_pin_swap}
 }
 
+# Spare cells
+# Every cluster holds these kinds, named PREFIX cNN_KIND; the tie cells that
+# hold their inputs low are PREFIX cNN_tieN. The clusters are sited so that
+# every 40 um bin of placed cells lies within spare_reach um (Manhattan) of
+# one, and the own spare check holds every standard cell of the final layout
+# within spare_bound um of a cluster's centre, which allows for the bin and
+# for legalization.
+set spare_prefix     spare_
+set spare_reach      250.0
+set spare_bound      300.0
+set spare_kinds {
+  inv     sg13g2_inv_2
+  buf     sg13g2_buf_2
+  nand2   sg13g2_nand2_1
+  nor2    sg13g2_nor2_1
+  and2    sg13g2_and2_1
+  or2     sg13g2_or2_1
+  xor2    sg13g2_xor2_1
+  mux2    sg13g2_mux2_1
+  sdfrbp  sg13g2_sdfrbp_1
+  tiehi   sg13g2_tiehi
+  tielo   sg13g2_tielo
+}
+set spare_tie_cell   sg13g2_tielo
+set spare_tie_pin    L_LO
+set spare_tie_fanout 8
+set spare_flop_kinds {sdfrbp}
+
+proc spare_insts {} {
+  global spare_prefix
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Kind of a spare instance, from its name PREFIX cNN_KIND
+proc spare_kind {inst} {
+  global spare_prefix
+  if {![regexp "^${spare_prefix}c\\d+_(.+)\$" [$inst getName] -> kind]} {
+    return ""
+  }
+  return $kind
+}
+
+# dont_touch on every spare and its tie nets; with flops 0, the flip-flops
+# are left free for the tree builder
+proc hold_spares {{flops 1}} {
+  global spare_prefix spare_flop_kinds
+  set count 0
+  foreach inst [spare_insts] {
+    set flop [expr {[lsearch -exact $spare_flop_kinds [spare_kind $inst]] >= 0}]
+    $inst setDoNotTouch [expr {$flop ? $flops : 1}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match ${spare_prefix}* [$net getName]]} {
+        $net setDoNotTouch 1
+      }
+    }
+    incr count
+  }
+  puts "spares held: $count, flip-flops [expr {$flops ? {held} : {free}}]"
+  return $count
+}
+
+# Decoupling cells
+# Placed before detailed routing in the gaps of each row, largest first,
+# leaving decap_reserve of every gap and at least decap_min_free sites at
+# each of its ends free for the ECO's buffers
+set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
+set decap_reserve     0.5
+set decap_min_free    4
+
 # Global routing keeps room on the crowded lower layers for the detailed router
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

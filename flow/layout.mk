@@ -38,9 +38,10 @@ LAYOUT_ENV = RESULTS=$(BUILD)/$* OUTLINE=$(OUTLINE_$*) THREADS=$(LAYOUT_THREADS)
   NETLIST=$(NETLIST_$*) BASE_RESULTS=$(BASE_LAYOUT)
 
 # $(call layout_stage,STAGE): run one stage script on the level of the stem
+# $(call layout_stage,STAGE[,SETTINGS,LOG]): the same with extra settings and log name
 define layout_stage
 	@mkdir -p $(@D)
-	$(LAYOUT_ENV) $(PNR_RUN) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }
+	$(LAYOUT_ENV) $(2) $(PNR_RUN) flow/$(1).tcl > $(@D)/$(or $(3),$(1)).log 2>&1 || { tail -20 $(@D)/$(or $(3),$(1)).log; exit 1; }
 endef
 
 # $(call layout_report,STAGE): utilization, densities, timing and congestion
@@ -104,7 +105,13 @@ $(STAMPS)/layout-%-scan_stitch: $(BUILD)/%/place_global.odb $$(STITCH_INPUTS_$$*
 $(BUILD)/%/scan_stitch.odb: $(STAMPS)/layout-%-scan_stitch
 	$(call layout_stage,scan_stitch)
 
-$(STAMPS)/layout-%-place_detail: $(BUILD)/%/scan_stitch.odb FORCE
+$(STAMPS)/layout-%-spares: $(BUILD)/%/scan_stitch.odb FORCE
+	$(call content_stamp,flow/spares.tcl flow/kit.tcl $<,$(LAYOUT_WORDS))
+
+$(BUILD)/%/spares.odb: $(STAMPS)/layout-%-spares
+	$(call layout_stage,spares)
+
+$(STAMPS)/layout-%-place_detail: $(BUILD)/%/spares.odb FORCE
 	$(call content_stamp,flow/place_detail.tcl flow/kit.tcl flow/report.tcl $< $(LAYOUT_SDC) $(REPORT_SDC) sdc/common.sdc,$(LAYOUT_WORDS))
 
 $(BUILD)/%/place_detail.odb: $(STAMPS)/layout-%-place_detail
@@ -130,13 +137,28 @@ $(STAMPS)/layout-%-route_extract: $(BUILD)/%/route.odb FORCE
 $(BUILD)/%/route_slow.spef: $(STAMPS)/layout-%-route_extract
 	$(call layout_extract,route)
 
-$(STAMPS)/layout-%-eco: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/route_slow.spef $(BUILD)/$*/route_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+# ECO in two steps, one corner a session: loads and setup at slow on the
+# routed layout, then hold at fast on the result
+$(STAMPS)/layout-%-eco_setup: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef FORCE
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/route_slow.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco_setup.odb: $(STAMPS)/layout-%-eco_setup
+	$(call layout_stage,eco,ECO_STEP=setup,eco_setup)
+
+$(STAMPS)/layout-%-eco_setup_extract: $(BUILD)/%/eco_setup.odb FORCE
+	$(call content_stamp,flow/parasitics.tcl flow/extract.tcl flow/kit.tcl $(BUILD)/$*/eco_setup.def,$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco_setup_slow.spef: $(STAMPS)/layout-%-eco_setup_extract
+	$(call layout_extract,eco_setup)
+
+$(STAMPS)/layout-%-eco: $(BUILD)/%/eco_setup.odb $(BUILD)/%/eco_setup_slow.spef FORCE
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco.odb: $(STAMPS)/layout-%-eco
-	$(call layout_stage,eco)
+	$(call layout_stage,eco,ECO_STEP=hold,eco)
 
-# Slack of the repaired layout on its own extraction, in each sign-off mode
+# Slack of the repaired layout on its own extraction, in each sign-off mode,
+# one corner a session
 $(STAMPS)/layout-%-eco_extract: $(BUILD)/%/eco.odb FORCE
 	$(call content_stamp,flow/parasitics.tcl flow/extract.tcl flow/kit.tcl $(BUILD)/$*/eco.def,$(LAYOUT_WORDS))
 
@@ -147,12 +169,13 @@ $(STAMPS)/layout-%-eco_report: $(BUILD)/%/eco_slow.spef FORCE
 	$(call content_stamp,flow/eco_report.tcl flow/kit.tcl $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_slow.spef $(BUILD)/$*/eco_fast.spef sdc/func.sdc sdc/shift.sdc sdc/common.sdc,$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco_slack.txt: $(STAMPS)/layout-%-eco_report
-	for mode in func shift; do \
-	  $(LAYOUT_ENV) MODE=$$mode MODE_SDC=sdc/$$mode.sdc $(PNR_RUN) flow/eco_report.tcl > $(@D)/eco_report_$$mode.log 2>&1 \
-	    || { tail -20 $(@D)/eco_report_$$mode.log; exit 1; }; \
-	done
-	grep -h '^eco_slack ' $(@D)/eco_report_func.log $(@D)/eco_report_shift.log > $@.next
-	test $$(wc -l < $@.next) = 2 || { echo "eco_slack: a mode gave no slack line"; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+	  $(LAYOUT_ENV) MODE=$$mode CORNER=$$corner MODE_SDC=sdc/$$mode.sdc $(PNR_RUN) flow/eco_report.tcl \
+	    > $(@D)/eco_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/eco_report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	grep -h '^eco_slack ' $(foreach m,func shift,$(foreach c,slow fast,$(@D)/eco_report_$(m)_$(c).log)) > $@.next
+	test $$(wc -l < $@.next) = 4 || { echo "eco_slack: a mode or corner gave no slack line"; exit 1; }
 	mv $@.next $@
 	cat $@
 
@@ -169,11 +192,14 @@ $(BUILD)/%/final.odb: $(STAMPS)/layout-%-finish
 $(BUILD)/%/outline.csv $(BUILD)/%/macros.csv $(BUILD)/%/pins_west.txt $(BUILD)/%/pins_north.txt \
   $(BUILD)/%/pins_east.txt $(BUILD)/%/pins_south.txt: $(BUILD)/%/floorplan.odb ;
 $(BUILD)/%/scan.v $(BUILD)/%/scan_chains.csv $(BUILD)/%/scan_stitch.def: $(BUILD)/%/scan_stitch.odb ;
+$(BUILD)/%/spares.def: $(BUILD)/%/spares.odb ;
 $(BUILD)/%/place_detail.def $(BUILD)/%/place_detail.v: $(BUILD)/%/place_detail.odb ;
 $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 $(BUILD)/%/route_fast.spef: $(BUILD)/%/route_slow.spef ;
 $(BUILD)/%/eco_fast.spef: $(BUILD)/%/eco_slow.spef ;
+$(BUILD)/%/eco_setup_fast.spef: $(BUILD)/%/eco_setup_slow.spef ;
 $(BUILD)/%/route.def: $(BUILD)/%/route.odb ;
+$(BUILD)/%/eco_setup.def: $(BUILD)/%/eco_setup.odb ;
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 
 #------------------------------------------------------------------------------

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
 
-read_db $results/scan_stitch.odb
+read_db $results/spares.odb
 read_corner slow
 read_sdc $::env(SDC)
 source $rc_settings
@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Clock gates come from the RTL only, and the fill cells wait for routing
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_fill_* sg13g2_decap_*}
+hold_spares
 
 # A buffer on every switching port, then slew, capacitance and fanout
 buffer_ports -inputs -outputs

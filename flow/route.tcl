@@ -3,6 +3,7 @@
 #==============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
 
@@ -14,6 +15,7 @@ source $rc_settings
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_fill_* sg13g2_decap_*}
+hold_spares
 
 # Global route
 foreach {layer adjustment} $layer_adjustments {
@@ -40,6 +42,12 @@ global_route -start_incremental
 global_route -end_incremental
 report_worst_slack -max
 report_worst_slack -min
+
+# Decoupling cells, placed once the repairs are legal and wired around by the
+# detailed route
+place_decaps
+global_connect
+check_placement -verbose
 
 # Detailed route
 detailed_route -output_drc $results/route_drc.rpt -verbose 0
