@@ -8,13 +8,14 @@ Focus Estimator Own Checks
 The sign-off command judges both outlines, but it does not trace the scan
 chains, look for unknown outputs, hold the clock tree to its insertion and
 skew targets, compare the positions of the narrowed pins with the base, time
-the workload on the final netlists or show that the final GDS holds no
-TopMetal2. Six short checks of the project's own cover these. Each
-prints one PASS or FAIL line per item with its figure and exits non-zero on a
-FAIL. A missing file, a crash, a line that the check cannot read and a run
-that reaches its time limit are each a FAIL. ``make signoff`` runs every check
-after the layout, ``make checks`` runs them alone, and the results are written
-to ``build/checks/``. The following table lists the checks.
+the workload on the final netlists, show that the final GDS holds no
+TopMetal2 or hold the spare cells to their insertion. Seven short checks of
+the project's own cover these. Each prints one PASS or FAIL line per item with
+its figure and exits non-zero on a FAIL. A missing file, a crash, a line that
+the check cannot read and a run that reaches its time limit are each a FAIL.
+``make signoff`` runs every check after the layout, ``make checks`` runs them
+alone, and the results are written to ``build/checks/``. The following table
+lists the checks.
 
 ==============  ====================  ===================================================  ==============================
 Check           Make target           Measures                                             Limit
@@ -31,11 +32,15 @@ Workload        ``check-workload``    Throughput and patch latency of both final
                                       netlists
 TopMetal2       ``check-tm2``         Shapes on the TopMetal2 layer of each final GDS,     None
                                       flattened
+Spares          ``check-spares``      Spare cells of each final DEF against their          None missing or connected,
+                                      insertion, and the distance of every standard cell   300 um
+                                      to a cluster
 ==============  ====================  ===================================================  ==============================
 
 Each check also has a target for each level, such as
 ``check-scan-focus_est_narrow``, ``check-reset-rtl``,
-``check-clocks-focus_est-slow`` or ``check-tm2-focus_est``.
+``check-clocks-focus_est-slow``, ``check-tm2-focus_est`` or
+``check-spares-focus_est_narrow``.
 
 2. Method
 =========
@@ -121,6 +126,57 @@ TM2.bR spacing rule has nothing to judge inside the block. A GDS that is
 missing, cannot be read or holds no drawn cell is a FAIL, because a zero
 count from it would mean nothing.
 
+2.7 Spares
+----------
+
+The spare cells are inserted after global placement in clusters named
+``spare_cNN``. Each cluster holds one cell of every spare kind (11 kinds from
+``sg13g2_inv_2`` to ``sg13g2_sdfrbp_1``) and the ``sg13g2_tielo`` cells
+``spare_cNN_tieK`` that hold their inputs low, and every output is left open
+(floorplan document, section on spare cells). The check reads the final DEF in
+an OpenROAD session with the kit's LEFs, and the names and masters of the
+spares as inserted from the COMPONENTS section of ``build/LEVEL/spares.def``.
+It prints the spares by kind with master and count, one line per cluster with
+its centre, and one PASS or FAIL line for each item of the following table.
+
+==============  ==========================================================================
+Item            Fails when
+==============  ==========================================================================
+read            Either DEF is missing or cannot be read, or holds no spare
+inventory       A spare of ``spares.def`` is missing or has another master, or a cell
+                named ``spare_*`` was not inserted
+clusters        A cluster lacks a kind at its master, or has fewer tie cells than its
+                inputs need (19 inputs at a fanout of 8 need 3)
+outputs         A spare output shares its net with another pin or a port (the tie
+                cells' own outputs aside)
+inputs          A spare input, the flip-flop's clock aside, is not on a net driven only
+                by a tie cell of its own cluster
+tie_nets        A tie net has another driver, a port, a pin that is not a tied input of
+                its cluster, or more than 8 loads
+flop_clock      The clock pin of a spare flip-flop is open, or its net does not lead back
+                to the ``core_clk`` port through buffers and inverters
+sites           A spare is not placed on a site of a row, in the row's orientation or its
+                mirror image
+distance        A standard cell lies more than 300 um (Manhattan) from the nearest
+                cluster centre
+==============  ==========================================================================
+
+The clock pin of a spare flip-flop is judged by tracing its net back from
+driver to driver. A cell with exactly one signal input and one signal output
+is passed through, for at most 32 stages, and the trace must end on the net of
+the ``core_clk`` port. The final layout passes on the leaf nets of the clock
+tree (``clknet_leaf_*``) and a layout before the tree on ``core_clk`` itself,
+while a flip-flop clocked from a gate, a register or a data net fails.
+
+The distance is taken from the centre of every standard cell to the centre of
+each cluster, which is the mean of the centres of its cells. Macros, fill and
+decap cells, cells of any LEF class other than CORE (the antenna diode) and
+the spares themselves are left out. The check reports the largest distance
+with its cell and cluster, the mean, the number of cells beyond the limit and
+the spares as a share of the measured cells. The clusters are sited on the
+global placement for a reach of 250 um, and the limit of 300 um allows for the
+40 um bins of the siting and for legalization.
+
 3. Results
 ==========
 
@@ -145,13 +201,37 @@ Patch latency, cycles                       44.79               44.79
 TopMetal2 shapes                            0                   0
 ==========================================  ==================  ==================
 
+The spare check was run on the first layouts built with spare cells, with the
+following figures.
+
+==========================================  ==================  ==================
+Figure                                      Base                Narrowed
+==========================================  ==================  ==================
+Spare clusters                              32                  30
+Spare cells, tie cells included             448                 420
+Spares missing, connected or off a site     0                   0
+Spare flip-flop clock, buffer stages        8 to 9              8 to 9
+Standard cells measured                     51348               51745
+Spares among them                           0.87%               0.81%
+Largest distance to a cluster, um           340.5               275.2
+Mean distance to a cluster, um              121.9               122.7
+Cells beyond 300 um                         19                  0
+==========================================  ==================  ==================
+
+The base fails ``spares/distance``. The 19 cells beyond the limit are the port
+buffers ``output29388`` to ``output29406`` (``sg13g2_buf_1``) in the bottom
+row between x = 77.8 um and 112.3 um, 306 um to 341 um from ``spare_c30``.
+These buffers are added in detailed placement, after the clusters have been
+sited on the global placement, so the siting never sees them. Every other item
+passes on both layouts.
+
 4. Failure Demonstrations
 =========================
 
 Each check was run once on a bad input and failed. The following table gives
-the input and the lines that it printed. The reset and TopMetal2 cases are
-kept as ``make demo-reset-cut`` and ``make demo-tm2-added``, which end in an
-error.
+the input and the lines that it printed. The reset, TopMetal2 and first two
+spare cases are kept as ``make demo-reset-cut``, ``make demo-tm2-added`` and
+``make demo-spares-fault``, which end in an error.
 
 ==========  ==========================================================  =====================================================
 Check       Bad input                                                   Result
@@ -175,7 +255,25 @@ TopMetal2   Base GDS with one 10 um box on 134/0 at the die centre      ``FAIL t
 TopMetal2   Base GDS with a box on 134/0 in ``sg13g2_inv_1`` and a      ``FAIL topmetal2``, 5607 shapes on 134/0 and 1 on
             text on 134/25 in the top cell                              134/25
 TopMetal2   Base GDS cut off after its first 1,000,000 bytes            ``FAIL read``, unexpected end of file
+Spares      Base DEF without ``spare_c05_nand2`` and its net pins       ``FAIL inventory``, 1 of 448 missing, and
+            (``make demo-spares-fault``)                                ``FAIL clusters``, ``spare_c05`` lacks nand2
+Spares      Base DEF with the Y output of ``spare_c09_nor2`` on net     ``FAIL outputs``, 383 of 384 open
+            ``_00001_``, a flop output with two loads
+            (``make demo-spares-fault``)
+Spares      Base DEF with the SCE input of ``spare_c01_sdfrbp`` on      ``FAIL inputs``, 607 of 608 tied
+            ``_00001_``
+Spares      Base DEF with the A input of ``spare_c04_xor2`` on the net  ``FAIL inputs`` and ``FAIL tie_nets``, tie net
+            of ``spare_c02_tie3``                                       reaches ``spare_c04_xor2/A``
+Spares      Base DEF with the clock pin of ``spare_c03_sdfrbp`` open    ``FAIL flop_clock``, 31 of 32 reach ``core_clk``
+Spares      Base DEF with the clock pin of ``spare_c03_sdfrbp`` on      ``FAIL flop_clock``, net driven by a
+            ``_00001_``                                                 ``sg13g2_sdfrbpq_1``
+Spares      Base DEF cut off after its first 1,000,000 bytes            ``FAIL read``
+Spares      Base DEF after global placement, before the spares          ``FAIL read``, no spare cells
+Spares      Spare DEF of the base before legalization                   ``FAIL sites``, 0 of 448 on a row site
 ==========  ==========================================================  =====================================================
+
+Every bad copy of the base DEF also fails ``spares/distance``, as the base
+itself does (section 3).
 
 A copy of the narrowed DEF with ``tag_data[0]`` and ``tag_data[1]`` swapped
 passes the pin check, which reports the east pins in its ``INFO`` line and

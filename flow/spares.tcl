@@ -11,8 +11,9 @@
 # points not yet within reach, until every point is covered.
 #
 # Each cluster holds the kinds of spare_kinds. Every input is tied low by the
-# cluster's own tie cells, every output is left open, and the instances and
-# their tie nets are dont_touch through every repair. The flip-flop's clock
+# cluster's own tie cells (nets PREFIX cNN_tieN_low), every output is left
+# open, and the instances and their tie nets are dont_touch through every
+# repair. The flip-flop's clock
 # pin is on core_clk, so that the tree builder gives it a leaf like any other
 # register; its dont_touch is lifted for the tree and set again after it
 # (flow/cts.tcl), because the tree builder stops on a dont_touch sink.
@@ -43,6 +44,21 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set key [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]]
+  if {[dict exists $bins $key]} {
+    lassign [dict get $bins $key] sx sy n
+    dict set bins $key [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+  } else {
+    dict set bins $key [list $x $y 1]
+  }
+}
+
+# Port buffers come in the next stage, beside their pins, so every signal
+# pin counts as a cell
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} continue
   set key [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]]
   if {[dict exists $bins $key]} {
     lassign [dict get $bins $key] sx sy n
@@ -197,7 +213,7 @@ foreach site $sites {
     set name ${prefix}_tie[incr tie]
     set inst [odb::dbInst_create $block $tie_master $name]
     $inst setSourceType DIST
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_low]
     [$inst findITerm $spare_tie_pin] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
       $iterm connect $net

@@ -15,12 +15,14 @@ RESET_CHECKS    := check-reset-rtl $(addprefix check-reset-,$(LEVELS))
 CLOCK_CHECKS    := $(foreach level,$(LEVELS),$(addprefix check-clocks-$(level)-,$(CLOCK_CORNERS)))
 WORKLOAD_CHECKS := $(addprefix check-workload-,$(LEVELS))
 TM2_CHECKS      := $(addprefix check-tm2-,$(LEVELS))
+SPARE_CHECKS    := $(addprefix check-spares-,$(LEVELS))
 
-.PHONY: checks check-scan check-reset check-clocks check-pins check-workload check-tm2 demo-reset-cut demo-tm2-added
-.PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS) $(TM2_CHECKS)
+.PHONY: checks check-scan check-reset check-clocks check-pins check-workload check-tm2 check-spares
+.PHONY: demo-reset-cut demo-tm2-added demo-spares-fault
+.PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS) $(TM2_CHECKS) $(SPARE_CHECKS)
 .SECONDEXPANSION:
 
-checks: check-scan check-reset check-clocks check-pins check-workload check-tm2
+checks: check-scan check-reset check-clocks check-pins check-workload check-tm2 check-spares
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -129,7 +131,51 @@ $(CHECK_DIR)/tm2_added/final.gds: $(BUILD)/focus_est/final.gds scripts/topmetal2
 	@mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/topmetal2_add.py $< $(KIT_LAYER_PROPS) $@
 
-SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload check-tm2
+#------------------------------------------------------------------------------
+# Spare cells open, tied and within reach
+#------------------------------------------------------------------------------
+
+check-spares: $(SPARE_CHECKS)
+
+# $(call spare_check,NAME,DEF,SPARES_DEF) is a single recipe line, so that a
+# demonstration can run it with its error ignored
+define spare_check
+mkdir -p $(CHECK_DIR)/$(1); \
+	  DEF=$(2) SPARES_DEF=$(3) LEVEL=$(1) timeout 600 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl \
+	  > $(CHECK_DIR)/$(1)/spares.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|check_spares) ' $(CHECK_DIR)/$(1)/spares.log > $(CHECK_DIR)/$(1)/spares.txt; \
+	  grep -q '^check_spares ' $(CHECK_DIR)/$(1)/spares.txt \
+	    || { echo "FAIL run check_spares ended with code $$status and no summary" >> $(CHECK_DIR)/$(1)/spares.txt; status=1; }; \
+	  cat $(CHECK_DIR)/$(1)/spares.txt; exit $$status
+endef
+
+$(SPARE_CHECKS): check-spares-%: $(BUILD)/%/final.def $(BUILD)/%/spares.def scripts/check_spares.tcl
+	$(call spare_check,$*,$<,$(BUILD)/$*/spares.def)
+
+# The demonstration that the check fails, on two copies of the base DEF, one
+# without spare_c05_nand2 and one with the output of spare_c09_nor2 on a
+# signal net: make demo-spares-fault ends in an error when both fail on the
+# item named.
+SPARE_FAULTS := $(CHECK_DIR)/spares_missing/final.def $(CHECK_DIR)/spares_connected/final.def
+
+demo-spares-fault: $(SPARE_FAULTS) $(BUILD)/focus_est/spares.def scripts/check_spares.tcl
+	-$(call spare_check,spares_missing,$(word 1,$^),$(BUILD)/focus_est/spares.def)
+	-$(call spare_check,spares_connected,$(word 2,$^),$(BUILD)/focus_est/spares.def)
+	@found=0; \
+	  grep -H '^FAIL spares/inventory ' $(CHECK_DIR)/spares_missing/spares.txt && found=$$((found + 1)); \
+	  grep -H '^FAIL spares/outputs ' $(CHECK_DIR)/spares_connected/spares.txt && found=$$((found + 1)); \
+	  if [ $$found = 2 ]; then echo "demo-spares-fault: both copies fail, on spares/inventory and spares/outputs"; exit 1; fi; \
+	  echo "demo-spares-fault: $$((2 - found)) of 2 copies passed the item that their fault should fail"
+
+$(CHECK_DIR)/spares_missing/final.def: $(BUILD)/focus_est/final.def scripts/spares_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/spares_fault.py remove $< $@ spare_c05_nand2
+
+$(CHECK_DIR)/spares_connected/final.def: $(BUILD)/focus_est/final.def scripts/spares_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/spares_fault.py connect $< $@ spare_c09_nor2 Y
+
+SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload check-tm2 check-spares
 
 #------------------------------------------------------------------------------
 # SRAM paths by class
