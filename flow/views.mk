@@ -18,7 +18,7 @@ STA        ?= sta
 model_suffix = $(if $(filter func,$(1)),,_$(1))
 
 # Every view of one level
-level_views = $(addprefix $(VIEWS)/$(1),.lef .v .gds .png \
+level_views = $(addprefix $(VIEWS)/$(1),.lef .v .gds .png _cells.png \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(call model_suffix,$(mode))_$(corner).lib)) \
   $(foreach edge,$(VIEW_EDGES),_pins_$(edge).txt))
@@ -126,6 +126,11 @@ $(VIEWS)/%.png: $(STAMPS)/views-%-picture
 	QT_QPA_PLATFORM=offscreen $(VIEW_ENV) IMAGE=$(VIEWS_WORK)/$*_full.png \
 	  $(OPENROAD) -no_init -exit flow/view_picture.tcl $(call view_log,picture)
 	$(IMAGE_TOOL) $(VIEWS_WORK)/$*_full.png -resize x500 $@
+
+# Logic, decap and spare cells, 2 um a pixel
+$(VIEWS)/%_cells.png: $(BUILD)/%/final.def scripts/cell_map.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_map.py $< $@ 2.0
 
 $(VIEWS)/%.v: $(BUILD)/%/final.v
 	@mkdir -p $(@D)
