@@ -2,16 +2,22 @@
 # eco.tcl : timing and load repair on the routed database
 #==============================================================================
 #
-# Two steps, each in a session with one corner loaded, as sign-off times
+# Four steps, each in a session with one corner loaded, as sign-off times
 # them: with both corners in one session the port budgets, which count from
 # the mean clock arrival at the registers, take the slow corner's arrival at
 # the fast corner too, and fast-corner hold then reads up to 70 ps better
-# than alone (revision 1.1 record).
+# than alone.
 #
-#   ECO_STEP=setup  route.odb      -> eco_setup.odb  loads and setup at slow
-#   ECO_STEP=hold   eco_setup.odb  -> eco.odb        hold at fast
+#   ECO_STEP=setup        route.odb            -> eco_setup.odb        loads and setup at slow
+#   ECO_STEP=hold         eco_setup.odb        -> eco_hold.odb         hold at fast
+#   ECO_STEP=setup_again  eco_hold.odb         -> eco_setup_again.odb  loads and setup at slow
+#   ECO_STEP=hold_again   eco_setup_again.odb  -> eco.odb              hold at fast
 #
-# Each step reads the layout's own extraction at its corner (flow/extract.tcl),
+# A step sees only its own corner. The hold buffers, moves and new wires took
+# up to 430 ps from slow setup paths whose nets they touched, and the second
+# load repair, which sharpens the edges into the SRAMs, took 80 ps from hold
+# into them, so each repair is followed by the other once more. Each step
+# reads the layout's own extraction at its corner (flow/extract.tcl),
 # repairs, legalizes the new cells in the sites that the decap cells left
 # free, and routes the changed nets again.
 
@@ -19,9 +25,9 @@ source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
 set step $::env(ECO_STEP)
-set corner [dict get {setup slow hold fast} $step]
-set source_db [dict get {setup route hold eco_setup} $step]
-set target_db [dict get {setup eco_setup hold eco} $step]
+set corner [dict get {setup slow hold fast setup_again slow hold_again fast} $step]
+set source_db [dict get {setup route hold eco_setup setup_again eco_hold hold_again eco_setup_again} $step]
+set target_db [dict get {setup eco_setup hold eco_hold setup_again eco_setup_again hold_again eco} $step]
 
 read_db $results/$source_db.odb
 read_corner $corner
@@ -52,14 +58,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# The hold step sees only the fast corner, and its buffers and moves took up
-# to 80 ps of slow-corner setup from paths that share their nets, so the
-# setup step leaves twice the usual margin
-if {$step eq "setup"} {
-  repair_design -cap_margin 15 -slew_margin 10
-  repair_timing -setup -setup_margin 0.2 {*}$setup_repair_options
-} else {
+if {$corner eq "fast"} {
   repair_timing -hold -hold_margin 0.1
+} else {
+  repair_design -cap_margin 15 -slew_margin 10
+  repair_timing -setup -setup_margin 0.1 {*}$setup_repair_options
 }
 detailed_placement
 

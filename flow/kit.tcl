@@ -110,7 +110,7 @@ proc hold_spares {{flops 1}} {
 # leaving decap_reserve of every gap and at least decap_min_free sites at
 # each of its ends free for the ECO's buffers
 set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
-set decap_reserve     0.5
+set decap_reserve     0.2
 set decap_min_free    4
 
 # Global routing keeps room on the crowded lower layers for the detailed router

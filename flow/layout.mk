@@ -137,8 +137,8 @@ $(STAMPS)/layout-%-route_extract: $(BUILD)/%/route.odb FORCE
 $(BUILD)/%/route_slow.spef: $(STAMPS)/layout-%-route_extract
 	$(call layout_extract,route)
 
-# ECO in two steps, one corner a session: loads and setup at slow on the
-# routed layout, then hold at fast on the result
+# ECO in four steps, one corner a session: loads and setup at slow on the
+# routed layout, hold at fast, then each once more
 $(STAMPS)/layout-%-eco_setup: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef FORCE
 	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/route_slow.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
 
@@ -151,11 +151,35 @@ $(STAMPS)/layout-%-eco_setup_extract: $(BUILD)/%/eco_setup.odb FORCE
 $(BUILD)/%/eco_setup_slow.spef: $(STAMPS)/layout-%-eco_setup_extract
 	$(call layout_extract,eco_setup)
 
-$(STAMPS)/layout-%-eco: $(BUILD)/%/eco_setup.odb $(BUILD)/%/eco_setup_slow.spef FORCE
+$(STAMPS)/layout-%-eco_hold: $(BUILD)/%/eco_setup.odb $(BUILD)/%/eco_setup_slow.spef FORCE
 	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
 
+$(BUILD)/%/eco_hold.odb: $(STAMPS)/layout-%-eco_hold
+	$(call layout_stage,eco,ECO_STEP=hold,eco_hold)
+
+$(STAMPS)/layout-%-eco_hold_extract: $(BUILD)/%/eco_hold.odb FORCE
+	$(call content_stamp,flow/parasitics.tcl flow/extract.tcl flow/kit.tcl $(BUILD)/$*/eco_hold.def,$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco_hold_slow.spef: $(STAMPS)/layout-%-eco_hold_extract
+	$(call layout_extract,eco_hold)
+
+$(STAMPS)/layout-%-eco_setup_again: $(BUILD)/%/eco_hold.odb $(BUILD)/%/eco_hold_slow.spef FORCE
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_hold_slow.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco_setup_again.odb: $(STAMPS)/layout-%-eco_setup_again
+	$(call layout_stage,eco,ECO_STEP=setup_again,eco_setup_again)
+
+$(STAMPS)/layout-%-eco_setup_again_extract: $(BUILD)/%/eco_setup_again.odb FORCE
+	$(call content_stamp,flow/parasitics.tcl flow/extract.tcl flow/kit.tcl $(BUILD)/$*/eco_setup_again.def,$(LAYOUT_WORDS))
+
+$(BUILD)/%/eco_setup_again_slow.spef: $(STAMPS)/layout-%-eco_setup_again_extract
+	$(call layout_extract,eco_setup_again)
+
+$(STAMPS)/layout-%-eco: $(BUILD)/%/eco_setup_again.odb $(BUILD)/%/eco_setup_again_slow.spef FORCE
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_again_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+
 $(BUILD)/%/eco.odb: $(STAMPS)/layout-%-eco
-	$(call layout_stage,eco,ECO_STEP=hold,eco)
+	$(call layout_stage,eco,ECO_STEP=hold_again,eco)
 
 # Slack of the repaired layout on its own extraction, in each sign-off mode,
 # one corner a session
@@ -198,8 +222,12 @@ $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v: $(BUILD)/%/final.o
 $(BUILD)/%/route_fast.spef: $(BUILD)/%/route_slow.spef ;
 $(BUILD)/%/eco_fast.spef: $(BUILD)/%/eco_slow.spef ;
 $(BUILD)/%/eco_setup_fast.spef: $(BUILD)/%/eco_setup_slow.spef ;
+$(BUILD)/%/eco_hold_fast.spef: $(BUILD)/%/eco_hold_slow.spef ;
+$(BUILD)/%/eco_setup_again_fast.spef: $(BUILD)/%/eco_setup_again_slow.spef ;
 $(BUILD)/%/route.def: $(BUILD)/%/route.odb ;
 $(BUILD)/%/eco_setup.def: $(BUILD)/%/eco_setup.odb ;
+$(BUILD)/%/eco_hold.def: $(BUILD)/%/eco_hold.odb ;
+$(BUILD)/%/eco_setup_again.def: $(BUILD)/%/eco_setup_again.odb ;
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 
 #------------------------------------------------------------------------------
