@@ -468,7 +468,17 @@ proc reaches_port {net port {inverted 0}} {
   return 0
 }
 
-set scan_flops [lmap inst [$block getInsts] {expr {[[$inst getMaster] findMTerm SCD] ne "NULL" ? $inst : [continue]}}]
+# Spare flip-flops stand outside the chains, inputs tied, until a metal fix uses them
+set scan_flops {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    lappend scan_flops $inst
+  }
+}
 set plain_flops [lmap inst [$block getInsts] {expr {[scan_twin [$inst getMaster]] ne "NULL" ? $inst : [continue]}}]
 set lengths {}
 set chain_faults {}
@@ -500,7 +510,7 @@ for {set i 0} {$i < $core_chains + 1} {incr i} {
 set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 verdict [expr {[llength $chain_faults] == 0 && $seen == [llength $scan_flops] && [llength $plain_flops] == 0 && $spread <= 2}] chains \
-  "lengths $lengths, $seen of [llength $scan_flops] scan flops, [llength $plain_flops] plain flops[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 2]" : ""}]"
+  "lengths $lengths, $seen of [llength $scan_flops] scan flops, [llength $plain_flops] plain flops, $spare_flops spare flops apart[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 2]" : ""}]"
 
 # scan_en reaches every scan enable through buffers and inverter pairs of fanout eight or less
 set level_nets [list [list [[$block findBTerm scan_en] getNet] 0]]
