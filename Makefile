@@ -152,10 +152,11 @@ signoff:
 
 signoff-runs: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: $(SIGNOFF_INPUTS)
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(SIGNOFF_INPUTS) $(VIEWS)/%_typ.spef $(DECAP_DIR)/decap_cells.csv
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/signoff_$*.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/signoff_$*.log; \
+	  $(MAKE) --no-print-directory decap-budget-$* || status=1; exit $$status
 
 #------------------------------------------------------------------------------
 # Clean

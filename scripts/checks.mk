@@ -178,6 +178,31 @@ $(CHECK_DIR)/spares_connected/final.def: $(BUILD)/focus_est/final.def scripts/sp
 SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload check-tm2 check-spares
 
 #------------------------------------------------------------------------------
+# Decoupling cells and budget
+#------------------------------------------------------------------------------
+
+DECAP_DIR := $(BUILD)/decap
+TYP_LIB   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: $(addprefix decap-budget-,$(LEVELS))
+
+# Capacitance and leakage of the kit's decap cells at the three corners, by
+# simulation of the kit's SPICE netlists
+$(DECAP_DIR)/decap_cells.csv: scripts/decap_cells.sh scripts/decap_cell.sp
+	@mkdir -p $(@D)
+	scripts/decap_cells.sh $(DECAP_DIR) $@.next > $(DECAP_DIR)/decap_cells.log 2>&1 \
+	  || { tail -20 $(DECAP_DIR)/decap_cells.log; exit 1; }
+	mv $@.next $@
+
+# The budget reads the workload power of the level's sign-off report, so make
+# signoff runs it after each sign-off
+$(addprefix decap-budget-,$(LEVELS)): decap-budget-%: $(BUILD)/%/final.def $(DECAP_DIR)/decap_cells.csv \
+  $(VIEWS)/%_typ.spef scripts/decap_budget.py
+	python3 scripts/decap_budget.py $(BUILD)/$*/final.def $(DECAP_DIR)/decap_cells.csv \
+	  $(BUILD)/signoff/$*/report.json $(VIEWS)/$*_typ.spef $(TYP_LIB) \
+	  | tee $(DECAP_DIR)/budget_$*.txt; exit $${PIPESTATUS[0]}
+
+#------------------------------------------------------------------------------
 # SRAM paths by class
 #------------------------------------------------------------------------------
 
