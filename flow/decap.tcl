@@ -7,12 +7,13 @@
 # the decap cells like any other cell.
 #
 # Every gap between placed cells and hard blockages in a row keeps
-# decap_reserve of its sites, and at least decap_min_free sites, free at each
-# of its two ends; the middle is filled with the largest decap cells first.
-# Each gap thus keeps room beside its neighbours for the ECO's hold and load
-# buffers in every region, in proportion to the free room that the region had.
-# The decap cells are fixed (FIRM), so that the ECO's legalization places new cells
-# in the reserved sites rather than moving a decap cell under routed wires.
+# decap_reserve of its sites, and at least decap_min_free sites, free in one
+# piece at its west end, and the rest is filled with the largest decap cells
+# first. Each gap thus keeps a hole beside its neighbours that takes the
+# widest hold buffer, in every region and in proportion to the free room that
+# the region had. The decap cells are fixed (FIRM), so that the ECO's
+# legalization places new cells in the holes rather than moving a decap cell
+# under routed wires.
 
 proc place_decaps {} {
   global decap_cells decap_reserve decap_min_free
@@ -75,9 +76,9 @@ proc place_decaps {} {
       set gap_end [expr {min($sites, ($from - $x0) / $site_width)}]
       set gap_start $cursor
       set gap [expr {$gap_end - $gap_start}]
-      set end_free [expr {max($decap_min_free, int(ceil($gap * $decap_reserve / 2.0)))}]
-      set site [expr {$gap_start + $end_free}]
-      set last [expr {$gap_end - $end_free}]
+      set free [expr {max($decap_min_free, int(ceil($gap * $decap_reserve)))}]
+      set site [expr {$gap_start + $free}]
+      set last $gap_end
       foreach entry $masters {
         lassign $entry master width
         while {$site + $width <= $last} {

@@ -63,7 +63,13 @@ set spare_kinds {
 set spare_tie_cell   sg13g2_tielo
 set spare_tie_pin    L_LO
 set spare_tie_fanout 8
-set spare_flop_kinds {sdfrbp}
+
+# The cluster nearest the motion_clk flops also holds a flip-flop on that clock
+set spare_motion_kinds {
+  sdfrbp_motion sg13g2_sdfrbp_1
+}
+set spare_flop_clocks {sdfrbp core_clk sdfrbp_motion motion_clk}
+set spare_flop_kinds [dict keys $spare_flop_clocks]
 
 proc spare_insts {} {
   global spare_prefix
@@ -107,11 +113,11 @@ proc hold_spares {{flops 1}} {
 
 # Decoupling cells
 # Placed before detailed routing in the gaps of each row, largest first,
-# leaving decap_reserve of every gap and at least decap_min_free sites at
-# each of its ends free for the ECO's buffers
+# leaving decap_reserve of every gap, and at least decap_min_free sites (the
+# width of sg13g2_dlygate4sd3_1), free in one piece for the ECO's buffers
 set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
 set decap_reserve     0.2
-set decap_min_free    4
+set decap_min_free    9
 
 # Global routing keeps room on the crowded lower layers for the detailed router
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

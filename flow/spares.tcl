@@ -13,10 +13,11 @@
 # Each cluster holds the kinds of spare_kinds. Every input is tied low by the
 # cluster's own tie cells (nets PREFIX cNN_tieN_low), every output is left
 # open, and the instances and their tie nets are dont_touch through every
-# repair. The flip-flop's clock
-# pin is on core_clk, so that the tree builder gives it a leaf like any other
-# register; its dont_touch is lifted for the tree and set again after it
-# (flow/cts.tcl), because the tree builder stops on a dont_touch sink.
+# repair. The flip-flop's clock pin is on core_clk, and that of the extra
+# flip-flop of the cluster nearest the motion_clk registers on motion_clk, so
+# that the tree builder gives each a leaf like any other register; their
+# dont_touch is lifted for the tree and set again after it (flow/cts.tcl),
+# because the tree builder stops on a dont_touch sink.
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $::env(THREADS)
@@ -151,9 +152,38 @@ puts "spares: [llength $sites] clusters for a reach of $spare_reach um"
 # Clusters
 #------------------------------------------------------------------------------
 
-set core_clock [$block findNet core_clk]
-if {$core_clock eq "NULL"} {
-  error "no core_clk net for the spare flip-flops"
+set clock_nets {}
+foreach {kind clock} $spare_flop_clocks {
+  set net [$block findNet $clock]
+  if {$net eq "NULL"} {
+    error "no $clock net for the spare flip-flops"
+  }
+  dict set clock_nets $kind $net
+}
+
+# Site nearest the mean place of the motion_clk registers
+set sx 0.0
+set sy 0.0
+set sinks 0
+foreach iterm [[dict get $clock_nets sdfrbp_motion] getITerms] {
+  if {[[$iterm getMTerm] getName] ne "CLK"} continue
+  set box [[$iterm getInst] getBBox]
+  set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+  set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  incr sinks
+}
+if {$sinks == 0} {
+  error "no motion_clk register for the spare flip-flop"
+}
+set motion_site -1
+set nearest {}
+foreach site $sites {
+  lassign $site x y
+  set distance [expr {abs($x - $sx / $sinks) + abs($y - $sy / $sinks)}]
+  if {$nearest eq {} || $distance < $nearest} {
+    set nearest $distance
+    set motion_site [lsearch -exact $sites $site]
+  }
 }
 set tie_master [$db findMaster $spare_tie_cell]
 
@@ -186,10 +216,14 @@ set number 0
 set placed 0
 foreach site $sites {
   lassign $site x y
+  set kinds $spare_kinds
+  if {$number == $motion_site} {
+    lappend kinds {*}$spare_motion_kinds
+  }
   set prefix [format "%sc%02d" $spare_prefix [incr number]]
   set insts {}
   set inputs {}
-  foreach {kind master_name} $spare_kinds {
+  foreach {kind master_name} $kinds {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spare master $master_name is not in the library"
@@ -200,7 +234,7 @@ foreach site $sites {
     foreach mterm [$master getMTerms] {
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
       if {[$mterm getName] eq "CLK"} {
-        [$inst findITerm CLK] connect $core_clock
+        [$inst findITerm CLK] connect [dict get $clock_nets $kind]
       } else {
         lappend inputs [$inst findITerm [$mterm getName]]
       }

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] .. flow kit.tcl]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "layout"}]
 
-set clock_port  core_clk
 set clock_depth 32
 set shown       3
 
@@ -146,7 +145,7 @@ verdict [expr {[llength $missing] + [llength $remastered] + [llength $added] == 
 
 # Count by kind
 puts [format "INFO spares/kinds   %-8s %-18s %5s  %s" kind master count clusters]
-set kinds [concat $spare_kinds [list tie $spare_tie_cell]]
+set kinds [concat $spare_kinds $spare_motion_kinds [list tie $spare_tie_cell]]
 foreach {kind master_name} $kinds {
   set count 0
   set masters {}
@@ -365,8 +364,8 @@ verdict [expr {[llength $tie_faults] == 0 && [dict size $tie_nets] > 0}] tie_net
 # The clock pin must be on the clock port's net or on a net that reaches the
 # port back through buffers and inverters only (one signal input, one signal
 # output), which is what the tree builder puts between them.
-proc clock_trace {net} {
-  global clock_port clock_depth
+proc clock_trace {net clock_port} {
+  global clock_depth
   set depth 0
   while {$depth <= $clock_depth} {
     if {$clock_port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
@@ -403,7 +402,7 @@ dict for {name spare} $spares {
     lappend clock_faults "$name/CLK open"
     continue
   }
-  lassign [clock_trace $net] ok detail
+  lassign [clock_trace $net [dict get $spare_flop_clocks [dict get $spare kind]]] ok detail
   if {!$ok} {
     lappend clock_faults "$name/CLK: $detail"
     continue
@@ -418,7 +417,7 @@ if {[llength $depths] > 0} {
 }
 verdict [expr {[llength $clock_faults] == 0 && $flops > 0}] flop_clock \
   [format "%d of %d spare flip-flops reach %s through %s buffer stages, clock nets %d%s" \
-    [llength $depths] $flops $clock_port $stages [llength [lsort -unique $leaves]] [examples $clock_faults]]
+    [llength $depths] $flops [join [lsort -unique [dict values $spare_flop_clocks]] " or "] $stages [llength [lsort -unique $leaves]] [examples $clock_faults]]
 
 #------------------------------------------------------------------------------
 # Sites
