@@ -175,7 +175,7 @@ $(CHECK_DIR)/spares_connected/final.def: $(BUILD)/focus_est/final.def scripts/sp
 	@mkdir -p $(@D)
 	python3 scripts/spares_fault.py connect $< $@ spare_c09_nor2 Y
 
-SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload check-tm2 check-spares
+SIGNOFF_CHECKS += check-scan check-reset check-clocks check-pins check-workload check-tm2 check-spares $(DECAP_DIR)/droop_delay.csv
 
 #------------------------------------------------------------------------------
 # Decoupling cells and budget
@@ -194,9 +194,17 @@ $(DECAP_DIR)/decap_cells.csv: scripts/decap_cells.sh scripts/decap_cell.sp
 	  || { tail -20 $(DECAP_DIR)/decap_cells.log; exit 1; }
 	mv $@.next $@
 
+# Delay of a NAND2 chain at the slow corner against supply droop
+$(DECAP_DIR)/droop_delay.csv: scripts/droop_delay.sh scripts/droop_delay.sp
+	@mkdir -p $(@D)
+	scripts/droop_delay.sh $(DECAP_DIR) $@.next > $(DECAP_DIR)/droop_delay.log 2>&1 \
+	  || { tail -20 $(DECAP_DIR)/droop_delay.log; exit 1; }
+	mv $@.next $@
+	cat $@
+
 # The budget reads the workload power of the level's sign-off report, so make
 # signoff runs it after each sign-off
-$(addprefix decap-budget-,$(LEVELS)): decap-budget-%: $(BUILD)/%/final.def $(DECAP_DIR)/decap_cells.csv \
+$(addprefix decap-budget-,$(LEVELS)): decap-budget-%: $(BUILD)/%/final.def $(DECAP_DIR)/decap_cells.csv $(DECAP_DIR)/droop_delay.csv \
   $(VIEWS)/%_typ.spef scripts/decap_budget.py
 	python3 scripts/decap_budget.py $(BUILD)/$*/final.def $(DECAP_DIR)/decap_cells.csv \
 	  $(BUILD)/signoff/$*/report.json $(VIEWS)/$*_typ.spef $(TYP_LIB) \
