@@ -2,35 +2,39 @@
 # eco.tcl : timing and load repair on the routed database
 #==============================================================================
 #
-# Four steps, each in a session with one corner loaded, as sign-off times
-# them: with both corners in one session the port budgets, which count from
-# the mean clock arrival at the registers, take the slow corner's arrival at
-# the fast corner too, and fast-corner hold then reads up to 70 ps better
-# than alone.
+# Four steps, each on the layout's own extraction of the step before:
 #
-#   ECO_STEP=setup        route.odb            -> eco_setup.odb        loads and setup at slow
-#   ECO_STEP=hold         eco_setup.odb        -> eco_hold.odb         hold at fast
-#   ECO_STEP=setup_again  eco_hold.odb         -> eco_setup_again.odb  loads and setup at slow
-#   ECO_STEP=hold_again   eco_setup_again.odb  -> eco.odb              hold at fast
+#   ECO_STEP=setup        route.odb            -> eco_setup.odb        loads and setup, slow corner
+#   ECO_STEP=hold         eco_setup.odb        -> eco_hold.odb         hold, slow and fast corners
+#   ECO_STEP=setup_again  eco_hold.odb         -> eco_setup_again.odb  loads and setup, slow corner
+#   ECO_STEP=hold_again   eco_setup_again.odb  -> eco.odb              hold, slow and fast corners
 #
-# A step sees only its own corner. The hold buffers, moves and new wires took
-# up to 430 ps from slow setup paths whose nets they touched, and the second
-# load repair, which sharpens the edges into the SRAMs, took 80 ps from hold
-# into them, so each repair is followed by the other once more. Each step
-# reads the layout's own extraction at its corner (flow/extract.tcl),
-# repairs, legalizes the new cells in the sites that the decap cells left
-# free, and routes the changed nets again.
+# The hold steps load both corners, because a hold repair that saw only the
+# fast corner put a 0.6 ns delay cell on a path with 0.46 ns of slow setup
+# slack. With both corners loaded, the port budgets, which count from the
+# mean clock arrival at the registers, take the slow arrival at the fast
+# corner too, and hold at an input port reads up to 70 ps better than alone;
+# the 0.1 ns hold margin covers that, and the slack is reported one corner a
+# session (flow/eco_report.tcl), as sign-off times it. The second load
+# repair sharpens the edges into the SRAMs and took 80 ps from hold into
+# them, and the hold buffers took setup from paths whose nets they rerouted,
+# so each repair runs twice. Each step repairs, legalizes the new cells in
+# the holes that the decap cells left, and routes the changed nets again.
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
 set step $::env(ECO_STEP)
-set corner [dict get {setup slow hold fast setup_again slow hold_again fast} $step]
+set corners [dict get {setup slow hold {slow fast} setup_again slow hold_again {slow fast}} $step]
 set source_db [dict get {setup route hold eco_setup setup_again eco_hold hold_again eco_setup_again} $step]
 set target_db [dict get {setup eco_setup hold eco_hold setup_again eco_setup_again hold_again eco} $step]
 
 read_db $results/$source_db.odb
-read_corner $corner
+if {[llength $corners] > 1} {
+  read_corners
+} else {
+  read_corner $corners
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $rc_settings
@@ -45,7 +49,13 @@ foreach {layer adjustment} $layer_adjustments {
 # Routed parasitics
 # Nets that a repair changes fall back to estimates until they are routed
 # and extracted again.
-read_spef $results/${source_db}_$corner.spef
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    read_spef -corner $corner $results/${source_db}_$corner.spef
+  }
+} else {
+  read_spef $results/${source_db}_$corners.spef
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -58,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$corner eq "fast"} {
+if {[llength $corners] > 1} {
   repair_timing -hold -hold_margin 0.1
 } else {
   repair_design -cap_margin 15 -slew_margin 10

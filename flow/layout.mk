@@ -137,8 +137,8 @@ $(STAMPS)/layout-%-route_extract: $(BUILD)/%/route.odb FORCE
 $(BUILD)/%/route_slow.spef: $(STAMPS)/layout-%-route_extract
 	$(call layout_extract,route)
 
-# ECO in four steps, one corner a session: loads and setup at slow on the
-# routed layout, hold at fast, then each once more
+# ECO in four steps: loads and setup at slow on the routed layout, hold at
+# slow and fast, then each once more
 $(STAMPS)/layout-%-eco_setup: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef FORCE
 	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/route_slow.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
 
@@ -152,7 +152,7 @@ $(BUILD)/%/eco_setup_slow.spef: $(STAMPS)/layout-%-eco_setup_extract
 	$(call layout_extract,eco_setup)
 
 $(STAMPS)/layout-%-eco_hold: $(BUILD)/%/eco_setup.odb $(BUILD)/%/eco_setup_slow.spef FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_slow.spef $(BUILD)/$*/eco_setup_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco_hold.odb: $(STAMPS)/layout-%-eco_hold
 	$(call layout_stage,eco,ECO_STEP=hold,eco_hold)
@@ -176,7 +176,7 @@ $(BUILD)/%/eco_setup_again_slow.spef: $(STAMPS)/layout-%-eco_setup_again_extract
 	$(call layout_extract,eco_setup_again)
 
 $(STAMPS)/layout-%-eco: $(BUILD)/%/eco_setup_again.odb $(BUILD)/%/eco_setup_again_slow.spef FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_again_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_again_slow.spef $(BUILD)/$*/eco_setup_again_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco.odb: $(STAMPS)/layout-%-eco
 	$(call layout_stage,eco,ECO_STEP=hold_again,eco)
