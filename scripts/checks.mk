@@ -207,7 +207,7 @@ $(DECAP_DIR)/droop_delay.csv: scripts/droop_delay.sh scripts/droop_delay.sp
 $(addprefix decap-budget-,$(LEVELS)): decap-budget-%: $(BUILD)/%/final.def $(DECAP_DIR)/decap_cells.csv $(DECAP_DIR)/droop_delay.csv \
   $(VIEWS)/%_typ.spef scripts/decap_budget.py
 	python3 scripts/decap_budget.py $(BUILD)/$*/final.def $(DECAP_DIR)/decap_cells.csv \
-	  $(BUILD)/signoff/$*/report.json $(VIEWS)/$*_typ.spef $(TYP_LIB) \
+	  $(BUILD)/signoff/$*/report.json $(VIEWS)/$*_typ.spef $(TYP_LIB) $(DECAP_DIR)/droop_delay.csv \
 	  | tee $(DECAP_DIR)/budget_$*.txt; exit $${PIPESTATUS[0]}
 
 #------------------------------------------------------------------------------

@@ -11,12 +11,12 @@ import re
 import sys
 
 VOLTS = 1.2
-DROOP = 0.10
+BURST_NS = 2.0
 SIZED_CELL = "sg13g2_decap_8"
 
-if len(sys.argv) != 6:
-    sys.exit("usage: decap_budget.py DEF DECAP_CSV REPORT_JSON SPEF LIBERTY")
-def_path, csv_path, report_path, spef_path, liberty_path = sys.argv[1:]
+if len(sys.argv) != 7:
+    sys.exit("usage: decap_budget.py DEF DECAP_CSV REPORT_JSON SPEF LIBERTY DROOP_CSV")
+def_path, csv_path, report_path, spef_path, liberty_path, droop_path = sys.argv[1:]
 
 
 def fail(message):
@@ -297,7 +297,11 @@ wire_cap *= c_unit[0] * (1.0 if c_unit[1] == "PF" else 1e-3)
 
 pico = 1e-12
 total = (wire_cap + pin_cap) * pico
-intrinsic = total - switched_nets
+
+# A net held at one rail decouples only through its capacitance to the
+# other, so half of the idle capacitance counts, and a net that switches in
+# a cycle counts neither way
+own = max(0.0, total - 2 * switched_nets) / 2
 
 decap_area = sum(count * decaps[master]["typ"]["area_um2"] for master, count in decap_counts.items())
 decap_cap = sum(count * decaps[master]["typ"]["cap_ff"] for master, count in decap_counts.items()) * 1e-15
@@ -306,13 +310,31 @@ decap_leak = {corner: sum(count * decaps[master][corner]["leak_nw"] for master, 
 sized_cap = decaps[SIZED_CELL]["typ"]["cap_ff"] * 1e-15
 sized_area = decaps[SIZED_CELL]["typ"]["area_um2"]
 
+# Delay against droop: the slope of the first droop step of the chain
+try:
+    with open(droop_path) as channel:
+        steps = [(float(entry["droop_pct"]), float(entry["increase_pct"])) for entry in csv.DictReader(channel)]
+    slope = next(increase / droop for droop, increase in steps if droop > 0)
+except (OSError, KeyError, ValueError, StopIteration) as error:
+    fail("%s: %s" % (droop_path, error))
+
+for key in ("setup_slack_ns", "period_ns", "ir_drop_mv"):
+    if not isinstance(figures.get(key), (int, float)):
+        fail("%s has no %s" % (report_path, key))
+slack_share = 100 * figures["setup_slack_ns"] / figures["period_ns"]
+allowed_pct = slack_share / slope
+average_current = figures["power_mw"] * 1e-3 / VOLTS
+grid_ohm = figures["ir_drop_mv"] * 1e-3 / average_current
+peak_current = switched_whole * VOLTS / (BURST_NS * 1e-9)
+grid_drop = peak_current * grid_ohm
+
 
 def droop(charge_cap, reservoir):
     return charge_cap / (charge_cap + reservoir)
 
 
-def needed(charge_cap, reservoir):
-    return max(0.0, charge_cap * (1 / DROOP - 1) - reservoir)
+def needed(charge_cap, reservoir, limit):
+    return max(0.0, charge_cap * (1 / limit - 1) - reservoir)
 
 
 rows = []
@@ -380,17 +402,29 @@ row("pins on masters outside the Liberty", outside_pins, "not counted (%s)" % " 
 row("C_pin, Liberty input capacitance", pin_cap, "pF", "%.1f")
 row("C_total = C_wire + C_pin", total / pico, "pF", "%.1f")
 row("C_sw_nets = P_switching / (V^2 f)", switched_nets / pico, "pF", "%.1f")
-row("C_intrinsic = C_total - C_sw_nets", intrinsic / pico, "pF", "%.1f")
+row("C_own = (C_total - 2 C_sw_nets) / 2", own / pico, "pF", "%.1f")
 
-title("Droop if the cycle's charge comes from local capacitance")
-for label, charge_cap in (("standard cells", switched), ("whole block", switched_whole)):
-    row("dV/V %s, decap only" % label, 100 * droop(charge_cap, decap_cap), "%", "%.1f")
-    row("dV/V %s, decap + intrinsic" % label, 100 * droop(charge_cap, decap_cap + intrinsic), "%", "%.1f")
-    for suffix, reservoir in (("without intrinsic", 0.0), ("with intrinsic", intrinsic)):
-        need = needed(charge_cap, reservoir)
-        row("decap for %d%% %s, %s" % (100 * DROOP, label, suffix), need / 1e-9, "nF", "%.3f")
-        row("  as %s cells" % SIZED_CELL, need / sized_cap, "area %.0f um2" % (need / sized_cap * sized_area), "%.0f")
-        row("  beyond the placed decap", max(0.0, need - decap_cap) / 1e-9, "nF", "%.3f")
+title("Droop that timing allows")
+row("setup slack, worst mode and corner", figures["setup_slack_ns"], "ns", "%.3f")
+row("slack as a share of the period", slack_share, "%", "%.2f")
+row("delay increase per 1% of VDD droop", slope, "%", "%.2f")
+row("droop allowed below the slow corner", allowed_pct, "% of VDD", "%.2f")
+row("", allowed_pct / 100 * VOLTS * 1e3, "mV", "%.1f")
+
+title("Block grid, peak of a cycle's charge in %.1f ns" % BURST_NS)
+row("static drop at the workload", figures["ir_drop_mv"], "mV", "%.2f")
+row("average current", average_current * 1e3, "mA", "%.1f")
+row("grid resistance, drop over current", grid_ohm * 1e3, "mohm", "%.1f")
+row("peak current, whole block", peak_current, "A", "%.3f")
+row("dynamic drop in the block grid", grid_drop * 1e3, "mV", "%.1f")
+row("", 100 * grid_drop / VOLTS, "% of VDD", "%.2f")
+row("grid time constant with decap and C_own", grid_ohm * (decap_cap + own) / pico, "ps", "%.1f")
+
+title("Bound if the cycle's charge came from local capacitance alone")
+row("dV/V whole block, decap + C_own", 100 * droop(switched_whole, decap_cap + own), "%", "%.1f")
+need = needed(switched_whole, own, allowed_pct / 100)
+row("decap for the allowed droop", need / 1e-9, "nF", "%.2f")
+row("  as %s cells" % SIZED_CELL, need / sized_cap, "area %.0f um2" % (need / sized_cap * sized_area), "%.0f")
 
 #------------------------------------------------------------------------------
 # Table
