@@ -72,7 +72,10 @@ if {[llength $corners] > 1} {
   repair_timing -hold -hold_margin 0.1
 } else {
   repair_design -cap_margin 15 -slew_margin 10
-  repair_timing -setup -setup_margin 0.1 {*}$setup_repair_options
+  # The setup slack is also the block's allowance for supply droop below the
+  # slow corner (floorplan document, section 9.1), so the repair aims higher
+  # than the flow's other stages
+  repair_timing -setup -setup_margin 0.3 {*}$setup_repair_options
 }
 detailed_placement
 
