@@ -14,9 +14,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_fill_* sg13g2_decap_*}
 set block [ord::get_db_block]
 
-# The spare flip-flops are sinks of core_clk, and the tree builder stops on a
-# dont_touch sink, so they are free while the tree is built
+# Spare flip-flops held aside
+# On the root nets the spare flip-flops, spread over the whole core, took the
+# narrowed outline's latency from 1.68 to 1.95 ns and added 12 mm of clock
+# wire. They are taken off the clock nets here and put on the nearest leaf
+# of their own clock afterwards. The tree builder also stops on a dont_touch
+# sink, so they are free until then.
 hold_spares 0
+set spare_clocks {}
+foreach inst [spare_insts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend spare_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
 
 # SRAM clock pins held aside
 # The tree builder puts macro clock pins on a shallow tree of their own,
@@ -87,6 +99,64 @@ foreach {iterm net} $held {
   $leaf_net setSigType CLOCK
 }
 puts "sram clock leaves: $count"
+
+# Spare flip-flop clocks
+# Each goes on the nearest leaf net of its clock, gated or not, that has
+# fewer than eight loads and drives registers only, at their depth. Ungated
+# leaves alone were too far from some clusters (0.4 ns late), and a leaf that
+# feeds clock gates or an SRAM sits a nanosecond or more earlier than the
+# registers, which gave 1.5 ns of skew.
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set output [$inst findITerm X]
+    } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
+    set below [clock_leaves [$output getNet]]
+    if {[llength $below]} {
+      lappend leaves {*}$below
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+set hung 0
+foreach {iterm root} $spare_clocks {
+  lassign [centre_of [[$iterm getInst] getBBox]] flop_x flop_y
+  set best {}
+  foreach leaf [clock_leaves $root] {
+    set net [[$leaf findITerm X] getNet]
+    set loads 0
+    set other 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      incr loads
+      set master [[$load getInst] getMaster]
+      set other [expr {$other || ![$master isSequential] || [$master findMTerm GCLK] ne "NULL"}]
+    }
+    if {$loads >= 8 || $other} continue
+    lassign [centre_of [$leaf getBBox]] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq {}} {
+    error "no clock leaf with room for [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 0]
+  incr hung
+}
+puts "spare flip-flops on clock leaves: $hung"
 detailed_placement
 hold_spares
 

@@ -50,6 +50,8 @@ set spare_bound      300.0
 set spare_kinds {
   inv     sg13g2_inv_2
   buf     sg13g2_buf_2
+  buf_b   sg13g2_buf_2
+  delay   sg13g2_dlygate4sd3_1
   nand2   sg13g2_nand2_1
   nor2    sg13g2_nor2_1
   and2    sg13g2_and2_1
@@ -64,11 +66,13 @@ set spare_tie_cell   sg13g2_tielo
 set spare_tie_pin    L_LO
 set spare_tie_fanout 8
 
-# The cluster nearest the motion_clk flops also holds a flip-flop on that clock
+# The cluster nearest the motion_clk flops also holds two flip-flops on that
+# clock, enough for a synchronizer
 set spare_motion_kinds {
-  sdfrbp_motion sg13g2_sdfrbp_1
+  sdfrbp_motion   sg13g2_sdfrbp_1
+  sdfrbp_motion_b sg13g2_sdfrbp_1
 }
-set spare_flop_clocks {sdfrbp core_clk sdfrbp_motion motion_clk}
+set spare_flop_clocks {sdfrbp core_clk sdfrbp_motion motion_clk sdfrbp_motion_b motion_clk}
 set spare_flop_kinds [dict keys $spare_flop_clocks]
 
 proc spare_insts {} {

@@ -14,10 +14,9 @@
 # cluster's own tie cells (nets PREFIX cNN_tieN_low), every output is left
 # open, and the instances and their tie nets are dont_touch through every
 # repair. The flip-flop's clock pin is on core_clk, and that of the extra
-# flip-flop of the cluster nearest the motion_clk registers on motion_clk, so
-# that the tree builder gives each a leaf like any other register; their
-# dont_touch is lifted for the tree and set again after it (flow/cts.tcl),
-# because the tree builder stops on a dont_touch sink.
+# flip-flop of the cluster nearest the motion_clk registers on motion_clk;
+# once the tree is built, each moves to the nearest leaf of its clock, and
+# its dont_touch is lifted meanwhile (flow/cts.tcl).
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $::env(THREADS)

@@ -377,6 +377,12 @@ proc clock_trace {net clock_port} {
     }
     set inst [[lindex $drivers 0] getInst]
     set inputs [signal_pins $inst INPUT]
+
+    # A clock gate passes its clock input
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      set inputs [list [$inst findITerm CLK]]
+      set ::gated_flop 1
+    }
     if {[llength $inputs] != 1 || [llength [signal_pins $inst OUTPUT]] != 1} {
       return [list 0 "[$net getName] from [$inst getName] ([[$inst getMaster] getName])"]
     }
@@ -391,6 +397,7 @@ proc clock_trace {net clock_port} {
 
 set clock_faults {}
 set flops 0
+set gated 0
 set depths {}
 set leaves {}
 dict for {name spare} $spares {
@@ -402,7 +409,9 @@ dict for {name spare} $spares {
     lappend clock_faults "$name/CLK open"
     continue
   }
+  set ::gated_flop 0
   lassign [clock_trace $net [dict get $spare_flop_clocks [dict get $spare kind]]] ok detail
+  incr gated $::gated_flop
   if {!$ok} {
     lappend clock_faults "$name/CLK: $detail"
     continue
@@ -416,8 +425,8 @@ if {[llength $depths] > 0} {
   set stages [expr {[llength $stages] == 1 ? $stages : "[lindex $stages 0] to [lindex $stages end]"}]
 }
 verdict [expr {[llength $clock_faults] == 0 && $flops > 0}] flop_clock \
-  [format "%d of %d spare flip-flops reach %s through %s buffer stages, clock nets %d%s" \
-    [llength $depths] $flops [join [lsort -unique [dict values $spare_flop_clocks]] " or "] $stages [llength [lsort -unique $leaves]] [examples $clock_faults]]
+  [format "%d of %d spare flip-flops reach %s through %s stages, %d of them behind a clock gate, clock nets %d%s" \
+    [llength $depths] $flops [join [lsort -unique [dict values $spare_flop_clocks]] " or "] $stages $gated [llength [lsort -unique $leaves]] [examples $clock_faults]]
 
 #------------------------------------------------------------------------------
 # Sites
