@@ -318,13 +318,28 @@ try:
 except (OSError, KeyError, ValueError, StopIteration) as error:
     fail("%s: %s" % (droop_path, error))
 
-for key in ("setup_slack_ns", "period_ns", "ir_drop_mv"):
+for key in ("setup_slack_ns", "period_ns"):
     if not isinstance(figures.get(key), (int, float)):
         fail("%s has no %s" % (report_path, key))
 slack_share = 100 * figures["setup_slack_ns"] / figures["period_ns"]
 allowed_pct = slack_share / slope
 average_current = figures["power_mw"] * 1e-3 / VOLTS
-grid_ohm = figures["ir_drop_mv"] * 1e-3 / average_current
+
+# A cell sees the sag of VDD and the rise of VSS together, so the worst drop
+# of each rail is added
+checks = report.get("checks", {})
+if isinstance(checks, list):
+    checks = {check.get("name"): check for check in checks}
+rail_drops = {}
+for item in checks.get("ir", {}).get("items", []):
+    found = re.match(r"drop/(\w+)$", item.get("name", ""))
+    value = re.search(r"([\d.]+) mV", item.get("text", ""))
+    if found and value:
+        rail_drops[found.group(1)] = float(value.group(1))
+if set(rail_drops) != {"VDD", "VSS"}:
+    fail("%s has no drop of VDD and VSS in its ir check" % report_path)
+rail_sum = rail_drops["VDD"] + rail_drops["VSS"]
+grid_ohm = rail_sum * 1e-3 / average_current
 peak_current = switched_whole * VOLTS / (BURST_NS * 1e-9)
 grid_drop = peak_current * grid_ohm
 
@@ -412,12 +427,15 @@ row("droop allowed below the slow corner", allowed_pct, "% of VDD", "%.2f")
 row("", allowed_pct / 100 * VOLTS * 1e3, "mV", "%.1f")
 
 title("Block grid, peak of a cycle's charge in %.1f ns" % BURST_NS)
-row("static drop at the workload", figures["ir_drop_mv"], "mV", "%.2f")
+row("static drop of VDD, worst", rail_drops["VDD"], "mV", "%.2f")
+row("static rise of VSS, worst", rail_drops["VSS"], "mV", "%.2f")
+row("static drop across a cell, sum", rail_sum, "mV", "%.2f")
 row("average current", average_current * 1e3, "mA", "%.1f")
-row("grid resistance, drop over current", grid_ohm * 1e3, "mohm", "%.1f")
+row("grid resistance, both rails", grid_ohm * 1e3, "mohm", "%.1f")
 row("peak current, whole block", peak_current, "A", "%.3f")
 row("dynamic drop in the block grid", grid_drop * 1e3, "mV", "%.1f")
 row("", 100 * grid_drop / VOLTS, "% of VDD", "%.2f")
+row("left to the chip's network", allowed_pct - 100 * grid_drop / VOLTS, "% of VDD", "%.2f")
 row("grid time constant with decap and C_own", grid_ohm * (decap_cap + own) / pico, "ps", "%.1f")
 
 title("Bound if the cycle's charge came from local capacitance alone")
