@@ -1,31 +1,31 @@
 name,figure,value
 focus_est,bench_patch_latency_cycles,44.79
 focus_est,bench_pixels_per_cycle,4
-focus_est,cell_area_um2,777989
+focus_est,cell_area_um2,780147
 focus_est,core_area_um2,2.3696e+06
 focus_est,die_area_um2,2.43693e+06
 focus_est,excepted_endpoints,1610
 focus_est,exceptions,7
-focus_est,hold_slack_ns,0.135514
+focus_est,hold_slack_ns,0.110398
 focus_est,max_delays_ns,47.299
 focus_est,period_ns,7.299
-focus_est,power_mw,99.7737
-focus_est,setup_slack_ns,0.31402
+focus_est,power_mw,99.9141
+focus_est,setup_slack_ns,0.429982
 focus_est,synth_cells,41700
 focus_est,timed_endpoints,24344
-focus_est,wire_length_um,2.94214e+06
+focus_est,wire_length_um,2.93061e+06
 focus_est_narrow,bench_patch_latency_cycles,44.79
 focus_est_narrow,bench_pixels_per_cycle,4
-focus_est_narrow,cell_area_um2,787373
+focus_est_narrow,cell_area_um2,790677
 focus_est_narrow,core_area_um2,2.19546e+06
 focus_est_narrow,die_area_um2,2.26077e+06
 focus_est_narrow,excepted_endpoints,1610
 focus_est_narrow,exceptions,7
-focus_est_narrow,hold_slack_ns,0.129977
+focus_est_narrow,hold_slack_ns,0.13485
 focus_est_narrow,max_delays_ns,47.299
 focus_est_narrow,period_ns,7.299
-focus_est_narrow,power_mw,101.575
-focus_est_narrow,setup_slack_ns,0.27291
+focus_est_narrow,power_mw,101.152
+focus_est_narrow,setup_slack_ns,0.367348
 focus_est_narrow,synth_cells,41700
 focus_est_narrow,timed_endpoints,24344
-focus_est_narrow,wire_length_um,3.38437e+06
+focus_est_narrow,wire_length_um,3.41186e+06
