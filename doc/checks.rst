@@ -130,8 +130,9 @@ count from it would mean nothing.
 ----------
 
 The spare cells are inserted after global placement in clusters named
-``spare_cNN``. Each cluster holds one cell of every spare kind (11 kinds from
-``sg13g2_inv_2`` to ``sg13g2_sdfrbp_1``) and the ``sg13g2_tielo`` cells
+``spare_cNN``. Each cluster holds one cell of every spare kind (13 kinds from
+``sg13g2_inv_2`` to ``sg13g2_sdfrbp_1``), one cluster two more flip-flops on
+``motion_clk``, and the ``sg13g2_tielo`` cells
 ``spare_cNN_tieK`` that hold their inputs low, and every output is left open
 (floorplan document, section on spare cells). The check reads the final DEF in
 an OpenROAD session with the kit's LEFs, and the names and masters of the
@@ -146,7 +147,7 @@ read            Either DEF is missing or cannot be read, or holds no spare
 inventory       A spare of ``spares.def`` is missing or has another master, or a cell
                 named ``spare_*`` was not inserted
 clusters        A cluster lacks a kind at its master, or has fewer tie cells than its
-                inputs need (19 inputs at a fanout of 8 need 3)
+                inputs need (21 inputs at a fanout of 8 need 3)
 outputs         A spare output shares its net with another pin or a port (the tie
                 cells' own outputs aside)
 inputs          A spare input, the flip-flop's clock aside, is not on a net driven only
@@ -163,10 +164,12 @@ distance        A standard cell lies more than 300 um (Manhattan) from the neare
 
 The clock pin of a spare flip-flop is judged by tracing its net back from
 driver to driver. A cell with exactly one signal input and one signal output
-is passed through, for at most 32 stages, and the trace must end on the net of
-the ``core_clk`` port. The final layout passes on the leaf nets of the clock
-tree (``clknet_leaf_*``) and a layout before the tree on ``core_clk`` itself,
-while a flip-flop clocked from a gate, a register or a data net fails.
+is passed through, and a clock gate through its clock input, for at most 32
+stages, and the trace must end on the net of
+the flip-flop's own clock port, ``core_clk``, or ``motion_clk`` for the
+``sdfrbp_motion`` spare. The final layout passes on the leaf nets of the clock
+tree and a layout before the tree on the port's net itself, while a flip-flop
+clocked from a gate, a register or a data net fails.
 
 The distance is taken from the centre of every standard cell to the centre of
 each cluster, which is the mean of the centres of its cells. Macros, fill and
@@ -180,7 +183,7 @@ global placement for a reach of 250 um, and the limit of 300 um allows for the
 3. Results
 ==========
 
-The following table gives the figures of the layouts built at this revision.
+The following table gives the figures of the layouts of run 13 (revision 1.1).
 Clock figures are for ``core_clk`` unless stated, in ns, and include the 5%
 derate. On the RTL the reset check also finds no unknown sample of 958.
 
@@ -191,9 +194,9 @@ Scan chains 0 to 6, flops                   760 or 761          760 or 761
 Scan chain 7, flops                         24                  24
 Chains that shift exactly                   8 of 8              8 of 8
 Unknown control output samples              0 of 958            0 of 958
-Insertion, slow / typical / fast            2.47 / 1.58 / 1.04  2.19 / 1.41 / 0.94
-Skew, slow / typical / fast                 0.46 / 0.28 / 0.19  0.27 / 0.20 / 0.16
-``motion_clk`` skew, slow                   0.005               0.004
+Insertion, slow / typical / fast            2.04 / 1.29 / 0.85  2.14 / 1.40 / 0.95
+Skew, slow / typical / fast                 0.30 / 0.21 / 0.15  0.35 / 0.26 / 0.20
+``motion_clk`` skew, slow                   0.048               0.019
 Pins kept on west, north and south edges    ..                  99, 22, 19 of 140
 Base pins on the same edge                  ..                  151 of 151
 Pixels per cycle                            4.000               4.000
@@ -201,29 +204,29 @@ Patch latency, cycles                       44.79               44.79
 TopMetal2 shapes                            0                   0
 ==========================================  ==================  ==================
 
-The spare check was run on the first layouts built with spare cells, with the
-following figures.
+The spare check gave the following figures on the layouts of run 13. In each
+outline one cluster holds two more spare flip-flops, on ``motion_clk``.
 
 ==========================================  ==================  ==================
 Figure                                      Base                Narrowed
 ==========================================  ==================  ==================
 Spare clusters                              32                  30
-Spare cells, tie cells included             448                 420
+Spare cells, tie cells included             515                 483
 Spares missing, connected or off a site     0                   0
-Spare flip-flop clock, buffer stages        8 to 9              8 to 9
-Standard cells measured                     51348               51745
-Spares among them                           0.87%               0.81%
-Largest distance to a cluster, um           340.5               275.2
-Mean distance to a cluster, um              121.9               122.7
-Cells beyond 300 um                         19                  0
+Spare flip-flops behind a clock gate        28 of 34            22 of 32
+Spare flip-flop clock, stages               2 to 9              3 to 7
+Standard cells measured                     51,881              52,778
+Largest distance to a cluster, um           264.9               275.9
+Mean distance to a cluster, um              121.6               122.3
+Cells beyond 300 um                         0                   0
 ==========================================  ==================  ==================
 
-The base fails ``spares/distance``. The 19 cells beyond the limit are the port
-buffers ``output29388`` to ``output29406`` (``sg13g2_buf_1``) in the bottom
-row between x = 77.8 um and 112.3 um, 306 um to 341 um from ``spare_c30``.
-These buffers are added in detailed placement, after the clusters have been
-sited on the global placement, so the siting never sees them. Every other item
-passes on both layouts.
+On the first layouts built with spare cells (run 11) the base failed
+``spares/distance``. Nineteen port buffers, ``output29388`` to
+``output29406``, stood in the bottom row 306 um to 341 um from ``spare_c30``.
+Detailed placement adds them after the clusters are sited on the global
+placement, so the siting did not see them. The siting now counts every
+signal pin as a demand point.
 
 4. Failure Demonstrations
 =========================
@@ -231,7 +234,8 @@ passes on both layouts.
 Each check was run once on a bad input and failed. The following table gives
 the input and the lines that it printed. The reset, TopMetal2 and first two
 spare cases are kept as ``make demo-reset-cut``, ``make demo-tm2-added`` and
-``make demo-spares-fault``, which end in an error.
+``make demo-spares-fault``, which end in an error. The spare cases were run on
+the base of run 11, whose clusters held 448 cells.
 
 ==========  ==========================================================  =====================================================
 Check       Bad input                                                   Result
@@ -272,8 +276,8 @@ Spares      Base DEF after global placement, before the spares          ``FAIL r
 Spares      Spare DEF of the base before legalization                   ``FAIL sites``, 0 of 448 on a row site
 ==========  ==========================================================  =====================================================
 
-Every bad copy of the base DEF also fails ``spares/distance``, as the base
-itself does (section 3).
+On the base of run 11 every bad copy also failed ``spares/distance``, as that
+base did.
 
 A copy of the narrowed DEF with ``tag_data[0]`` and ``tag_data[1]`` swapped
 passes the pin check, which reports the east pins in its ``INFO`` line and

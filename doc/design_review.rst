@@ -8,7 +8,10 @@ Focus Estimator Design Review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second set of cases was later raised against
 the same plan. The plan was reviewed again in the same way after the clock
-tree, the power grid, the z crossing and the divider had changed. Each fault was shown by a worked case. The following table keeps
+tree, the power grid, the z crossing and the divider had changed, and once
+more after the decoupling and spare cells were added to the floorplan
+document (sections 9 and 10), and again after that budget and the clocking
+of the spare flip-flops were revised. Each fault was shown by a worked case. The following table keeps
 every fault, its severity, the fix now in the specification, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
@@ -17,8 +20,9 @@ or flow run that covers it. Bench runs are named by their plusargs
 =========
 
 The following table lists the faults of the first review (rows 1 to 10), of
-the second (rows 11 to 15) and of the review of the changed plan (rows 16 to
-23).
+the second (rows 11 to 15), of the review of the changed plan (rows 16 to
+23), of the review of the decoupling and spare cells (rows 24 to 33) and of
+the review of their revised budget and spare clocking (rows 34 to 42).
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +201,157 @@ the second (rows 11 to 15) and of the review of the changed plan (rows 16 to
      - No change. The plan names ``tag_last`` and the east neighbor frames
        records by it after a core reset.
      - ``test=tag_hold``.
+   * - 24
+     - The 10% droop of the decap budget has no link to timing. At the slow
+       corner a NAND2 chain slows by about 2.5% for each 1% of droop, so a
+       10% droop would take 30% of delay against a setup slack of about 4% of
+       the cycle.
+     - high
+     - The droop is now derived from the slack: 2.7% more delay per 1% of
+       VDD (``scripts/droop_delay.sh``) and the worst slack give about 1.2%
+       of VDD. The block grid's own dynamic drop is estimated against it and
+       the chip-level share is handed to the top level.
+     - ``scripts/droop_delay.sh`` (run 11); floorplan document, section 9.1.
+   * - 25
+     - The spares take the narrowed revision from 55.92% to about 56.4%,
+       over its 56% limit, and the document does not say so.
+     - high
+     - No change to the definition, which counts the frozen scan netlist.
+       The README gives the spare and decap area and the utilization with
+       them counted, for both revisions, beside the defined figure.
+     - README, section 1; floorplan check (utilization by definition).
+   * - 26
+     - A reserve of four sites at each end of a gap takes no hold buffer
+       wider than four sites (``sg13g2_dlygate4sd3_1`` is nine), so the ECO
+       must push routed cells past fixed decap cells.
+     - medium
+     - Each gap keeps a fifth of its sites, and at least nine, free in one
+       piece at its west end.
+     - Run 12: the ECO's legalization, router and sign-off routing and DRC
+       on both revisions.
+   * - 27
+     - The budget is admitted unmet but not quantified, and the narrowed
+       revision has none.
+     - medium
+     - Section 11 and the README give the decap count, area, capacitance and
+       leakage of both revisions, and ``make signoff`` writes each level's
+       budget report (``scripts/decap_budget.py``).
+     - ``decap-budget-LEVEL`` in ``make signoff`` (run 12).
+   * - 28
+     - The budget leaves the SRAMs out, although they share the grid and
+       draw 0.29 nC a cycle on the same edge, and its power figure differs
+       from the 180 mW estimate of section 6.2.
+     - medium
+     - The SRAM charge is counted (0.61 nC a cycle in all). The power is the
+       sign-off's workload power, and section 6.2 keeps its early estimate,
+       now named as such.
+     - Floorplan document, sections 6.2 and 9.1.
+   * - 29
+     - The block's own capacitance is overestimated about twofold, since a
+       net held at one rail decouples only through its capacitance to the
+       other.
+     - medium
+     - The own capacitance is now half of the idle net and pin capacitance,
+       given as an estimate and not used to size the decap.
+     - Floorplan document, section 9.1.
+   * - 30
+     - A spare flip-flop cannot join a chain without a ninth load on a full
+       ``scan_en`` leaf, and its reset is tied low.
+     - medium
+     - No change to the layout. A metal fix moves two loads of the nearest
+       ``scan_en`` leaf and the new flop onto the cluster's spare buffer,
+       which keeps both nets at eight loads or fewer, and moves ``RESET_B``
+       onto the reset net in the same way. The procedure is in the
+       integration notes.
+     - Integration notes, section on spare cells.
+   * - 31
+     - No spare flip-flop is on ``motion_clk``, so a fix in the z-command
+       crossing would need an unbalanced clock wire.
+     - medium
+     - The cluster nearest the ``motion_clk`` registers holds a second spare
+       flip-flop, on the nearest ``motion_clk`` leaf.
+     - ``check-spares`` (``spares/flop_clock`` traces it to ``motion_clk``).
+   * - 32
+     - The 300 um bound is measured to a cluster's centre, not to each kind,
+       and a spare that far costs about 0.5 ns, more than the setup slack.
+     - low
+     - No change. The bound is Manhattan, to the centre, as stated. A fix on
+       a path with less than about 0.6 ns of slack must use a spare nearer
+       than the bound or resize instead. Distance by kind is not measured.
+     - ``check-spares`` (``spares/distance``).
+   * - 33
+     - The checks' exceptions for spares are by name only, so a spare wired
+       into logic could pass.
+     - low
+     - ``check-spares`` holds every ``spare_*`` instance to the structural
+       rule (inputs on its own tie nets, clock on its own clock, outputs
+       open, outside the chains), and ``make demo-spares-fault`` shows it
+       failing on a spare whose output was joined to a signal net.
+     - ``check-spares``, ``demo-spares-fault``.
+   * - 34
+     - The dynamic drop of one rail is set against an allowance across a
+       cell; VDD sags and VSS rises together, which doubles the drop (1.94%
+       against 1.61% on the base).
+     - high
+     - The budget sums the worst static drop of both rails.
+     - ``decap-budget-LEVEL`` (run 13).
+   * - 35
+     - The drop rests on a grid fed over every TopMetal1 pin, while a feed at
+       the strap ends alone, which section 6.2 allowed, adds about 0.6% per
+       rail.
+     - high
+     - The budget states the feed that it holds for, and the integration
+       notes now require the top level to cross the straps with TopMetal2 at
+       200 um or less.
+     - Integration notes, section 5.4; floorplan document, section 9.1.
+   * - 36
+     - The burst shape, the power figure, peak cycles and the voltage base of
+       the allowance are assumed or unstated.
+     - medium
+     - The voltage base (1.2 V) and period are stated. The 2 ns burst stays
+       an assumption, and the lack of a current profile is listed.
+     - Floorplan document, section 9.1 (listed as not analyzed).
+   * - 37
+     - The top level gets no droop allocation.
+     - medium
+     - The budget report and the integration notes give the share left to
+       the chip's network for each revision.
+     - ``decap-budget-LEVEL``; integration notes, section 5.2.
+   * - 38
+     - A spare flip-flop on a leaf behind a unit's clock gate clocks only
+       while that unit is enabled, and the spare check traces through the
+       gate without saying so.
+     - high
+     - Partly changed. Ungated leaves alone lay 0.4 ns late for some
+       clusters, so a spare flip-flop still goes on the nearest register
+       leaf, gated or not, but never on one that feeds a clock gate or an
+       SRAM. The spare check counts the flip-flops behind a clock gate, and
+       a fix that needs another clock moves the clock pin in metal.
+     - ``check-spares`` (``spares/flop_clock``), run 13.
+   * - 39
+     - A metal-only fix has no cell to repair hold with; a direct link can
+       miss hold by 0.1 ns across the narrowed outline's skew.
+     - high
+     - Each cluster holds a ``sg13g2_dlygate4sd3_1``.
+     - ``check-spares`` (``spares/clusters``), run 13.
+   * - 40
+     - Joining a spare flip-flop to its chain and its reset needs two
+       buffered connections, and a cluster has one buffer.
+     - medium
+     - Each cluster holds a second ``sg13g2_buf_2``.
+     - ``check-spares`` (``spares/clusters``), run 13.
+   * - 41
+     - A single ``motion_clk`` spare cannot make a synchronizer.
+     - medium
+     - The motion cluster holds two ``motion_clk`` spare flip-flops. If no
+       motion leaf has room, the clock tree stage stops with an error.
+     - ``check-spares`` (``spares/flop_clock``), run 13.
+   * - 42
+     - The new clocking is unmeasured and section 11 still gives the figures
+       of the old one, with 30 ps of skew margin.
+     - medium
+     - Both revisions were rebuilt with the new rule and section 11 gives
+       their figures. The distance from a spare to its leaf is not bounded;
+       the clock check measures the resulting skew. The flip-flops are held
+       dont_touch through every repair before the tree.
+     - Own clock check and sign-off ``clocks``, run 13.

@@ -40,7 +40,7 @@ Utilization is the standard-cell area of the scan netlist, before placement
 repair, clock tree and fill, over the core area less the SRAM outlines. The
 base core is sized for 49.0% or just under. The cell area counts every
 flip-flop at the area of its scan twin and adds the scan_en buffer tree of
-section 7, so that it is the area of the netlist after scan insertion.
+section 8, so that it is the area of the netlist after scan insertion.
 
 The core lies 10.08 um (21 sites) inside the die on the west and east edges
 and 11.34 um (3 rows) on the north and south edges. This margin is free of
@@ -152,7 +152,7 @@ beside the 784.48 um widest SRAM,
 A trial placement then measures the standard-cell density of the west column
 with its channels, up to the east edge of the column, and of the east
 column. Each must stay within 5 points of the overall utilization in both
-revisions. Section 9 gives the figures.
+revisions. Section 11 gives the figures.
 
 4.4 Pockets
 -----------
@@ -219,9 +219,11 @@ the end. ``VDD`` and ``VSS`` are block pins on the TopMetal1 straps.
 6.2 Static IR Drop
 ------------------
 
-The drop is estimated for 180 mW, the typical-corner power of the placed
-netlist with its clock tree at an input activity of 0.15, which is 150 mA
-over the 2.37 mm2 core, or 0.063 A/mm2. The table below gives each share.
+The grid was sized by an early estimate of 180 mW, the typical-corner power
+of the placed netlist with its clock tree at an input activity of 0.15, which
+is 150 mA over the 2.37 mm2 core, or 0.063 A/mm2. The sign-off's power at the
+workload is about 100 mW, so the estimate holds a margin. The table below
+gives each share.
 
 =================================================  ===============  ==========
 Path                                               Drop mV          Share
@@ -238,8 +240,8 @@ drop is I R L^2 / 8. The block therefore stays under 1.1% when the top level
 feeds each strap at the north and south edges, and far below that when its
 TopMetal2 straps cross the block at 200 um or less. A feed at one end only
 would drop 4.2% and must not be used. These figures are estimates. The
-sign-off of run 10 measured a static drop of 0.12% on the base and 0.16% on
-the narrowed revision, with every TopMetal1 block pin fed.
+sign-off of run 13 measured a static drop of 0.26% on both revisions, with
+every TopMetal1 block pin fed.
 
 7. Clock Tree
 =============
@@ -288,36 +290,196 @@ Chain 7                24 flops
 scan_en tree           669, 84, 11 and 2 buffers by level
 =====================  ===================================
 
-9. Results
-==========
+9. Decoupling Cells
+===================
+
+9.1 Budget
+----------
+
+The droop that the block can take comes from its timing. The cells are
+signed off at 1.08 V, and at that corner a chain of NAND2 gates slows by
+2.7% for each 1% of droop below it, in % of the nominal 1.2 V
+(``scripts/droop_delay.sh``). The worst setup slack covers that share of the
+7.299 ns cycle, so the droop allowed across a cell below the slow corner is
+
+.. code-block:: text
+
+   droop = (slack / period) / 2.7    in % of 1.2 V
+
+At the workload the block switches 0.51 nF a cycle, 0.61 nC of charge, half
+of it in the SRAMs, which share the grid (C = P / (V^2 f) from the
+sign-off's workload power at 1.2 V and 137 MHz). A cell sees the sag of VDD
+and the rise of VSS together, so the grid's resistance is the sum of the
+sign-off's worst static drop of both rails over the average current. If a
+cycle's charge is drawn evenly within 2 ns of the clock edge, the peak
+current through that resistance gives the block's own dynamic drop, which
+must stay within the allowance, and the rest of the allowance is left to
+the chip's network. The grid's time constant with the block's capacitance
+is under 0.1 ns, far shorter than the burst, so decap cells cannot lower this
+drop. These figures hold for a grid fed as the sign-off feeds it, over every
+TopMetal1 pin, which the top level approaches by crossing the straps with
+TopMetal2 at 200 um or less. A feed at the strap ends alone adds about 0.6%
+of static drop per rail at the workload, which the allowance cannot take.
+The burst is an assumption; no current profile of the workload and no peak
+cycle, such as the end of a patch, was analyzed.
+
+The droop of the chip's supply network belongs to the top level, whose
+package inductance resonates with all the capacitance on the die. The block
+adds its decap cells to that capacitance, and the top level cannot add
+decoupling inside the block. The budget is therefore every free site that
+the ECO reserve of section 9.2 leaves, and section 11 and the integration
+notes give the figures for the top level's analysis. As a bound, if the
+whole charge of a cycle came from capacitance inside the block, the droop
+would be
+
+.. code-block:: text
+
+   dV / V = C_sw / (C_sw + C_decap + C_own)
+
+with C_own the block's own capacitance between the rails, taken as half of
+the wire and pin capacitance of the nets that do not switch in a cycle,
+since a net held at one rail decouples only through its capacitance to the
+other. The bound lies far above the allowance (about 30%), which is why the
+chip-level network must supply most of each cycle's charge.
+``scripts/decap_budget.py`` writes every figure of this section for each
+level after its sign-off.
+
+The decap cells are the kit's MOS capacitors. Their capacitance and leakage
+are simulated from the kit's SPICE netlists and models at each corner
+(``scripts/decap_cells.sh``), and the leakage agrees with the kit's Liberty
+within 2%. The following table gives the typical corner.
+
+================  ============  =========  ===========  ============  ==============
+Cell              Size um       C fF       C fF/um2     Leakage nW    Leakage, fast
+================  ============  =========  ===========  ============  ==============
+sg13g2_decap_8    3.36 x 3.78   35.5       2.79         0.80          2.99 nW
+sg13g2_decap_4    1.92 x 3.78   17.9       2.47         0.40          1.47 nW
+================  ============  =========  ===========  ============  ==============
+
+9.2 Placement
+-------------
+
+The decap cells are placed once the last repair of the routing stage is
+legal and before the detailed route, so that the router wires around them.
+Every gap between placed cells and hard blockages in a row keeps a fifth of
+its sites, and at least nine, free in one piece at its west end, and the
+rest of the gap is filled with ``sg13g2_decap_8`` and then
+``sg13g2_decap_4``. Nine sites take the widest hold buffer
+(``sg13g2_dlygate4sd3_1``), and every region keeps such holes in proportion
+to the room that it had. Gaps of fewer than thirteen sites get no decap
+cell. The decap cells are fixed, so that the ECO's legalization places its
+buffers in the holes and never moves a decap cell under a routed wire. The
+fill cells take the sites that are left after the ECO.
+
+10. Spare Cells
+===============
+
+Spare cells allow a later functional change in the metal layers only. They
+stand in clusters of sixteen cells, named ``spare_cNN_KIND``, which are
+listed in the following table. The second buffer lets a fix that uses the
+flip-flop join its chain and its reset net while every net keeps eight loads
+or fewer, and the delay cell lets a metal fix repair hold. Every input is tied low by the cluster's own
+``sg13g2_tielo`` cells (``spare_cNN_tieN``, at most eight inputs each, the
+kit's fanout limit), and every output is left open.
+
+=========  ====================  ==========================================
+Kind       Cell                  Inputs tied low
+=========  ====================  ==========================================
+inv        sg13g2_inv_2          A
+buf        sg13g2_buf_2          A
+buf_b      sg13g2_buf_2          A
+delay      sg13g2_dlygate4sd3_1  A
+nand2      sg13g2_nand2_1        A, B
+nor2       sg13g2_nor2_1         A, B
+and2       sg13g2_and2_1         A, B
+or2        sg13g2_or2_1          A, B
+xor2       sg13g2_xor2_1         A, B
+mux2       sg13g2_mux2_1         A0, A1, S
+sdfrbp     sg13g2_sdfrbp_1       D, SCD, SCE, RESET_B (clock on core_clk)
+tiehi      sg13g2_tiehi          none
+tielo      sg13g2_tielo          none
+tie1 to 3  sg13g2_tielo          none, they drive the 21 inputs above
+=========  ====================  ==========================================
+
+The clusters are sited after the scan chains are stitched, over the global
+placement. The core is cut into bins of 40 um, and each bin that holds cells
+or a signal pin is a demand point and a candidate site. Sites are taken
+greedily, each for the most demand points that it brings within 250 um
+(Manhattan), until every point is covered, and sites that the others make
+redundant are then dropped. The cells of a cluster are put side by side at
+its site and legalized with the rest. Every standard cell of a final layout
+must lie within 300 um (Manhattan) of the centre of a cluster, which allows
+for the bin and for legalization. A spare at that distance adds about 0.5 ns
+to a path at the slow corner, so a fix on a path with less slack uses a
+nearer spare or a resized cell. The spares and their tie nets are dont_touch through
+every repair and the ECO.
+
+The spare flip-flop is clocked, so that a metal fix that uses it needs no new
+clock wire. It stays off the clock nets while the tree is built and then
+goes on the nearest leaf net of its clock that has fewer than eight loads
+and drives registers only, gated or not, which puts it at the depth of the
+registers around it and keeps the kit's fanout limit. Hung on the root nets
+before the tree was built, the spare flip-flops made the tree builder reach
+every cluster from the ungated root, which raised the narrowed outline's
+latency from 1.68 ns to 1.95 ns and its clock wire by 12 mm at the clock
+tree stage. Leaves that feed clock gates or an SRAM sit a nanosecond or more
+before the registers and gave 1.5 ns of skew, and ungated register leaves
+alone lay 0.4 ns late for some clusters. A spare flip-flop behind a unit's
+clock gate is clocked only while that unit is enabled, and the spare check
+counts them. A fix that needs another clock moves the clock pin in metal to
+a leaf of that clock with fewer than eight loads. The cluster nearest the
+mean place of the ``motion_clk`` registers holds two more spare flip-flops
+(``spare_cNN_sdfrbp_motion`` and ``spare_cNN_sdfrbp_motion_b``) on
+``motion_clk`` leaves, enough for a synchronizer in the z-command path. The
+tree builder stops on a dont_touch sink, so the flip-flops are free of
+dont_touch from the tree until they are on their leaves. Their reset is held
+low, which keeps their state known, and they stand outside the scan chains.
+A fix that uses one moves one load of the nearest ``scan_en`` leaf and of
+the reset net onto each of the cluster's two spare buffers, which those nets
+then drive, so that every net keeps eight loads or fewer.
+
+The narrowed revision sites its own clusters over its own placement by the
+same rules. Its frozen check against the base's scan netlist therefore
+excepts the spare cells, which add no logic. The own spare check
+(``make check-spares``) holds every ``spare_*`` instance of both final
+layouts to these rules: each kind present in each cluster, inputs on the
+cluster's tie nets, each flip-flop clock traced to its own clock pin,
+outputs open, every spare on a row site, and the distance bound.
+
+11. Results
+===========
 
 The layout flow runs with ``make layout`` and the floorplan and scan check
 with ``make check-floorplan``, which holds each placed revision to sections 2
 to 8 (``scripts/check_floorplan.tcl``). Timing is at the slow corner with 5%
 derates, by the function mode constraints, and clock figures include the
-derates. The figures are those of the layouts signed off in run 10
-(``runs/10_clean_signoff.rst``). The following table gives them.
+derates. The figures are those of revision 1.1, signed off in run 13
+(``runs/11_decap_spares.rst``). The following table gives them.
 
 =============================================  ==================  ==================
 Figure                                         Base                Narrowed
 =============================================  ==================  ==================
 Utilization of the scan netlist                48.98%              55.92%
 Global placement, west and east density        48.3%, 48.7%        54.9%, 58.6%
-Detailed placement, utilization after repair   51.6%               59.3%
-Detailed placement, west and east density      52.6%, 49.9%        59.2%, 59.7%
+Detailed placement, utilization after repair   52.1%               60.4%
+Detailed placement, west and east density      53.2%, 50.2%        60.4%, 60.6%
 Global placement, setup WNS / TNS (ns)         -0.74 / -8.68       -1.27 / -19.96
-Detailed placement, setup WNS / TNS (ns)       +0.51 / 0.00        +0.65 / 0.00
-Congestion at detailed placement, edges        848                 3176
-Routed, setup WNS / TNS (ns)                   +0.27 / 0.00        -0.04 / -0.04
-Routed, hold WNS (ns)                          +0.04               +0.04
-After the ECO, setup WNS / TNS (ns)            +0.268 / 0.00       +0.218 / 0.00
-After the ECO, hold WNS (ns)                   +0.125              +0.125
-Final, core clock insertion, slow (ns)         2.02 to 2.48        1.93 to 2.19
-Final, core clock skew, slow / fast (ns)       0.46 / 0.20         0.26 / 0.15
+Detailed placement, setup WNS / TNS (ns)       +0.33 / 0.00        +0.07 / 0.00
+Congestion at detailed placement, edges        3,172               19,964
+Routed, setup WNS / TNS (ns)                   +0.26 / 0.00        +0.09 / 0.00
+Routed, hold WNS (ns)                          +0.10               +0.04
+After the ECO, setup WNS / TNS (ns)            +0.422 / 0.00       +0.355 / 0.00
+After the ECO, hold WNS (ns)                   +0.130              +0.135
+Final, core clock insertion, slow (ns)         1.73 to 2.04        1.80 to 2.14
+Final, core clock skew, slow / fast (ns)       0.30 / 0.15         0.35 / 0.20
 Router violations, antenna violations          0, 0                0, 0
-Signal wire length (m)                         2.89                3.19
-Sign-off, worst setup and hold slack (ns)      +0.302, +0.131      +0.294, +0.113
-Sign-off, mean clock latency and skew (ns)     1.99, 0.43          1.87, 0.24
+Signal wire length (m)                         2.93                3.41
+Decap cells, capacitance (nF)                  25,427, 0.85        12,878, 0.41
+Spare clusters, cells                          32, 515             30, 483
+Sign-off, worst setup and hold slack (ns)      +0.430, +0.110      +0.367, +0.135
+Sign-off, port registers' mean latency (ns)    1.72                1.78
+Sign-off, port register skew (ns)              0.10                0.10
+Droop allowed, block grid dynamic drop         2.20%, 1.61%        1.88%, 1.53%
 =============================================  ==================  ==================
 
 Placement timing is read with ideal clocks and estimated wires. Detailed
@@ -328,14 +490,21 @@ stitched, and the narrowed revision places the base's stitched netlist, so
 global placement timing is read after a repair of slew and fanout in the
 report's own session. Congestion is the count of gcell edges over the reduced
 capacity that global routing aims at (0.65 of Metal2, 0.5 of Metal3 and 0.15
-above). No edge ran out of tracks, so the channel mouths needed no soft
-blockages. The routed rows are read after detailed routing with the flow SDC,
+above). In release 1.0 no edge ran out of tracks, so the channel mouths
+needed no soft blockages; release 1.1 was not examined for it. The routed rows are read after detailed routing with the flow SDC,
 and the ECO rows after the ECO stage, which repairs timing and loads on the
 routed database before the fill, in the function mode. Both are timed on the
 layout's own extraction at slow and fast (resistance and capacitance scaled by
 1.12 and 0.88). The final clock rows come from the own clock check, whose
 insertion includes the 5% derates. The router violations and the wire length
-are those of the final layout. The sign-off rows come from the release
-sign-off of run 10, which passed on both revisions with its power, IR drop,
-DRC and LVS checks included. Section 6.2 gives its static
-IR drop.
+are those of the final layout. The sign-off rows come from the sign-off of
+run 13, which passed on both revisions with its power, IR drop, DRC (the
+kit's extra rules included) and LVS checks. The droop row is section 9.1's
+estimate from that sign-off. Section 6.2 gives its static IR drop.
+
+The SRAM read cells, put beside their pins, raised the congestion at
+detailed placement in the channels; the detailed route still ended with no
+violation. The spare flip-flops, hung on the root clock
+nets before the tree in run 12, had raised the narrowed outline's core clock
+insertion to 2.72 ns and its skew to 0.57 ns. On register leaves after the
+tree they leave 2.14 ns and 0.35 ns.

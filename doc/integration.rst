@@ -81,15 +81,16 @@ same SPEF: its ports against the netlist, an arc at every port except
 clock-to-output (late and early) and input setup of one port group, to
 within 0.02 ns. The groups are ``tag_data`` and ``pixel_data`` in ``func``,
 and ``scan_out[6:0]`` and ``scan_in[6:0]`` in ``shift``. The following table
-gives the results of ``make views`` on the final layouts of run 10, model
-against flat layout, which agree to within 4 ps.
+gives the results of ``make views`` on the final layouts of run 13
+(revision 1.1), from the models, which agree with the flat layout to within
+the check's 0.02 ns.
 
 =====================================  ==========  ==========  ==========  ==========
 Figure (ns)                            Base func   Base shift  Narr. func  Narr. shift
 =====================================  ==========  ==========  ==========  ==========
-Clock-to-output, late, slow            3.962       4.454       3.438       5.375
-Clock-to-output, early, fast           1.333       1.115       1.109       1.075
-Input setup, slow                      0.003       -0.062      -0.297      0.177
+Clock-to-output, late, slow            3.203       3.659       3.645       5.010
+Clock-to-output, early, fast           1.001       1.025       1.108       1.047
+Input setup, slow                      -0.244      -0.001      -0.213      -0.065
 =====================================  ==========  ==========  ==========  ==========
 
 The abstract check reads the LEF against the kit's technology LEF with the
@@ -161,28 +162,30 @@ Column     Content
 -------------------
 
 Both clocks enter on the north edge. The following table gives the insertion
-delay from the clock port to the clock pins of the flip-flops and the 18 SRAM
-clock pins (5,342 pins on ``core_clk``, 24 on ``motion_clk``). The figures
-count from an ideal edge at the port, without a driver and without derates,
-on the final layouts of run 10 with the parasitics of the flow's extraction,
-and come from ``make integration-figures``.
+delay from the clock port to the clock pins of the flip-flops, the spare
+flip-flops and the 18 SRAM clock pins (5,374 pins on ``core_clk`` in the
+base and 5,372 narrowed, 26 on ``motion_clk``). The figures count from an
+ideal edge at the port, without a driver and without derates, on the final
+layouts of run 13 with the parasitics of the flow's extraction, and come
+from ``make integration-figures``.
 
 ==========  ======  =====================  =====================
 Clock       Corner  Base (ns)              Narrowed (ns)
                     earliest/latest/mean   earliest/latest/mean
 ==========  ======  =====================  =====================
-core_clk    slow    1.832 / 2.269 / 1.949  1.748 / 1.997 / 1.829
-core_clk    typ     1.178 / 1.459 / 1.261  1.113 / 1.298 / 1.179
-core_clk    fast    0.782 / 0.970 / 0.844  0.723 / 0.866 / 0.784
-motion_clk  slow    0.482 / 0.487 / 0.485  0.549 / 0.553 / 0.551
-motion_clk  typ     0.316 / 0.320 / 0.318  0.358 / 0.360 / 0.359
-motion_clk  fast    0.216 / 0.219 / 0.218  0.243 / 0.245 / 0.244
+core_clk    slow    1.559 / 1.846 / 1.659  1.590 / 1.918 / 1.709
+core_clk    typ     0.978 / 1.176 / 1.048  1.017 / 1.268 / 1.112
+core_clk    fast    0.643 / 0.782 / 0.692  0.680 / 0.868 / 0.753
+motion_clk  slow    0.386 / 0.431 / 0.413  0.576 / 0.595 / 0.583
+motion_clk  typ     0.258 / 0.287 / 0.275  0.378 / 0.390 / 0.382
+motion_clk  fast    0.177 / 0.197 / 0.188  0.261 / 0.268 / 0.264
 ==========  ======  =====================  =====================
 
 The port budgets of section 4.2 count from the register nearest the mean
 arrival, so the neighbors balance their own trees to the mean of this table.
-The clock tree paths of the timing models give the same latest arrival at an
-ideal edge (2.269 ns at the slow corner of the base).
+In run 10 the clock tree paths of the timing models gave the same latest
+arrival at an ideal edge as this table; that comparison was not repeated on
+revision 1.1.
 
 4.2 Port Budgets
 ----------------
@@ -218,28 +221,92 @@ asynchronous, and the z command crosses between them inside the block.
 ``VDD`` and ``VSS`` are pins on the block's vertical TopMetal1 straps (5 um
 wide, 100 um pitch, VDD and VSS 50 um apart), which run the full core height.
 The block draws nothing on TopMetal2, which is left to the top level's grid.
-The top joins the straps from its own TopMetal2 straps by vias only. The
-block has no decap cells, because the kit's decap cells placed after routing
-broke rule M1.b, so only fill cells fill the rows.
+The top joins the straps from its own TopMetal2 straps by vias only.
 
-5.2 Static Drop
+5.2 Decoupling Cells
+--------------------
+
+The rows hold the kit's decap cells in every gap that the ECO reserve leaves
+(floorplan document, section 9), placed before the detailed route and clean
+under the kit's whole DRC deck. The following table gives them, with the
+block's own capacitance between the rails as estimated by
+``scripts/decap_budget.py`` and the droop figures that the top level's
+power integrity analysis needs.
+
+=============================================  ==================  ==================
+Figure (revision 1.1, run 13)                  Base                Narrowed
+=============================================  ==================  ==================
+sg13g2_decap_8 / sg13g2_decap_4 cells          22,509 / 2,918      10,012 / 2,866
+Decap area (um2)                               307,060             147,961
+Decap capacitance, typical (nF)                0.851               0.407
+Own capacitance between the rails, estimate    0.35 nF             0.41 nF
+Decap leakage, typical / fast (uW)             19.2 / 71.5         9.2 / 34.1
+Charge of a cycle at the workload (nC)         0.61                0.62
+Droop allowed below 1.08 V by setup slack      2.20% (26.4 mV)     1.88% (22.5 mV)
+Block grid dynamic drop, VDD and VSS           1.61% (19.3 mV)     1.53% (18.4 mV)
+Left to the chip's network                     0.59%               0.35%
+=============================================  ==================  ==================
+
+The dynamic drop assumes that a cycle's charge is drawn evenly within 2 ns of
+the clock edge, through the grid resistance that the sign-off's static drop
+of both rails gives, and a grid fed as section 5.4 requires. The droop of
+the chip's network at the package resonance must stay within the share
+left to it, in % of 1.2 V. The block cannot supply a cycle's charge from its
+own capacitance, which would droop by 30% (base) to 39% (narrowed).
+
+5.3 Spare Cells
 ---------------
 
-Run 10 (Clean Rebuild and Release of Both Outlines) measured the static drop below with
-the whole length of every TopMetal1 pin held at the supply. It covers the
+Clusters of spare cells, named ``spare_cNN_KIND``, stand over both logic
+columns and the channels, so that every standard cell lies within 300 um
+(Manhattan) of a cluster's centre. Each cluster holds one of each kind in
+the following table and three ``sg13g2_tielo`` cells (``spare_cNN_tieN``,
+four in the motion cluster) that hold every input low. Every output is
+open. The cluster nearest the ``motion_clk`` registers also holds ``spare_cNN_sdfrbp_motion`` and
+``spare_cNN_sdfrbp_motion_b`` on ``motion_clk``.
+
+==================  ========================================================
+Kind                Cell
+==================  ========================================================
+Logic               sg13g2_inv_2, sg13g2_buf_2, sg13g2_nand2_1, sg13g2_nor2_1,
+                    sg13g2_and2_1, sg13g2_or2_1, sg13g2_xor2_1, sg13g2_mux2_1
+Flip-flop           sg13g2_sdfrbp_1 on the nearest ``core_clk`` register
+                    leaf, gated or not, reset held low, outside the chains
+Hold and fan-out    sg13g2_dlygate4sd3_1, a second sg13g2_buf_2
+Constants           sg13g2_tiehi, sg13g2_tielo
+==================  ========================================================
+
+The base holds 32 clusters (515 cells, 6,938 um2) and the narrowed revision
+30 (483 cells, 6,514 um2). A metal fix cuts a spare's input from its tie
+net and routes the new signals. A spare flip-flop that a fix puts into use
+joins the nearest chain and reset net through the cluster's spare buffer:
+one load of the nearest ``scan_en`` leaf and one of the reset net move onto
+the cluster's two spare buffers, which those nets then drive, so that every
+net keeps eight loads or fewer. A spare flip-flop behind a unit's clock gate
+is clocked only while that unit is enabled; a fix that needs another clock
+moves its clock pin to a leaf of that clock with fewer than eight loads (28
+of the base's 34 spare flip-flops and 22 of the narrowed revision's 32 are
+behind a clock gate). A fix on a path with less than about 0.6 ns of setup
+slack needs a spare nearer than 300 um.
+
+5.4 Static Drop
+---------------
+
+The sign-off of run 13 measured the static drop below with the whole length
+of every TopMetal1 pin held at the supply. It covers the
 rails, the via stacks and the Metal5 straps over the SRAMs, but not the
 drop along the TopMetal1 straps themselves.
 
 ======  ========================  ========================
 Rail    Base                      Narrowed
 ======  ========================  ========================
-VDD     1.49 mV (0.12%)           1.88 mV (0.16%)
-VSS     0.99 mV (0.08%)           1.56 mV (0.13%)
+VDD     3.09 mV (0.26%)           3.07 mV (0.26%)
+VSS     2.19 mV (0.18%)           1.97 mV (0.16%)
 ======  ========================  ========================
 
 The drop along a strap depends on how the top feeds it. The floorplan
 document (section 6.2) estimates it for 180 mW over the core, which is more
-than the 98.6 mW of run 10. The following table gives the estimate and the
+than the 99.9 mW of run 13. The following table gives the estimate and the
 share of the 3% per rail that is left to the top level's grid, since the
 drops add.
 
@@ -251,9 +318,12 @@ Crossed by TopMetal2 straps at 200 um or less   0.01% or less   2.8%
 One end only                                    4.2%            none, not allowed
 ==============================================  ==============  ===================
 
-Every strap must therefore be fed at both ends, or crossed by TopMetal2
-straps of the same net at a pitch of 200 um or less. The shares above count
-the block's measured drop at 0.16%, the worst rail of both revisions.
+Every strap must be crossed by TopMetal2 straps of the same net at a pitch
+of 200 um or less. A feed at both ends alone keeps the static drop within
+3%, but the dynamic drop that follows from it would exceed the droop that
+the block's setup slack allows (section 5.2). The shares above count the
+block's drop of run 10 (0.16%); revision 1.1 measured 0.26% on both
+(run 13), which leaves 0.1 point less to the top.
 
 6. Test
 =======
@@ -280,7 +350,8 @@ Chain  Flops  Clock       First flop                                Last flop
 =====  =====  ==========  ========================================  ========================================
 
 Every chain holds the flops of one clock only, so no chain needs a lockup
-latch. The first stage of a synchronizer never ends a chain.
+latch. The first stage of a synchronizer never ends a chain. The spare
+flip-flops stand outside the chains (section 5.3).
 
 6.2 Modes
 ---------
@@ -351,7 +422,7 @@ state. The top must keep the following order:
 
 The following figures are estimates:
 
-* The drop along the TopMetal1 straps (section 5.2) is a hand calculation of
+* The drop along the TopMetal1 straps (section 5.4) is a hand calculation of
   the floorplan document, for a power above the measured one.
 * The measured static drop rests on the sign-off's power at the typical
   corner and on the SRAMs' abstract views, which carry no internal grid.

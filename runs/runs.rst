@@ -35,6 +35,12 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 09      narrowed, ECO on extraction   sign-off         +0.294    0.000     +0.113    2,974       0, deck 0    773,874
 10      base, clean rebuild           release          +0.302    0.000     +0.131    1,289       0, deck 0    777,759
 10      narrowed, clean rebuild       release          +0.294    0.000     +0.113    2,974       0, deck 0    773,874
+11      base, decap and spares        sign-off         +0.336    0.000     +0.128    ..          0, deck 0    782,213
+11      narrowed, decap and spares    sign-off         +0.247    0.000     +0.135    ..          0, deck 0    783,692
+12      base, SRAM read cells         sign-off         +0.314    0.000     +0.136    ..          0, deck 0    777,989
+12      narrowed, SRAM read cells     sign-off         +0.273    0.000     +0.130    ..          0, deck 0    787,373
+13      base, spare clock leaves      sign-off         +0.430    0.000     +0.110    5,304       0, deck 0    780,147
+13      narrowed, spare clock leaves  sign-off         +0.367    0.000     +0.135    11,116      0, deck 0    790,677
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -55,4 +61,6 @@ Record                                   Decision
 ``08_mutant_tests.rst``                  Bench checks for the surviving mutants
 ``09_eco_extraction.rst``                ECO on the layout's extraction, and correlation
 ``10_clean_signoff.rst``                 Clean rebuild by one command, release 1.0
+``11_decap_spares.rst``                  Kit Liberty at sign-off, decap and spare cells,
+                                         SRAM read cells at their pins (runs 11 to 13)
 =======================================  ==================================================
