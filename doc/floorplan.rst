@@ -502,6 +502,18 @@ run 13, which passed on both revisions with its power, IR drop, DRC (the
 kit's extra rules included) and LVS checks. The droop row is section 9.1's
 estimate from that sign-off. Section 6.2 gives its static IR drop.
 
+The following pictures show the cells of both final layouts at 2 um a pixel
+(``make views``): SRAMs dark, logic grey, decap cells green and spare
+clusters red, drawn larger than they are.
+
+.. image:: cells_base.png
+   :width: 300
+   :alt: Cells of the base outline
+
+.. image:: cells_narrow.png
+   :width: 280
+   :alt: Cells of the narrowed outline
+
 The SRAM read cells, put beside their pins, raised the congestion at
 detailed placement in the channels; the detailed route still ended with no
 violation. The spare flip-flops, hung on the root clock
