@@ -41,6 +41,8 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 12      narrowed, SRAM read cells     sign-off         +0.273    0.000     +0.130    ..          0, deck 0    787,373
 13      base, spare clock leaves      sign-off         +0.430    0.000     +0.110    5,304       0, deck 0    780,147
 13      narrowed, spare clock leaves  sign-off         +0.367    0.000     +0.135    11,116      0, deck 0    790,677
+14      base, clean rebuild 1.1       release          +0.430    0.000     +0.110    5,304       0, deck 0    780,147
+14      narrowed, clean rebuild 1.1   release          +0.367    0.000     +0.135    11,116      0, deck 0    790,677
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -63,4 +65,5 @@ Record                                   Decision
 ``10_clean_signoff.rst``                 Clean rebuild by one command, release 1.0
 ``11_decap_spares.rst``                  Kit Liberty at sign-off, decap and spare cells,
                                          SRAM read cells at their pins (runs 11 to 13)
+``14_release_1_1.rst``                   Clean rebuild by one command, release 1.1
 =======================================  ==================================================
