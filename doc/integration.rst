@@ -429,6 +429,9 @@ The following figures are estimates:
 * The parasitics at the slow and fast corners scale the flow's nominal
   extraction rules by 12%, in place of the kit's corner rule sets.
 * The fast corner pairs cells at -40 C with SRAMs at -55 C.
+* The droop figures of section 5.2 rest on the static drop and an assumed
+  2 ns burst, and the block's own capacitance between the rails is taken
+  from its wire and pin capacitance.
 
 The following points were not checked:
 
