@@ -91,7 +91,8 @@ Plane 2 sum read, base (ns)                +0.407            +0.629
 =========================================  ================  ================
 
 The narrowed outline's worst path is now the readback of the configuration
-registers in ``u_packet``.
+registers in ``u_packet``. On the final layouts of run 13 the plane 2 sum
+read reads +0.822 ns (narrowed) and +0.843 ns (base) in the flow.
 
 4. ECO Steps
 ============
