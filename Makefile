@@ -42,6 +42,8 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include scripts/checks.mk
+-include flow/metal_eco_checks.mk
+-include flow/metal_eco.mk
 
 #------------------------------------------------------------------------------
 # Settings that the layout flow may give

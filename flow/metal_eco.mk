@@ -1,0 +1,119 @@
+#==============================================================================
+# metal_eco.mk : patched tree and metal-only change of the narrowed revision
+#==============================================================================
+
+ECO_LEVEL     := focus_est_narrow_eco
+ECO_DIR       := $(BUILD)/$(ECO_LEVEL)
+ECO_TREE      := $(BUILD)/eco/tree
+ECO_PATCH     := eco/hold_z.patch
+ECO_CHANGE    := eco/hold_z_change.tcl
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_NARROW    := $(BUILD)/focus_est_narrow
+
+# The patch applies to a copy of these, and never to the checkout
+ECO_FROZEN    := $(RTL_FILES) doc/specification.rst doc/interface.rst tb/focus_model.sv tb/focus_est_tb.sv design.json
+ECO_RTL_FILES := $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+
+.PHONY: eco eco-tree eco-lint eco-bench eco-synth eco-bench-1_1 eco-change
+
+eco: eco-bench eco-synth $(ECO_DIR)/change.def
+
+#------------------------------------------------------------------------------
+# Patched tree
+#------------------------------------------------------------------------------
+
+eco-tree: $(ECO_TREE)/design.json
+
+$(STAMPS)/eco-tree: FORCE
+	$(call content_stamp,$(ECO_FROZEN) $(ECO_PATCH),)
+
+$(ECO_TREE)/design.json: $(STAMPS)/eco-tree
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp --parents $(ECO_FROZEN) $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+
+eco-lint: $(ECO_TREE)/design.json
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -DFUNCTIONAL --top-module focus_est \
+	  scripts/lint.vlt $(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+
+# The bench reads the design file of the folder that it runs in
+eco-bench: $(ECO_TREE)/design.json
+	cd $(ECO_TREE) && tclsh $(CURDIR)/scripts/bench.tcl $(CURDIR)/$(BUILD)/eco/bench \
+	  $(SRAM_MODELS) $(abspath $(CELL_MODELS))
+
+#------------------------------------------------------------------------------
+# Patched RTL synthesized afresh
+#------------------------------------------------------------------------------
+
+eco-synth: $(ECO_SYNTH_DIR)/focus_est.v
+
+$(STAMPS)/eco-synth: $(ECO_TREE)/design.json FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) tools/synth.tcl sdc/func.sdc sdc/common.sdc,PREDICTOR_TAPS=$(PREDICTOR_TAPS))
+
+$(ECO_SYNTH_DIR)/focus_est.v: $(STAMPS)/eco-synth
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) PREDICTOR_TAPS=$(PREDICTOR_TAPS) RTL_FILES="$(ECO_RTL_FILES)" \
+	  $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	tclsh scripts/cell_report.tcl $@ $(SLOW_CELLS) > $(ECO_SYNTH_DIR)/cells.txt
+
+#------------------------------------------------------------------------------
+# New bench cases on the release 1.1 narrowed netlist
+#------------------------------------------------------------------------------
+
+# They must fail there, since that netlist has no CONTROL: make eco-bench-1_1
+# ends in an error when every new case fails
+ECO_NEW_TESTS ?= $(shell cat eco/new_tests.txt)
+
+eco-bench-1_1: $(ECO_TREE)/design.json $(ECO_NARROW)/final.v
+	@mkdir -p $(BUILD)/eco/bench_1_1
+	-cd $(ECO_TREE) && tclsh $(CURDIR)/scripts/eco_bench_netlist.tcl $(CURDIR)/$(BUILD)/eco/bench_1_1 \
+	  "$(ECO_NEW_TESTS)" $(call simulate,focus_est_tb) $(GATE_MODELS) $(CURDIR)/$(ECO_NARROW)/final.v \
+	  tb/focus_model.sv tb/focus_est_tb.sv > $(BUILD)/eco/bench_1_1/results.txt 2>&1
+	@cat $(BUILD)/eco/bench_1_1/results.txt
+	@passed=$$(grep -c '^PASS ' $(BUILD)/eco/bench_1_1/results.txt); \
+	  failed=$$(grep -c '^FAIL ' $(BUILD)/eco/bench_1_1/results.txt); \
+	  echo "eco-bench-1_1: $$failed of $(words $(ECO_NEW_TESTS)) new cases fail on the release 1.1 netlist, $$passed pass"; \
+	  [ $$failed -ne $(words $(ECO_NEW_TESTS)) ] || exit 1
+
+#------------------------------------------------------------------------------
+# Change on the released narrowed layout
+#------------------------------------------------------------------------------
+
+# Connections on spare cells, from the release 1.1 narrowed database, which
+# must match the committed placement digest
+eco-change: $(ECO_DIR)/change.def
+
+$(STAMPS)/eco-edit: $(ECO_NARROW)/final.odb $(ECO_START) FORCE
+	$(call content_stamp,flow/metal_eco.tcl flow/kit.tcl $(ECO_CHANGE) $(ECO_PLACEMENT) $(ECO_NARROW)/final.def $(ECO_NARROW)/scan_chains.csv,THREADS=$(LAYOUT_THREADS))
+
+$(ECO_DIR)/edited.def: $(STAMPS)/eco-edit
+	@mkdir -p $(@D)
+	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) START_DB=$(ECO_NARROW)/final.odb START_DIGEST=$(ECO_PLACEMENT) \
+	  CHANGE=$(ECO_CHANGE) SCAN_CHAINS=$(ECO_NARROW)/scan_chains.csv \
+	  $(PNR_RUN) flow/metal_eco.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail -20 $(ECO_DIR)/edit.log; exit 1; }
+	grep -E '^(metal_eco|gate|spares left)' $(ECO_DIR)/edit.log
+
+# Every other net's wires are held while the changed nets are routed
+$(ECO_DIR)/held.def: $(ECO_DIR)/edited.def flow/eco_wires.py
+	python3 flow/eco_wires.py hold $< $(ECO_DIR)/nets_changed.txt $@
+
+$(ECO_DIR)/routed.def: $(ECO_DIR)/held.def flow/metal_eco_route.tcl
+	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/metal_eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/route.log; exit 1; }
+	@if [ -s $(ECO_DIR)/route_drc.rpt ]; then \
+	  echo "eco: the changed nets did not route clean, $$(grep -c '^violation type' $(ECO_DIR)/route_drc.rpt) violations left"; \
+	  grep '^Violations left' $(ECO_DIR)/route.log; rm -f $@; exit 1; fi
+
+$(ECO_DIR)/change.def: $(ECO_DIR)/routed.def flow/eco_wires.py flow/metal_eco_finish.tcl
+	python3 flow/eco_wires.py splice $(ECO_DIR)/edited.def $< $(ECO_DIR)/nets_changed.txt $@
+	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/metal_eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+
+# Stream of the changed design; the narrowed level's rule would lay out the
+# ECO level from a netlist
+$(ECO_DIR)/final.gds: $(ECO_DIR)/change.def flow/gds_merge.py
+	cp $< $(ECO_DIR)/final.def
+	$(KLAYOUT_PYTHON) flow/gds_merge.py $(ECO_DIR)/final.def $@ > $(ECO_DIR)/gds_merge.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds_merge.log; exit 1; }
