@@ -3,12 +3,13 @@
 #==============================================================================
 #
 # The change of eco/hold_z.patch, written as gates over the nets of the
-# release 1.1 narrowed netlist. Sign-off's equivalence check proves the
-# changed netlist against the patched RTL synthesized afresh.
+# release 1.1 narrowed netlist, found by comparing the changed registers'
+# next-state logic in the frozen and patched designs. The equivalence check
+# proves the edited netlist equal to the patched RTL.
 #
-# Each gate: name, spare kind, output, inputs by pin. An input is a net of
-# the frozen netlist, a gate's output (@name), the HOLD_Z flop's outputs
-# (@hold, @hold_n) or "tie" (left on the spare's tie-low net). The output is
+# Each gate: name, spare kind, inputs by pin. An input is a net of the frozen
+# netlist, a gate's output (@name), the HOLD_Z flip-flop's output (@hold) or
+# "tie" (left on the spare's tie-low net). The output is
 # a new net eco_NAME whose loads are the pins listed under move, or, with
 # insert, an existing net whose driver moves onto a new net that feeds the
 # gate's pin named first.
@@ -21,6 +22,13 @@ set blocked_spares {spare_c25_and2 spare_c05_or2}
 # Its data, reset and scan enable; the clock stays on the spare's own leaf.
 # Its Q_N output lies under the released wires, so HOLD_Z is inverted by a
 # spare inverter.
+# Cells that the register's logic joins: the decode, the write data, the
+# read and the predictor's update start
+set hold_anchors {
+  _38862_
+  _37595_
+}
+
 set hold_flop {
   D       @hold_next
   RESET_B {reset_of u_packet.config_write$_DFF_PP0_}
@@ -51,3 +59,8 @@ set change_gates {
 
   {name update_start    kind and2  pins {A insert B @hold_n} insert _01257_}
 }
+
+# Nets that only gain a pin keep their wires, but the branches of these
+# three from their released wires ended at the crowded west ends of the SRAM
+# rows, so they are routed anew
+set renew_nets {_02290_ u_packet.decoded_address\[1\] u_packet.decoded_data\[0\]}

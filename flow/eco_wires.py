@@ -7,8 +7,9 @@
 #
 # hold writes a copy in which every routed net that the change leaves alone
 # keeps its wires as special wires, so that both routers take them as fixed.
-# splice puts the wires that the router gave the changed nets into the
-# edited design, whose other wires stay exactly as released.
+# Released too, the nets beside the remaining violations rerouted into ten
+# thousand shorts. splice puts the wires that the router gave the changed
+# nets into the edited design, whose other wires stay exactly as released.
 
 import re
 import sys
@@ -86,11 +87,21 @@ def special_wires(routing):
         if rect:
             dx1, dy1, dx2, dy2 = map(int, rect.groups())
             x0, y0 = points[0]
-            # A special rectangle needs one even side, so an odd one grows by
-            # one step of the 5 nm grid
-            if (dx2 - dx1) % 2 and (dy2 - dy1) % 2:
-                dx2 += 5
-            out.append(f"+ RECT {layer} ( {x0 + dx1} {y0 + dy1} ) ( {x0 + dx2} {y0 + dy2} )")
+            # A special rectangle needs one even side, so an odd one is given
+            # as two that overlap, each with an even side of its own
+            ax, ay = x0 + dx1, y0 + dy1
+            bx, by = x0 + dx2, y0 + dy2
+            if (bx - ax) % 2 and (by - ay) % 2:
+                if by - ay >= 10:
+                    out.append(f"+ RECT {layer} ( {ax} {ay} ) ( {bx} {by - 5} )")
+                    out.append(f"+ RECT {layer} ( {ax} {by - 10} ) ( {bx} {by} )")
+                elif bx - ax >= 10:
+                    out.append(f"+ RECT {layer} ( {ax} {ay} ) ( {bx - 5} {by} )")
+                    out.append(f"+ RECT {layer} ( {bx - 10} {ay} ) ( {bx} {by} )")
+                else:
+                    out.append(f"+ RECT {layer} ( {ax} {ay} ) ( {bx + 5} {by} )")
+            else:
+                out.append(f"+ RECT {layer} ( {ax} {ay} ) ( {bx} {by} )")
             continue
         via = tail.split()[0] if tail.split() else ""
         if via and via != "RECT":
@@ -173,6 +184,7 @@ def splice(edited, routed, changed_path, out_path):
     nets = [wires.get(net_name(entry), entry) for entry in entries]
     open(out_path, "w").write(head + f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\n" + tail)
     print(f"eco_wires: wires of {len(wires)} changed nets spliced in")
+
 
 
 if __name__ == "__main__":

@@ -33,6 +33,10 @@ $(ECO_TREE)/design.json: $(STAMPS)/eco-tree
 	cp --parents $(ECO_FROZEN) $(ECO_TREE)/
 	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
 
+# Sign-off reads the patched tree through a design file of its own
+$(BUILD)/eco/design.json: $(ECO_TREE)/design.json scripts/eco_design.py
+	python3 scripts/eco_design.py $< $(ECO_TREE) $@
+
 eco-lint: $(ECO_TREE)/design.json
 	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -DFUNCTIONAL --top-module focus_est \
 	  scripts/lint.vlt $(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
@@ -51,6 +55,8 @@ eco-synth: $(ECO_SYNTH_DIR)/focus_est.v
 $(STAMPS)/eco-synth: $(ECO_TREE)/design.json FORCE
 	$(call content_stamp,$(ECO_RTL_FILES) tools/synth.tcl sdc/func.sdc sdc/common.sdc,PREDICTOR_TAPS=$(PREDICTOR_TAPS))
 
+# The synthesis command names its run record by SYNTH_DIR
+$(ECO_SYNTH_DIR)/focus_est.v: SYNTH_DIR := $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_DIR)/focus_est.v: $(STAMPS)/eco-synth
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
@@ -70,7 +76,7 @@ eco-bench-1_1: $(ECO_TREE)/design.json $(ECO_NARROW)/final.v
 	@mkdir -p $(BUILD)/eco/bench_1_1
 	-cd $(ECO_TREE) && tclsh $(CURDIR)/scripts/eco_bench_netlist.tcl $(CURDIR)/$(BUILD)/eco/bench_1_1 \
 	  "$(ECO_NEW_TESTS)" $(call simulate,focus_est_tb) $(GATE_MODELS) $(CURDIR)/$(ECO_NARROW)/final.v \
-	  tb/focus_model.sv tb/focus_est_tb.sv > $(BUILD)/eco/bench_1_1/results.txt 2>&1
+	  tb/focus_model.sv tb/focus_est_tb.sv > $(CURDIR)/$(BUILD)/eco/bench_1_1/results.txt 2>&1
 	@cat $(BUILD)/eco/bench_1_1/results.txt
 	@passed=$$(grep -c '^PASS ' $(BUILD)/eco/bench_1_1/results.txt); \
 	  failed=$$(grep -c '^FAIL ' $(BUILD)/eco/bench_1_1/results.txt); \

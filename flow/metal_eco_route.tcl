@@ -19,6 +19,24 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose
-detailed_route -output_drc $results/route_drc.rpt -verbose 0
+# A further call goes on from the wires of the last one, while the count of
+# violations falls
+proc violations {path} {
+  set channel [open $path]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
+set left [violations $results/route_drc.rpt]
+for {set call 2} {$call <= 12 && $left > 0} {incr call} {
+  detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
+  set before $left
+  set left [violations $results/route_drc.rpt]
+  puts "metal_eco_route: call $call leaves $left violations"
+  if {$left >= $before} {
+    break
+  }
+}
 
 write_def $results/routed.def
