@@ -11,7 +11,8 @@ the same plan. The plan was reviewed again in the same way after the clock
 tree, the power grid, the z crossing and the divider had changed, and once
 more after the decoupling and spare cells were added to the floorplan
 document (sections 9 and 10), and again after that budget and the clocking
-of the spare flip-flops were revised. Each fault was shown by a worked case. The following table keeps
+of the spare flip-flops were revised. The metal-only change of the narrowed
+revision was reviewed in the same way (rows E1 to E3 and R1 onwards). Each fault was shown by a worked case. The following table keeps
 every fault, its severity, the fix now in the specification, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
@@ -22,7 +23,9 @@ or flow run that covers it. Bench runs are named by their plusargs
 The following table lists the faults of the first review (rows 1 to 10), of
 the second (rows 11 to 15), of the review of the changed plan (rows 16 to
 23), of the review of the decoupling and spare cells (rows 24 to 33) and of
-the review of their revised budget and spare clocking (rows 34 to 42).
+the review of their revised budget and spare clocking (rows 34 to 42). Rows
+E1 to E3 were raised against the plan of the metal-only change, and rows R1
+onwards by the review of its patched specification and floorplan section.
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +358,117 @@ the review of their revised budget and spare clocking (rows 34 to 42).
        the clock check measures the resulting skew. The flip-flops are held
        dont_touch through every repair before the tree.
      - Own clock check and sign-off ``clocks``, run 13.
+   * - E1
+     - The stage is parked 20 um away during a hold. The held patches' errors
+       enter the tap history and the swath error memory, so the four
+       commands after the hold and the next swath's same tiles move by about
+       20 um, the block following the calibration move a swath late.
+     - high
+     - A held patch is treated by the predictor as an abandoned patch: no
+       tile write, no z command, no history entry and no swath-error write
+       (interface specification, section 7.4).
+     - Patched bench ``test=hold_step`` (held run with a 20 um step, then the
+       next patches and the next swath), with two model copies that leak the
+       held errors shown to change the commands. Mutants of each gate: not
+       run, since the sign-off mutant check stops at the bench limit (run 15).
+   * - E2
+     - ``[frozen]`` compares the ECO with a rebuild of the narrowed revision,
+       not with the released layout. After a tool change a cell one site
+       away passes base layers, DRC and LVS, and the new metal misses the
+       released base masks.
+     - medium
+     - A digest of the release 1.1 narrowed placement (master, location and
+       orientation of every instance, fill included) is committed, and the
+       ECO stops unless its start matches (floorplan document, section 12.2).
+     - ``make demo-moved-cell`` fails on a copy with one spare moved by a
+       site; the ECO of run 15 started on a matching placement.
+   * - E3
+     - The spare flip-flop nearest the decoder sits behind a window unit's
+       clock gate that stops in line blanking, when packets arrive. Moving its
+       clock pin to a leaf already at the fanout limit of 8 breaks the
+       electrical check.
+     - medium
+     - The ``HOLD_Z`` flip-flop is chosen by query among spares on a
+       free-running ``core_clk`` leaf and reached through spare gates; its
+       reset and scan enable join nets of their own trees with room.
+     - Run 15 chose ``spare_c30_sdfrbp`` on a free-running leaf with 6 loads.
+       Patched bench ``test=hold_blanking``. The own clock check on the ECO
+       layout was not run, since the change did not route.
+   * - R1
+     - The change does not route, so no metal-only change signs off in this
+       stepping, while a reroute round the spare pins on the same placement
+       changes only metal.
+     - high
+     - The changed nets are routed with every other wire held as fixed, nets
+       that only gain a pin keep their wires, and the spares are chosen by
+       distance round the SRAM rows (floorplan document, section 12.3).
+       Rerouting the nets beside the last violations as well was tried and
+       made thousands of shorts.
+     - Run 15: from 20,969 violations in place to 10 left, all on three nets
+       of the decode at the west ends of the SRAM rows. Open, listed in
+       ``signoff/pending``.
+   * - R2
+     - The start check covers the placement only, so a rebuild whose wires
+       differ from the released masks on a layer that the change leaves
+       alone would be called unchanged there.
+     - medium
+     - Not fixed. A digest of every layer of the released narrowed GDS, and
+       a check of the change's unchanged layers against it, is needed.
+     - Open; the mask comparison runs against the rebuilt 1.1 GDS.
+   * - R3
+     - Spares picked one gate at a time sent the ``HOLD_Z`` write path back
+       and forth between clusters, about 2,000 um through six gates.
+     - medium
+     - Gates are chosen by the mean distance to all the cells and gates that
+       they join, led round the SRAM rows, with a cluster that holds a linked
+       gate counted 100 um nearer, and the ``HOLD_Z`` inverter sits with the
+       update start.
+     - Run 15 edit log. Slack of the changed paths is not measured, since
+       the change did not route.
+   * - R4
+     - The sample edge depends on the patch's data, so a write between the
+       two possible sample edges acts on a weighted patch and not on a
+       forced-zero one.
+     - medium
+     - The interface specification (section 7.4) gives the write window that
+       acts on a patch of any weight (up to the 21st edge) and the one that
+       acts from the next patch (from the 29th).
+     - Patched bench ``test=hold``, case ``hold_edge``, which writes at the
+       sample edge and one edge either side for each kind of patch (packets
+       at edges 28 to 30 and 21 to 23).
+   * - R5
+     - After a hold the predictor resumes from the tap history and swath
+       errors of before the hold, which the specification did not state.
+     - medium
+     - The interface specification (section 7.4) states it and asks for a
+       swath start after a stage move within a swath.
+     - Patched bench ``test=hold`` (cases ``hold_swath`` and ``hold_step``)
+       against the model.
+   * - R6
+     - "One z command per patch" in both specifications contradicts the
+       hold.
+     - low
+     - Both now say one command per patch that has a swath and is not held,
+       and the throughput and latency hold with ``HOLD_Z`` clear. The ID
+       paragraph moved to the register map.
+     - Patched bench, which expects a command only from updated patches.
+   * - R7
+     - The read rule of ``CONTROL`` named no edge.
+     - low
+     - A read returns the last value written, as for every register.
+     - Patched bench ``test=hold``, case ``control``.
+   * - R8
+     - The specification did not say that a held patch still sends its
+       segment records.
+     - low
+     - Listed among what the hold does not change (interface
+       specification, section 7.4).
+     - No bench case of its own.
+   * - R9
+     - Sections 10 and 12 of the floorplan document gave different ways to
+       reach the spare flip-flop's reset and scan enable, and section 10
+       offered a resized cell as a metal fix.
+     - low
+     - Section 10 now refers to section 12.2's rule and names no resized
+       cell.
+     - Document change only; no slew report of those nets was run.

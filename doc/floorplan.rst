@@ -411,7 +411,7 @@ its site and legalized with the rest. Every standard cell of a final layout
 must lie within 300 um (Manhattan) of the centre of a cluster, which allows
 for the bin and for legalization. A spare at that distance adds about 0.5 ns
 to a path at the slow corner, so a fix on a path with less slack uses a
-nearer spare or a resized cell. The spares and their tie nets are dont_touch through
+nearer spare. The spares and their tie nets are dont_touch through
 every repair and the ECO.
 
 The spare flip-flop is clocked, so that a metal fix that uses it needs no new
@@ -434,9 +434,11 @@ mean place of the ``motion_clk`` registers holds two more spare flip-flops
 tree builder stops on a dont_touch sink, so the flip-flops are free of
 dont_touch from the tree until they are on their leaves. Their reset is held
 low, which keeps their state known, and they stand outside the scan chains.
-A fix that uses one moves one load of the nearest ``scan_en`` leaf and of
-the reset net onto each of the cluster's two spare buffers, which those nets
-then drive, so that every net keeps eight loads or fewer.
+A fix that uses one joins its reset and scan enable to the nearest nets of
+those trees with fewer than eight loads (section 12.2). Where none is near,
+it can instead move one load of the nearest ``scan_en`` leaf and of the
+reset net onto each of the cluster's two spare buffers, which those nets
+then drive.
 
 The narrowed revision sites its own clusters over its own placement by the
 same rules. Its frozen check against the base's scan netlist therefore
@@ -465,7 +467,7 @@ Detailed placement, utilization after repair   52.1%               60.4%
 Detailed placement, west and east density      53.2%, 50.2%        60.4%, 60.6%
 Global placement, setup WNS / TNS (ns)         -0.74 / -8.68       -1.27 / -19.96
 Detailed placement, setup WNS / TNS (ns)       +0.33 / 0.00        +0.07 / 0.00
-Congestion at detailed placement, edges        3,172               19,964
+Congestion at detailed placement, entries      793                 4,991
 Routed, setup WNS / TNS (ns)                   +0.26 / 0.00        +0.09 / 0.00
 Routed, hold WNS (ns)                          +0.10               +0.04
 After the ECO, setup WNS / TNS (ns)            +0.422 / 0.00       +0.355 / 0.00
@@ -488,10 +490,15 @@ and the rest of the timing repair starts after the clock tree. Global
 placement of the base keeps the netlist as synthesized until the chains are
 stitched, and the narrowed revision places the base's stitched netlist, so
 global placement timing is read after a repair of slew and fanout in the
-report's own session. Congestion is the count of gcell edges over the reduced
-capacity that global routing aims at (0.65 of Metal2, 0.5 of Metal3 and 0.15
-above). In release 1.0 no edge ran out of tracks, so the channel mouths
-needed no soft blockages; release 1.1 was not examined for it. The routed rows are read after detailed routing with the flow SDC,
+report's own session. Congestion is the count of entries in the global
+router's congestion report, each a gcell edge over the reduced capacity that
+global routing aims at (0.65 of Metal2, 0.5 of Metal3 and 0.15 above). Each
+entry takes four lines of the report, and the figures of release 1.1 were
+first given as line counts (3,172 and 19,964). In release 1.0 no edge ran out
+of tracks. In release 1.1 the last incremental route of the narrowed
+revision left 8 gcell edges with more wires than free tracks near (172.8,
+532.8) um, between ``u_pred.u_height0`` and ``u_plane_2.u_acc.u_sums``, and
+the detailed route still closed there with no violation. The routed rows are read after detailed routing with the flow SDC,
 and the ECO rows after the ECO stage, which repairs timing and loads on the
 routed database before the fill, in the function mode. Both are timed on the
 layout's own extraction at slow and fast (resistance and capacitance scaled by
@@ -520,3 +527,94 @@ violation. The spare flip-flops, hung on the root clock
 nets before the tree in run 12, had raised the narrowed outline's core clock
 insertion to 2.72 ns and its skew to 0.57 ns. On register leaves after the
 tree they leave 2.14 ns and 0.35 ns.
+
+12. Metal-Only Change
+=====================
+
+Revision 1.2 of the narrowed outline adds the ``CONTROL`` register (section
+7.4 of the interface specification) by a change in the metal layers of the
+release 1.1 layout, which uses only the spare cells of section 10. The change
+is a patch of the frozen RTL, specification, model and testbench
+(``eco/hold_z.patch``), which the make flow applies to a copy under
+``build/eco``. The frozen sources and layout scripts stay as they are, so both
+1.1 revisions rebuild unchanged.
+
+12.1 Gates
+----------
+
+Register by register, the patched RTL differs from the frozen one in the
+``config_write`` decode (``0x16`` joins the writable addresses), the new
+``HOLD_Z`` flip-flop, bits 0, 8 and 9 of the read data, and the update start
+of the predictor. Written over the nets of the release 1.1 narrowed netlist,
+the difference is 16 gates and the flip-flop (``eco/hold_z_change.tcl``),
+which the following table lists by kind. The changed netlist is proved
+equal to the patched RTL by the equivalence check.
+
+=========  =====  ==================================================================
+Kind       Count  Use
+=========  =====  ==================================================================
+mux2       2      writable decode of ``0x16``, next state of ``HOLD_Z``
+nor2       3      address decode of ``0x16``, read bit 0
+and2       4      address decode, ``CONTROL`` write, ID bit 8, update start
+nand2      3      address decode, ``CONTROL`` read, ``ID`` read
+or2        2      read bits 0 and 9
+inv        2      ``HOLD_Z`` inverted, ``ID`` read
+sdfrbp     1      ``HOLD_Z``
+=========  =====  ==================================================================
+
+12.2 Spares
+-----------
+
+The ``HOLD_Z`` flip-flop is chosen by query: among the spare flip-flops whose
+clock leaf leads back to ``core_clk`` through buffers alone, so that it runs
+whenever a packet can be decoded, the one nearest the mean place of the read
+and update cells that it drives (``_38862_``, the read accept, and
+``_37595_``, the update start). On the narrowed layout 8 of the 30
+``core_clk`` spare flip-flops are on such leaves, and ``spare_c05_sdfrbp``
+(leaf ``clknet_leaf_101_core_clk``, 7 loads) is taken. Its reset joins the
+nearest net of the core reset's own buffer tree that has fewer than eight
+loads, and its scan enable the nearest such net of the ``scan_en`` tree. It
+enters a chain ahead of the chained flip-flop on its own leaf whose scan
+input net has the fewest pins, so that shift sees no skew between them, and
+the scan chain list of the change is written with it.
+
+Each gate takes the spare of its kind with the least mean distance to the
+cells that it connects, where a distance between two places with SRAMs
+between them goes round the nearer end of the SRAM rows, and a cluster that
+already holds a linked gate counts 100 um nearer. The place of a gate not yet
+chosen is estimated in three passes from the cells and gates that it joins.
+The ``HOLD_Z`` inverter takes the place of the flip-flop's ``Q_N``, and two
+spares (``spare_c05_or2`` and ``spare_c25_and2``) are barred, because the
+released wires over their outputs leave the router no way in.
+
+The ECO starts only from a database whose placement (master, location and
+orientation of every instance, fill included) has the digest of the release
+1.1 narrowed layout in ``eco/narrow_placement.sha256``
+(``scripts/placement_digest.py``), so that the new metal fits the released
+base masks. ``make demo-moved-cell`` shows the check failing on a copy with
+one spare moved by a site. The digest covers the placement only, not the
+released wires.
+
+12.3 Routing
+------------
+
+Nets that lose a pin lose their wires and are routed anew, with five nets of
+the decode named in the change file, whose branches from the released wires
+ended at the crowded ends of the SRAM rows. Nets that only gain a pin keep
+their wires and are extended. Every other net keeps its released wires as
+special wires in a copy of the design (``flow/eco_wires.py``), so that both
+routers take them as fixed, and the new wires are spliced back into the
+edited design. Routed in place instead, the global router counted no released
+wire as used and the detailed router rerouted the neighbours into 20,000
+shorts. The layer-by-layer comparison with the release 1.1 GDS
+(``scripts/mask_compare.py``) fails if any layer below Metal1, Cont
+included, or any TopVia or TopMetal layer differs; ``make demo-mask-change``
+shows it failing on a copy with one Activ box.
+
+The change does not yet route clean. The last violations lie where the
+decode's nets pass the west ends of the SRAM rows, between wires that stay.
+Run 15 (``runs/15_metal_eco.rst``) gives the attempts and figures. The next
+stepping's spare plan should keep the Metal2 tracks over each spare cluster
+free of other nets through the first route, put clusters in each channel
+between the SRAM rows near the units that a change is likely to touch, and
+hold two spares of each logic kind in a cluster.

@@ -442,3 +442,22 @@ The following points were not checked:
 * Antennas on nets that cross the block's edge, because the abstract has no
   antenna values. The top must check them in its own GDS.
 * Metal density, since the block's metal fill comes at the top level.
+
+9. Revision 1.2
+===============
+
+Revision 1.2 of the narrowed outline adds the ``CONTROL`` register at
+``0x16`` (bit 0 ``HOLD_Z``), with which the focus servo stops the block from
+following the stage while it moves it between swaths or for a calibration
+(interface specification, section 7.4). Software tells the revisions apart by
+ID bits [15:8]: ``8'h01`` for revision 1.1 of either outline, ``8'h02`` for
+revision 1.2, and a write to ``CONTROL`` is ignored on revision 1.1. Ports,
+pins, pin order, outline and every cell place stay those of the 1.1 narrowed
+revision, so its LEF abstract serves both.
+
+The change is planned in the metal layers only: Metal1 to Metal5 and Via1 to
+Via4 may change, every layer below Metal1 and every TopVia and TopMetal layer
+must not, which the mask comparison of the change checks. Revision 1.2 is not
+released. Its changed nets do not route on the released layout, so no GDS,
+netlist, timing model or parasitics of it exist, and the top must keep
+revision 1.1 of the narrowed outline (floorplan document, section 12).

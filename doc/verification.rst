@@ -210,6 +210,38 @@ Run                                            Content                          
                                                ``tag_ready``.
 =============================================  =========================================================  ============  ======
 
+The testbench of revision 1.2 (``CONTROL`` and ``HOLD_Z``) is part of
+``eco/hold_z.patch`` and runs on the patched tree with ``make eco-bench``. It
+keeps the eleven runs above, with ``0x16`` moved into the writable addresses
+of ``+test=config`` and ``0x17`` as its unused address, and adds one run,
+``+test=hold +seed=12 +phase_ns=6.4``, which holds the following cases one
+after another with both resets between them, since sign-off allows twelve
+runs. Each case can also be run alone by its name.
+
+==================  =========================================================================  ============
+Case                Content                                                                    Review rows
+==================  =========================================================================  ============
+``control``         Reset value, only bit 0 stored, read-back, bad packets ignored, ``0x17``   R7
+                    unused, ID reads ``{16'hF0C5, 8'h02, taps}``, one patch held between two
+``hold_swath``      Set before a patch, cleared mid-swath, a held patch of zero weight, a      R5, E1
+                    tile read at a held update start, a held first patch that still clears
+                    the history, a hold during a motion reset with ``DROPPED_COMMANDS`` at 0
+``hold_toggle``     ``HOLD_Z`` toggled every patch, written in blanking and after line 15
+``hold_edge``       Register edge one before, at and one after the update start, for          R4
+                    weighted and forced-zero patches, then a second pass over the tiles
+``hold_blanking``   Writes between lines and after line 15; pixel beats that look like a      E3
+                    ``CONTROL`` write do not act
+``hold_step``       Case E1: a held run with a 20 um stage step, then the next patches and    E1, R5
+                    the next swath over the same tiles against the model
+``hold_reset``      Core reset with ``HOLD_Z`` set, between patches and in line 6, writes     none
+                    before edge 260 ignored
+==================  =========================================================================  ============
+
+The model decides each patch's hold at its update start, from the timing of
+section 7.4 of the interface specification, so the bench checks the sample
+cycle at the ports. On the release 1.1 narrowed netlist the run fails
+(``make eco-bench-1_1``), first on the ID revision and then on the hold.
+
 Rows 8, 9, 21 and 22 are covered by floorplan and layout checks, not by the
 bench. The rule of row 1 that a segment never finds the divider busy is held by
 an RTL assertion and by the checks of the project's own bench build (section

@@ -11,7 +11,9 @@ setup and at the fast corner for hold, with 5% derates. Placement figures are
 read with ideal clocks, the ECO stage's from the flow's own extraction, and
 sign-off figures from the sign-off command. Overflow is the count of entries
 in the global router's congestion report, edges over the reduced capacity
-that the router aims at; no edge ran out of tracks in any run. DRC counts the
+that the router aims at. Up to run 12 no edge ran out of tracks; in runs 13
+and 14 the narrowed outline's last incremental route left 8 edges with more
+wires than free tracks, which the detailed route closed. DRC counts the
 router's markers and, where given, the kit's deck. Area is the standard-cell
 area of the stage. Two dots mark a figure that the run did not measure.
 
@@ -39,10 +41,11 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 11      narrowed, decap and spares    sign-off         +0.247    0.000     +0.135    ..          0, deck 0    783,692
 12      base, SRAM read cells         sign-off         +0.314    0.000     +0.136    ..          0, deck 0    777,989
 12      narrowed, SRAM read cells     sign-off         +0.273    0.000     +0.130    ..          0, deck 0    787,373
-13      base, spare clock leaves      sign-off         +0.430    0.000     +0.110    5,304       0, deck 0    780,147
-13      narrowed, spare clock leaves  sign-off         +0.367    0.000     +0.135    11,116      0, deck 0    790,677
-14      base, clean rebuild 1.1       release          +0.430    0.000     +0.110    5,304       0, deck 0    780,147
-14      narrowed, clean rebuild 1.1   release          +0.367    0.000     +0.135    11,116      0, deck 0    790,677
+13      base, spare clock leaves      sign-off         +0.430    0.000     +0.110    1,326       0, deck 0    780,147
+13      narrowed, spare clock leaves  sign-off         +0.367    0.000     +0.135    2,779       0, deck 0    790,677
+14      base, clean rebuild 1.1       release          +0.430    0.000     +0.110    1,326       0, deck 0    780,147
+14      narrowed, clean rebuild 1.1   release          +0.367    0.000     +0.135    2,779       0, deck 0    790,677
+15      narrowed, metal-only change   change routing   ..        ..        ..        ..          1,237        ..
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -66,4 +69,5 @@ Record                                   Decision
 ``11_decap_spares.rst``                  Kit Liberty at sign-off, decap and spare cells,
                                          SRAM read cells at their pins (runs 11 to 13)
 ``14_release_1_1.rst``                   Clean rebuild by one command, release 1.1
+``15_metal_eco.rst``                     CONTROL change on spares, which does not route
 =======================================  ==================================================
