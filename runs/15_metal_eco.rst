@@ -12,10 +12,11 @@ a copy of the frozen tree under ``build/eco`` with ``make eco-tree``. The
 patched RTL synthesized afresh (``make eco-synth``) has 5,349 flip-flops
 against 5,348 and 604,219 um2 of cells against 602,868 um2.
 
-A clean clone of commit ``2f68002`` rebuilt both release 1.1 levels with
-``make -j 4`` in 567 s. Their final DEF and netlist are byte for byte those of
-run 14 (SHA-256 ``8641455a``, ``39a1bba4``, ``9052820c`` and ``47dd3b16`` for
-the base DEF and netlist and the narrowed DEF and netlist).
+Clean clones of commits ``2f68002`` and ``60a586e`` rebuilt both release 1.1
+levels with ``make -j 4`` in 567 s and 490 s. Their final DEF and netlist are
+byte for byte those of run 14 (SHA-256 ``8641455a``, ``39a1bba4``,
+``9052820c`` and ``47dd3b16`` for the base DEF and netlist and the narrowed
+DEF and netlist).
 
 The ECO stage (``make build/focus_est_narrow_eco/edited.def``) checked the
 start placement against ``eco/narrow_placement.sha256``, then took 17 spares
@@ -57,6 +58,7 @@ Held, gained nets keep their wires                             275, then 58
 Held, flip-flop by its read and update cells, round the SRAMs  22 after 4 calls, 17 after 12
 Held, three decode nets routed anew, off-track wires allowed   10
 Held, nets beside the last violations released                 1,092
+Held, decode split by channel (upper and lower terms)          no access point for 3 more and2 outputs
 =============================================================  ==========================================
 
 In place, the global router counted no released wire as used (84 of 153,615
@@ -107,9 +109,11 @@ Start placement digest                        PASS on the release 1.1 narrowed D
 Mask comparison                               ``make demo-mask-change`` fails on Activ; not run on the
                                               change, which has no GDS
 Patched RTL lint                              clean (``make eco-lint``)
-Patched bench                                 12 runs pass in the bench and in sign-off's bench check,
-                                              the seven hold cases chained in one run (``test=hold``)
-New cases on the release 1.1 netlist          fail (``make eco-bench-1_1``); the first error is the ID
+Patched bench                                 12 runs pass (``make eco-bench``) and in sign-off's bench
+                                              check, the seven hold cases chained in one run
+                                              (``test=hold``)
+New cases on the release 1.1 netlist          fail (``make eco-bench-1_1``): first the ID, then
+                                              ``register 16 reads 00000000, expected 00000001``
 Equivalence of the edited netlist             EQUIVALENT against the patched RTL
 Sign-off, function checks of the level        lock, design, bench, coverage and mutants PASS; survivors
                                               10, 11, 23 and 25, as in release 1.1, none in the change
