@@ -117,9 +117,73 @@ $(ECO_DIR)/change.def: $(ECO_DIR)/routed.def flow/eco_wires.py flow/metal_eco_fi
 	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/metal_eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
 
-# Stream of the changed design; the narrowed level's rule would lay out the
-# ECO level from a netlist
-$(ECO_DIR)/final.gds: $(ECO_DIR)/change.def flow/gds_merge.py
-	cp $< $(ECO_DIR)/final.def
-	$(KLAYOUT_PYTHON) flow/gds_merge.py $(ECO_DIR)/final.def $@ > $(ECO_DIR)/gds_merge.log 2>&1 \
+#------------------------------------------------------------------------------
+# Final views of the changed layout
+#------------------------------------------------------------------------------
+
+# Explicit rules, since the layout's pattern rules would lay out the ECO level
+# from a netlist
+$(ECO_DIR)/change.v $(ECO_DIR)/change.odb: $(ECO_DIR)/change.def ;
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/change.def
+	cp $< $@
+
+$(ECO_DIR)/final.v: $(ECO_DIR)/change.v
+	cp $< $@
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py $< $@ > $(ECO_DIR)/gds_merge.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/gds_merge.log; exit 1; }
+
+$(ECO_DIR)/scan_chains.csv: $(ECO_DIR)/edited.def ;
+
+# Ports and pins are the narrowed revision's
+define eco_pins
+$(ECO_DIR)/pins_$(1).txt: $(ECO_NARROW)/pins_$(1).txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach edge,west north east south,$(eval $(call eco_pins,$(edge))))
+
+#------------------------------------------------------------------------------
+# Own checks of the ECO level
+#------------------------------------------------------------------------------
+
+.PHONY: check-workload-$(ECO_LEVEL) check-pins-$(ECO_LEVEL)
+
+# The workload runs the patched testbench, whose ID is that of revision 2
+check-workload-$(ECO_LEVEL): $(ECO_DIR)/final.v $(ECO_TREE)/design.json
+	@mkdir -p $(CHECK_DIR)/$(ECO_LEVEL)
+	tclsh scripts/workload.tcl signoff/$(ECO_LEVEL).limits.toml $(CHECK_DIR)/$(ECO_LEVEL)/workload.log \
+	  $(call simulate,focus_est_tb) $(GATE_MODELS) $< $(ECO_TREE)/tb/focus_model.sv $(ECO_TREE)/tb/focus_est_tb.sv \
+	  | tee $(CHECK_DIR)/$(ECO_LEVEL)/workload.txt; exit $${PIPESTATUS[0]}
+
+check-pins-$(ECO_LEVEL): $(BUILD)/focus_est/final.def $(ECO_DIR)/final.def
+	@mkdir -p $(CHECK_DIR)
+	tclsh scripts/pin_match.tcl $^ | tee $(CHECK_DIR)/pin_match_eco.txt; exit $${PIPESTATUS[0]}
+
+# Scan shift through the changed chain, reset, and the clock tree at each
+# corner, as for the outlines
+.PHONY: check-scan-$(ECO_LEVEL) check-reset-$(ECO_LEVEL) $(addprefix check-clocks-$(ECO_LEVEL)-,$(CLOCK_CORNERS))
+
+check-scan-$(ECO_LEVEL): $(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.csv tb/scan_shift_tb.sv
+	@mkdir -p $(CHECK_DIR)/$(ECO_LEVEL)
+	tclsh scripts/scan_shift.tcl $(ECO_DIR)/scan_chains.csv $(CHECK_DIR)/$(ECO_LEVEL)/scan_shift.log \
+	  $(call simulate,scan_shift_tb) $(GATE_MODELS) $< tb/scan_shift_tb.sv \
+	  | tee $(CHECK_DIR)/$(ECO_LEVEL)/scan_shift.txt; exit $${PIPESTATUS[0]}
+
+check-reset-$(ECO_LEVEL): $(ECO_DIR)/final.v tb/reset_known_tb.sv
+	$(call reset_known,$(ECO_LEVEL),$<)
+
+$(addprefix check-clocks-$(ECO_LEVEL)-,$(CLOCK_CORNERS)): check-clocks-$(ECO_LEVEL)-%: $(ECO_DIR)/final.def scripts/clock_report.tcl flow/extract.tcl
+	@mkdir -p $(CHECK_DIR)/$(ECO_LEVEL)
+	CORNER=$* DEF=$< SPEF=$(CHECK_DIR)/$(ECO_LEVEL)/$*.spef MODE_SDC=sdc/func.sdc \
+	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl \
+	  > $(CHECK_DIR)/$(ECO_LEVEL)/clocks_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/$(ECO_LEVEL)/clocks_$*.log > $(CHECK_DIR)/$(ECO_LEVEL)/clocks_$*.txt; \
+	  cat $(CHECK_DIR)/$(ECO_LEVEL)/clocks_$*.txt; exit $$status
+
+.PHONY: eco-checks
+eco-checks: check-scan-$(ECO_LEVEL) check-reset-$(ECO_LEVEL) $(addprefix check-clocks-$(ECO_LEVEL)-,$(CLOCK_CORNERS)) \
+  check-workload-$(ECO_LEVEL) check-pins-$(ECO_LEVEL) $(ECO_MASKS)

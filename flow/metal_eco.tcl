@@ -591,11 +591,9 @@ puts "metal_eco: spares used [llength $used]"
 #------------------------------------------------------------------------------
 
 # Nets that the change file names are routed anew too
-if {[info exists renew_nets]} {
-  foreach name $renew_nets {
-    set net [find_net $name]
-    dict set cut [$net getName] $net
-  }
+foreach name $renew_nets {
+  set net [find_net $name]
+  dict set cut [$net getName] $net
 }
 
 # flow/metal_eco_route.tcl routes the changed nets with every other wire held

@@ -15,6 +15,35 @@ read_def $results/held.def
 
 source $rc_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The change's long new nets run on Metal4 and Metal5 and leave the lower
+# layers, full at the ends of the SRAM rows, to their pins
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set long_nets {}
+foreach net [$block getNets] {
+  if {![string match eco_* [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] > 1} {
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > 300.0} {
+      lappend long_nets $net
+    }
+  }
+}
+if {[llength $long_nets]} {
+  set_net_routing -layers Metal4-Metal5 $long_nets
+}
+puts "metal_eco_route: [llength $long_nets] long nets on Metal4 and Metal5"
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
