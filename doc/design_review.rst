@@ -399,14 +399,13 @@ onwards by the review of its patched specification and floorplan section.
        stepping, while a reroute round the spare pins on the same placement
        changes only metal.
      - high
-     - The changed nets are routed with every other wire held as fixed, nets
-       that only gain a pin keep their wires, and the spares are chosen by
-       distance round the SRAM rows (floorplan document, section 12.3).
-       Rerouting the nets beside the last violations as well was tried and
-       made thousands of shorts.
-     - Run 15: from 20,969 violations in place to 10 left, all on three nets
-       of the decode at the west ends of the SRAM rows. Open, listed in
-       ``signoff/pending``.
+     - The changed nets are routed with every other wire held as fixed, the
+       nets that only gain a pin keep their wires and are extended, long new
+       nets run on Metal4 and Metal5, and the spares are chosen by distance
+       round the SRAM rows (floorplan document, section 12.3). Rerouting the
+       nets beside violations as well was tried and made thousands of shorts.
+     - Run 15: from 20,969 violations in place to 8 shorts on four decode
+       nets. Open, listed in ``signoff/pending``.
    * - R2
      - The start check covers the placement only, so a rebuild whose wires
        differ from the released masks on a layer that the change leaves
@@ -421,10 +420,13 @@ onwards by the review of its patched specification and floorplan section.
      - medium
      - Gates are chosen by the mean distance to all the cells and gates that
        they join, led round the SRAM rows, with a cluster that holds a linked
-       gate counted 100 um nearer, and the ``HOLD_Z`` inverter sits with the
-       update start.
-     - Run 15 edit log. Slack of the changed paths is not measured, since
-       the change did not route.
+       gate counted 100 um nearer, and the ``HOLD_Z`` flip-flop and inverter
+       sit with the read and update cells.
+     - Run 15: on a routed variant whose new branches were left open, the
+       write path still crossed the SRAM column through five spare gates and
+       missed setup at the slow corner, and three long nets broke the slew
+       and load limits. Spare buffers at their drivers left two routing
+       violations. Open.
    * - R4
      - The sample edge depends on the patch's data, so a write between the
        two possible sample edges acts on a weighted patch and not on a

@@ -598,23 +598,30 @@ released wires.
 12.3 Routing
 ------------
 
-Nets that lose a pin lose their wires and are routed anew, with five nets of
-the decode named in the change file, whose branches from the released wires
-ended at the crowded ends of the SRAM rows. Nets that only gain a pin keep
-their wires and are extended. Every other net keeps its released wires as
-special wires in a copy of the design (``flow/eco_wires.py``), so that both
-routers take them as fixed, and the new wires are spliced back into the
-edited design. Routed in place instead, the global router counted no released
-wire as used and the detailed router rerouted the neighbours into 20,000
-shorts. The layer-by-layer comparison with the release 1.1 GDS
-(``scripts/mask_compare.py``) fails if any layer below Metal1, Cont
-included, or any TopVia or TopMetal layer differs; ``make demo-mask-change``
-shows it failing on a copy with one Activ box.
+Nets that lose a pin lose their wires and are routed whole, as are the new
+nets and three nets of the decode named in the change file, whose branches
+from their released wires ended at the crowded west ends of the SRAM rows.
+Nets that only gain a pin keep their wires and are extended. Every other net
+keeps its released wires as special wires in a copy of the design
+(``flow/eco_wires.py``), so that both routers take them as fixed, and the
+new wires are spliced back into the edited design. New nets whose pins lie
+more than 300 um apart are routed on Metal4 and Metal5, which leaves the
+lower layers to their pins. Routed in place instead, the global router
+counted no released wire as used and the detailed router rerouted the
+neighbours into 20,000 shorts. The layer-by-layer comparison with the
+release 1.1 GDS (``scripts/mask_compare.py``) fails if any layer below
+Metal1, Cont included, or any TopVia or TopMetal layer differs;
+``make demo-mask-change`` shows it failing on a copy with one Activ box.
 
-The change does not yet route clean. The last violations lie where the
-decode's nets pass the west ends of the SRAM rows, between wires that stay.
-Run 15 (``runs/15_metal_eco.rst``) gives the attempts and figures. The next
-stepping's spare plan should keep the Metal2 tracks over each spare cluster
-free of other nets through the first route, put clusters in each channel
-between the SRAM rows near the units that a change is likely to touch, and
-hold two spares of each logic kind in a cluster.
+The change does not route clean. Eight shorts remain on four nets of the
+decode, where they meet the released wires at the west ends of the SRAM
+rows and at the output pin of ``u_packet.decoded_data[0]``, which stands
+against an SRAM corner. Held as special wires too, the nets that only gain a
+pin gave no violation, but the router then left their new branches unrouted,
+which sign-off's routing check found as 12 open nets. On that layout the
+write path into ``HOLD_Z`` also missed setup, and three long nets broke the
+slew and load limits. Run 15 (``runs/15_metal_eco.rst``) gives the attempts
+and figures. The next stepping's spare plan should keep the Metal2 tracks
+over each spare cluster free of other nets through the first route, put
+clusters in each channel between the SRAM rows near the units that a change
+is likely to touch, and hold two spares of each logic kind in a cluster.

@@ -42,7 +42,7 @@ keeps to the buffer tree of the reference flip-flop's own reset.
 2. Routing
 ==========
 
-The change does not route clean yet. The following table gives the attempts,
+The change does not route clean. The following table gives the attempts,
 each on the edited release 1.1 database, in the order run.
 
 =============================================================  ==========================================
@@ -59,6 +59,9 @@ Held, flip-flop by its read and update cells, round the SRAMs  22 after 4 calls,
 Held, three decode nets routed anew, off-track wires allowed   10
 Held, nets beside the last violations released                 1,092
 Held, decode split by channel (upper and lower terms)          no access point for 3 more and2 outputs
+Held, gained nets held too, long new nets on Metal4 and 5      0, but 12 nets left open
+Held, spare buffers on the three long nets                     2
+Held, gained nets extended, long new nets on Metal4 and 5      8 (committed)
 =============================================================  ==========================================
 
 In place, the global router counted no released wire as used (84 of 153,615
@@ -78,36 +81,61 @@ the predictor lie in the channels between them. Chosen by plain Manhattan
 distance, the decode gates and the ``HOLD_Z`` flip-flop sat in clusters on the
 far side of an SRAM row from their inputs, and their nets ran over the rows
 on Metal5 into the supply straps. Distance is now led round the row ends.
-With the flip-flop beside the read and update cells it drives
-(``spare_c05_sdfrbp``), and five nets of the decode routed anew, 10
-violations remain on three nets:
+The committed change leaves 8 shorts on four nets:
 
 .. code-block:: text
 
-   Short Metal3 (159.7, 515.7) u_packet.counters[1][3]          *_02290_  (and 5 more beside it)
-   Short Metal2 (179.4, 856.3) u_packet.decoded_data[19]        *u_packet.decoded_data[0]
-   Short Metal2 (179.9, 856.3) u_plane_2.u_line.read_pixels[3]  *u_packet.decoded_data[0]
-   Short Metal2 (192.4, 480.8) net28455                          *u_packet.decoded_address[1]
+   Short Metal2 (179.4, 856.3) u_packet.decoded_data[19]        *u_packet.decoded_data[0]  (and 2 more)
+   Short Metal5 (180.9, 557.7) _03222_                           *u_packet.decoded_address[0]
+   Short Metal2 (192.4, 480.8) net28455                          *u_packet.decoded_address[1]  (and 2 more)
+   Short Metal2 (308.5, 478.7) net28715                          *_02290_
 
-Each lies where a decode net passes the west end of an SRAM row, between
-wires that stay. Releasing the held nets beside them raised the count to
-1,092, so the router moves no released wire there. The next stepping's spare
-plan should keep the Metal2 tracks over each cluster free of other nets
-through the first route, put clusters in each channel between the SRAM rows,
-and hold two spares of each logic kind in a cluster.
+Each lies where a decode net meets the released wires at the west end of an
+SRAM row, or at the output pin of ``u_packet.decoded_data[0]``, whose flip-flop
+ends 2.2 um from the corner of ``u_plane_2.u_line.u_lb0``. Releasing the held
+nets beside them raised the count to 1,092, so no released wire there moves.
+
+With the gained nets held as special wires too, the router reported no
+violation, but it had left their new branches unrouted. Sign-off's routing
+check on that layout found 12 of 53,736 signal nets open (for example
+``_02524_``, ``spare_c05_nand2/B`` not reaching ``_38862_/Y``). Its other
+results on that layout, which has every cell and wire of the change but those
+12 branches, were as follows:
+
+* The mask comparison found 8 of 34 layers changed, Metal2 to Metal5 and Via1
+  to Via4 (Metal2 508 um2, Metal3 668 um2, Metal4 669 um2, Metal5 287 um2),
+  and every layer below Metal1 and every TopMetal layer the same.
+* Sign-off's structure, equivalence (against the patched RTL synthesized
+  afresh), antenna, placement, crossings, frozen (ports, base layers, pins,
+  pin order and outline) and grid checks passed.
+* Setup at the slow corner missed by 1.421 ns on the write path into
+  ``HOLD_Z`` (``u_packet.decoded_address[6]`` to ``spare_c05_sdfrbp/D``,
+  2 endpoints), three pins broke the slew limit (3.61 ns against 2.507 at
+  ``spare_c05_nand2/A``) and ``spare_c05_sdfrbp/Q`` the load limit (324.6 fF
+  against 300). Those figures count the open branches as absent.
+* The own checks passed: scan shift through all 8 chains (chain 2 now 761
+  flip-flops), reset, the pin match against the base, the workload with the
+  patched bench (4.0 pixels per cycle) and the clock check (core clock
+  insertion 2.140 ns and skew 0.345 ns at slow).
+
+Spare buffers at the drivers of the three long nets left 2 routing
+violations at the north-east corner of the swath SRAM. The next stepping's
+spare plan should keep the Metal2 tracks over each cluster free of other
+nets through the first route, put clusters in each channel between the SRAM
+rows, and hold two spares of each logic kind in a cluster.
 
 3. Checks
 =========
 
-The following table gives the change's own checks and what they showed.
+The following table gives the change's own checks on the committed flow.
 
 ============================================  ============================================================
 Check                                         Result
 ============================================  ============================================================
 Start placement digest                        PASS on the release 1.1 narrowed DEF; ``make demo-moved-cell``
                                               fails on a copy with ``spare_c05_nand2`` one site east
-Mask comparison                               ``make demo-mask-change`` fails on Activ; not run on the
-                                              change, which has no GDS
+Mask comparison                               ``make demo-mask-change`` fails on Activ; on the open
+                                              variant above, PASS with Metal2 to 5 and Via1 to 4 changed
 Patched RTL lint                              clean (``make eco-lint``)
 Patched bench                                 12 runs pass (``make eco-bench``) and in sign-off's bench
                                               check, the seven hold cases chained in one run
@@ -122,12 +150,11 @@ Sign-off, function checks of the level        lock, design, bench, coverage and 
 4. Not Done
 ===========
 
-Nothing after the routing ran: no extraction, timing or hold repair, antenna
-check, GDS, mask comparison on the change, views, scan shift through the
-changed chain, clock check or sign-off of ``focus_est_narrow_eco``.
-``signoff/pending`` lists the level. The mask comparison runs against the
-rebuilt 1.1 GDS, and no digest of the released wires exists (design review,
-row R2).
+The committed change has no final layout, so no extraction, timing or hold
+repair, GDS, views or sign-off of ``focus_est_narrow_eco`` exist for it.
+``signoff/pending`` lists the level's layout checks. The mask comparison
+runs against the rebuilt 1.1 GDS, and no digest of the released wires exists
+(design review, row R2).
 
 The global-route overflow of runs 13 and 14 was read again at the same time.
 Those figures counted lines of the congestion report, four to an entry.

@@ -45,7 +45,7 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 13      narrowed, spare clock leaves  sign-off         +0.367    0.000     +0.135    2,779       0, deck 0    790,677
 14      base, clean rebuild 1.1       release          +0.430    0.000     +0.110    1,326       0, deck 0    780,147
 14      narrowed, clean rebuild 1.1   release          +0.367    0.000     +0.135    2,779       0, deck 0    790,677
-15      narrowed, metal-only change   change routing   ..        ..        ..        ..          1,237        ..
+15      narrowed, metal-only change   change routing   ..        ..        ..        ..          8            ..
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
