@@ -103,7 +103,8 @@ $(ECO_DIR)/edited.def: $(STAMPS)/eco-edit
 
 # Every other net's wires are held while the changed nets are routed
 $(ECO_DIR)/held.def: $(ECO_DIR)/edited.def flow/eco_wires.py
-	python3 flow/eco_wires.py hold $< $(ECO_DIR)/nets_changed.txt $@
+	python3 flow/eco_wires.py hold $< $(ECO_DIR)/nets_changed.txt $(ECO_DIR)/taps.txt $(ECO_DIR)/macros.txt \
+	  $@ $(ECO_DIR)/taps_chosen.txt
 
 $(ECO_DIR)/routed.def: $(ECO_DIR)/held.def flow/metal_eco_route.tcl
 	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/metal_eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
@@ -113,9 +114,16 @@ $(ECO_DIR)/routed.def: $(ECO_DIR)/held.def flow/metal_eco_route.tcl
 	  grep '^Violations left' $(ECO_DIR)/route.log; rm -f $@; exit 1; fi
 
 $(ECO_DIR)/change.def: $(ECO_DIR)/routed.def flow/eco_wires.py flow/metal_eco_finish.tcl
-	python3 flow/eco_wires.py splice $(ECO_DIR)/edited.def $< $(ECO_DIR)/nets_changed.txt $@
+	python3 flow/eco_wires.py splice $(ECO_DIR)/edited.def $< $(ECO_DIR)/nets_changed.txt $(ECO_DIR)/taps_chosen.txt $@
 	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/metal_eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+
+# The changed netlist against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(BUILD)/eco/equiv_change/verdict
+
+$(BUILD)/eco/equiv_change/verdict: $(ECO_DIR)/change.v $(ECO_SYNTH_DIR)/focus_est.v tools/equivalence.tcl
+	$(EQUIV_RUN) $< $(@D) $(PREDICTOR_TAPS) $(ECO_SYNTH_DIR)/stages $(ECO_RTL_FILES)
 
 #------------------------------------------------------------------------------
 # Final views of the changed layout

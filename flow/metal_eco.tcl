@@ -158,8 +158,9 @@ proc touch {net} {
   }
 }
 
+set gained [dict create]
 proc reconnect {iterm net} {
-  global cut
+  global cut gained
   set old [$iterm getNet]
   touch $old
   if {$old ne "NULL"} {
@@ -168,13 +169,14 @@ proc reconnect {iterm net} {
   $iterm disconnect
   $iterm connect $net
   touch $net
+  dict lappend gained [$net getName] "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
 }
 
 #------------------------------------------------------------------------------
 # Spare inventory
 #------------------------------------------------------------------------------
 
-# Free spares by kind, each with its cluster, place and tie-low net
+# Free spares by kind, each with its cluster and place
 set free [dict create]
 foreach inst [spare_insts] {
   if {[$inst getName] in $blocked_spares} {
@@ -186,44 +188,95 @@ foreach inst [spare_insts] {
 }
 set used {}
 
-# Rule: the spare of the kind with the least mean distance to the cells that
-# the gate connects, each led round the SRAMs, with the lower cluster number
-# on a tie. A cluster
-# that already holds a gate or flip-flop linked to this one counts
-# cluster_affinity um nearer, so that linked gates share clusters rather
-# than cross the SRAM column between them.
-set cluster_affinity 100.0
-proc take_spare {kind points {linked {}}} {
-  global free used cluster_affinity
-  if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
-    puts "metal_eco: no free spare of kind $kind"
+proc mean_place {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+#------------------------------------------------------------------------------
+# Group anchors
+#------------------------------------------------------------------------------
+
+# West end of the channel between the SRAM rows above and below a place
+proc channel_mouth {place} {
+  global macro_boxes
+  lassign $place px py
+  set below ""
+  set above ""
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 > $px || $x1 < $px} {
+      continue
+    }
+    if {$y1 <= $py && ($below eq "" || $y1 > [lindex $below 3])} {
+      set below $box
+    }
+    if {$y0 >= $py && ($above eq "" || $y0 < [lindex $above 1])} {
+      set above $box
+    }
+  }
+  if {$below eq "" || $above eq ""} {
+    puts "metal_eco: no channel between SRAM rows at ($px, $py)"
     exit 1
   }
-  set best -1
-  set best_score 0
-  set best_distance 0
-  set index 0
-  foreach entry [dict get $free $kind] {
-    set d 0.0
-    foreach point $points {
-      set d [expr {$d + [route_distance [lindex $entry 2] $point]}]
+  set west [expr {min([lindex $below 0], [lindex $above 0])}]
+  return [list $west [expr {([lindex $below 3] + [lindex $above 1]) / 2.0}]]
+}
+
+set anchors [dict create]
+dict for {group spec} $change_groups {
+  if {[dict exists $spec cells]} {
+    set points {}
+    foreach name [dict get $spec cells] {
+      lappend points [location [find_inst $name]]
     }
-    set d [expr {$d / [llength $points]}]
-    set score $d
-    if {[lindex $entry 1] in $linked} {
-      set score [expr {$d - $cluster_affinity}]
-    }
-    if {$best < 0 || $score < $best_score} {
-      set best $index
-      set best_score $score
-      set best_distance $d
-    }
-    incr index
+    dict set anchors $group [mean_place $points]
   }
-  set entry [lindex [dict get $free $kind] $best]
-  dict set free $kind [lreplace [dict get $free $kind] $best $best]
-  lappend used [list [[lindex $entry 0] getName] $kind [lindex $entry 1] [format %.1f $best_distance]]
+}
+dict for {group spec} $change_groups {
+  if {[dict exists $spec mouth]} {
+    dict set anchors $group [channel_mouth [dict get $anchors [dict get $spec mouth]]]
+  }
+}
+dict for {group place} $anchors {
+  puts [format "metal_eco: group %-13s anchored at (%.1f, %.1f)" $group {*}$place]
+}
+
+# Rule: a gate takes the free spare of its kinds nearest its group's anchor,
+# led round the SRAMs, with the lower cluster number and the first kind
+# listed on a tie. Gates of one group so share a cluster until its spares of
+# a kind run out, and multi-bit terms stay beside the bank that they read.
+proc take_spare {kinds group anchor} {
+  global free used
+  set best ""
+  foreach kind $kinds {
+    if {![dict exists $free $kind]} {
+      continue
+    }
+    set index 0
+    foreach entry [dict get $free $kind] {
+      set d [route_distance [lindex $entry 2] $anchor]
+      if {$best eq "" || $d < [lindex $best 0] - 1e-6 ||
+          (abs($d - [lindex $best 0]) <= 1e-6 && [lindex $entry 1] < [lindex $best 3])} {
+        set best [list $d $kind $index [lindex $entry 1]]
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    puts "metal_eco: no free spare of kinds $kinds"
+    exit 1
+  }
+  lassign $best d kind index cluster
+  set entry [lindex [dict get $free $kind] $index]
+  dict set free $kind [lreplace [dict get $free $kind] $index $index]
   set inst [lindex $entry 0]
+  lappend used [list [$inst getName] $kind $group $cluster [format %.1f $d]]
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -233,52 +286,6 @@ proc take_spare {kind points {linked {}}} {
   }
   return $inst
 }
-
-#------------------------------------------------------------------------------
-# HOLD_Z flip-flop
-#------------------------------------------------------------------------------
-
-# Among the spare flip-flops of core_clk on a free-running leaf, the one
-# nearest the mean place of the cells that the register's logic joins
-set x 0.0
-set y 0.0
-foreach name $hold_anchors {
-  lassign [location [find_inst $name]] ax ay
-  set x [expr {$x + $ax}]
-  set y [expr {$y + $ay}]
-}
-set decode [list [expr {$x / [llength $hold_anchors]}] [expr {$y / [llength $hold_anchors]}]]
-puts [format "metal_eco: HOLD_Z logic centred at (%.1f, %.1f)" {*}$decode]
-set candidates {}
-foreach entry [dict get $free sdfrbp] {
-  set clock [[[lindex $entry 0] findITerm CLK] getNet]
-  set free_running [clock_free_running $clock core_clk]
-  puts [format "spare flop %-20s leaf %-28s %-12s %7.1f um from the centre" \
-          [[lindex $entry 0] getName] [$clock getName] [expr {$free_running ? "free-running" : "gated"}] \
-          [distance [lindex $entry 2] $decode]]
-  if {$free_running} {
-    lappend candidates [list [distance [lindex $entry 2] $decode] [lindex $entry 0]]
-  }
-}
-if {[llength $candidates] == 0} {
-  puts "metal_eco: no spare flip-flop on a free-running core_clk leaf"
-  exit 1
-}
-set flop_inst [lindex [lsort -real -index 0 $candidates] 0 1]
-set flop [take_spare sdfrbp [list [location $flop_inst]]]
-if {$flop ne $flop_inst} {
-  puts "metal_eco: spare rule and flip-flop query disagree"
-  exit 1
-}
-set flop_place [location $flop]
-set leaf [[$flop findITerm CLK] getNet]
-puts "metal_eco: HOLD_Z is [$flop getName] on leaf [$leaf getName], [load_count $leaf] loads"
-
-set hold_net [odb::dbNet_create $block eco_hold_z]
-[$flop findITerm Q] connect $hold_net
-touch $hold_net
-set outputs [dict create hold $hold_net]
-set places [dict create hold $flop_place]
 
 # Root of a buffer tree and the count of inverters on the way to it
 proc tree_root {net} {
@@ -345,6 +352,12 @@ proc net_with_room {pin reference place} {
 # Gates
 #------------------------------------------------------------------------------
 
+set hold_net [odb::dbNet_create $block eco_hold_z]
+touch $hold_net
+set outputs [dict create hold $hold_net]
+set places [dict create]
+set gate_inputs [dict create]
+
 proc input_net {value} {
   global outputs
   if {[string index $value 0] eq "@"} {
@@ -358,117 +371,16 @@ proc input_net {value} {
   return [find_net $value]
 }
 
-proc input_place {value} {
-  global places
-  if {[string index $value 0] eq "@"} {
-    set name [string range $value 1 end]
-    if {[dict exists $places $name]} {
-      return [dict get $places $name]
-    }
-    return ""
-  }
-  set driver [net_driver [find_net $value]]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  return [location [$driver getInst]]
-}
-
-# Place asked for by each gate: the mean of the cells that it connects, its
-# fixed cells first, then the estimates of the gates and flip-flop that it
-# feeds or is fed by, in three passes
-set fixed [dict create]
-set links [dict create]
 foreach gate $change_gates {
   set name [dict get $gate name]
-  set points {}
-  dict for {pin value} [dict get $gate pins] {
-    if {$value in {tie insert}} {
-      continue
-    }
-    if {[string index $value 0] eq "@"} {
-      dict lappend links $name [string range $value 1 end]
-      dict lappend links [string range $value 1 end] $name
-    } else {
-      lappend points [input_place $value]
-    }
-  }
-  if {[dict exists $gate insert]} {
-    set net [find_net [dict get $gate insert]]
-    lappend points [location [[net_driver $net] getInst]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend points [location [$iterm getInst]]
-      }
-    }
-  }
-  if {[dict exists $gate move]} {
-    foreach pin [dict get $gate move] {
-      lappend points [location [find_inst [lindex [split $pin /] 0]]]
-    }
-  }
-  if {$name eq [string range [dict get $hold_flop D] 1 end] && !([dict exists $links $name] && "hold" in [dict get $links $name])} {
-    dict lappend links $name hold
-  }
-  dict set fixed $name $points
-}
-set estimates [dict create hold $flop_place]
-regexp {^spare_(c\d+)_} [$flop getName] -> flop_cluster
-set clusters [dict create hold $flop_cluster]
-foreach gate $change_gates {
-  set points [dict get $fixed [dict get $gate name]]
-  dict set estimates [dict get $gate name] [expr {[llength $points] ? [lindex $points 0] : $flop_place}]
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach gate $change_gates {
-    set name [dict get $gate name]
-    set points [dict get $fixed $name]
-    if {[dict exists $links $name]} {
-      foreach other [dict get $links $name] {
-        if {$other eq "hold_n"} {
-          set other hold_n
-        }
-        if {[dict exists $estimates $other]} {
-          lappend points [dict get $estimates $other]
-        }
-      }
-    }
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    dict set estimates $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  }
-}
-
-foreach gate $change_gates {
-  set name [dict get $gate name]
-  set kind [dict get $gate kind]
+  set group [dict get $gate group]
   set pins [dict get $gate pins]
-  set place [dict get $estimates $name]
-
-  # The cells that it connects, and the gates linked to it where placed or
-  # else where estimated
-  set points [dict get $fixed $name]
-  set linked {}
-  if {[dict exists $links $name]} {
-    foreach other [dict get $links $name] {
-      if {[dict exists $clusters $other]} {
-        lappend linked [dict get $clusters $other]
-        lappend points [dict get $places $other]
-      } elseif {[dict exists $estimates $other]} {
-        lappend points [dict get $estimates $other]
-      }
-    }
-  }
-  set inst [take_spare $kind $points $linked]
+  set inst [take_spare [dict get $gate kind] $group [dict get $anchors $group]]
   regexp {^spare_(c\d+)_} [$inst getName] -> cluster
-  dict set clusters $name $cluster
   set output_pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
 
   # Inputs
+  set inputs {}
   dict for {pin value} $pins {
     set iterm [find_pin $inst $pin]
     if {$value eq "tie"} {
@@ -480,10 +392,13 @@ foreach gate $change_gates {
       set before [odb::dbNet_create $block eco_${name}_in]
       reconnect $driver $before
       reconnect $iterm $before
+      lappend inputs [list insert [$driver getInst]]
       continue
     }
     reconnect $iterm [input_net $value]
+    lappend inputs [list $value [input_net $value]]
   }
+  dict set gate_inputs $name $inputs
 
   # Output
   if {[dict exists $gate insert]} {
@@ -501,9 +416,53 @@ foreach gate $change_gates {
   }
   dict set outputs $name $out
   dict set places $name [location $inst]
-  puts [format "gate %-16s %-6s %-22s at (%.1f, %.1f), asked (%.1f, %.1f)" $name $kind [$inst getName] \
-          {*}[location $inst] {*}$place]
+  puts [format "gate %-20s %-12s %-6s %-22s at (%.1f, %.1f)" $name $group [spare_kind $inst] [$inst getName] \
+          {*}[location $inst]]
 }
+
+#------------------------------------------------------------------------------
+# HOLD_Z flip-flop
+#------------------------------------------------------------------------------
+
+# Among the spare flip-flops of core_clk on a free-running leaf, the one
+# nearest the gates of the write group, led round the SRAMs
+set points {}
+foreach gate $change_gates {
+  if {[dict get $gate group] eq $hold_group} {
+    lappend points [dict get $places [dict get $gate name]]
+  }
+}
+set decode [mean_place $points]
+puts [format "metal_eco: write decode centred at (%.1f, %.1f)" {*}$decode]
+set candidates {}
+foreach entry [dict get $free sdfrbp] {
+  set clock [[[lindex $entry 0] findITerm CLK] getNet]
+  set free_running [clock_free_running $clock core_clk]
+  set d [route_distance [lindex $entry 2] $decode]
+  puts [format "spare flop %-20s leaf %-28s %-12s %7.1f um from the write decode" \
+          [[lindex $entry 0] getName] [$clock getName] [expr {$free_running ? "free-running" : "gated"}] $d]
+  if {$free_running} {
+    lappend candidates [list $d [lindex $entry 1] [lindex $entry 0]]
+  }
+}
+if {[llength $candidates] == 0} {
+  puts "metal_eco: no spare flip-flop on a free-running core_clk leaf"
+  exit 1
+}
+lassign [lindex [lsort -real -index 0 $candidates] 0] flop_distance flop_cluster flop
+set index [lsearch -exact -index 0 [dict get $free sdfrbp] $flop]
+dict set free sdfrbp [lreplace [dict get $free sdfrbp] $index $index]
+lappend used [list [$flop getName] sdfrbp $hold_group $flop_cluster [format %.1f $flop_distance]]
+$flop setDoNotTouch 0
+set flop_place [location $flop]
+dict set places hold $flop_place
+set leaf [[$flop findITerm CLK] getNet]
+puts "metal_eco: HOLD_Z is [$flop getName] on leaf [$leaf getName], [load_count $leaf] loads"
+if {[load_count $leaf] > $spare_tie_fanout} {
+  puts "metal_eco: leaf [$leaf getName] has more than $spare_tie_fanout loads"
+  exit 1
+}
+[$flop findITerm Q] connect $hold_net
 
 #------------------------------------------------------------------------------
 # HOLD_Z flip-flop pins
@@ -575,10 +534,49 @@ foreach entry $used {
   }
 }
 
+# Distance of each gate from its inputs: for a net of the release, from the
+# nearest pin of that net, where a tap can join its wire
+proc input_distance {inst inputs} {
+  global places
+  set place [location $inst]
+  set total 0.0
+  foreach input $inputs {
+    lassign $input value net
+    if {$value eq "insert"} {
+      set d [route_distance $place [location $net]]
+    } elseif {[string index $value 0] eq "@"} {
+      set d [route_distance $place [dict get $places [string range $value 1 end]]]
+    } else {
+      set d ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        set span [route_distance $place [location [$iterm getInst]]]
+        if {$d eq "" || $span < $d} {
+          set d $span
+        }
+      }
+    }
+    set total [expr {$total + $d}]
+  }
+  return [expr {[llength $inputs] ? $total / [llength $inputs] : 0.0}]
+}
+
 set channel [open $results/spares_used.csv w]
-puts $channel "instance,kind,cluster,mean_distance_um"
-foreach entry $used {
-  puts $channel [join $entry ,]
+puts $channel "gate,instance,kind,group,cluster,anchor_distance_um,input_distance_um"
+set gate_names [dict create]
+foreach gate $change_gates {
+  dict set gate_names [dict get $gate name] 1
+}
+foreach entry $used gate [concat [dict keys $gate_names] hold] {
+  set inst [find_inst [lindex $entry 0]]
+  if {$gate eq "hold"} {
+    set inputs [list [list [dict get $hold_flop D] [input_net [dict get $hold_flop D]]]]
+  } else {
+    set inputs [dict get $gate_inputs $gate]
+  }
+  puts $channel [join [concat $gate $entry [format %.1f [input_distance $inst $inputs]]] ,]
 }
 close $channel
 dict for {kind entries} $free {
@@ -591,9 +589,11 @@ puts "metal_eco: spares used [llength $used]"
 #------------------------------------------------------------------------------
 
 # Nets that the change file names are routed anew too
-foreach name $renew_nets {
-  set net [find_net $name]
-  dict set cut [$net getName] $net
+if {[info exists renew_nets]} {
+  foreach name $renew_nets {
+    set net [find_net $name]
+    dict set cut [$net getName] $net
+  }
 }
 
 # flow/metal_eco_route.tcl routes the changed nets with every other wire held
@@ -609,6 +609,26 @@ foreach name [lsort [dict keys $cut]] {
 }
 close $channel
 puts "metal_eco: nets cut [dict size $cut]"
+# SRAM outlines in database units, which taps keep away from
+set channel [open $results/macros.txt w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $channel "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $channel
+
+# Nets that keep their wires and gain pins join them at taps
+# (flow/eco_wires.py), one for each cluster of new pins
+set channel [open $results/taps.txt w]
+foreach name [lsort [dict keys $gained]] {
+  if {![dict exists $cut $name] && [[dict get $touched $name] getWire] ne "NULL"} {
+    puts $channel "$name [join [dict get $gained $name] { }]"
+  }
+}
+close $channel
+
 set channel [open $results/nets_changed.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $channel $name
