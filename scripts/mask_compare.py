@@ -1,23 +1,20 @@
 #==============================================================================
-# mask_compare.py : layer by layer XOR of two final GDS
+# mask_compare.py : layer digests of a final GDS against a table
 #==============================================================================
 
 import collections
-import multiprocessing
-import os
-import re
 import sys
 import time
-import xml.etree.ElementTree as tree
-from concurrent import futures
+from concurrent.futures.process import BrokenProcessPool
 
 import klayout.db as db
 
-if len(sys.argv) != 4:
-    sys.exit("usage: mask_compare.py OLD.gds NEW.gds LAYER_PROPERTIES")
-old_path, new_path, properties_path = sys.argv[1:4]
+import gds_layer_digest as digests
 
-PROCESSES = 4
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: mask_compare.py TABLE NEW.gds LAYER_PROPERTIES [XOR.gds]")
+table_path, new_path, properties_path = sys.argv[1:4]
+xor_path = sys.argv[4] if len(sys.argv) == 5 else None
 
 # Layers that a metal-only ECO may change
 ECO_LAYERS   = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"}
@@ -30,22 +27,22 @@ def fail_read(message):
 
 
 #------------------------------------------------------------------------------
-# Layer names from the kit's layer properties
+# Table, layer names and layouts
 #------------------------------------------------------------------------------
 
+start = time.time()
 try:
-    entries = list(tree.parse(properties_path).getroot().iter("properties"))
-except (OSError, tree.ParseError) as error:
-    fail_read("layer properties %s: %s" % (properties_path, error))
-
-names = {}
-for entry in entries:
-    name = entry.findtext("name", "").strip()
-    match = re.match(r"\s*(\d+)/(\d+)", entry.findtext("source", ""))
-    if name and match:
-        names.setdefault((int(match.group(1)), int(match.group(2))), name)
-if not names:
-    fail_read("layer properties %s name no layer" % properties_path)
+    names = digests.layer_names(properties_path)
+    (table_top, table_dbu), table = digests.read_table(table_path)
+    new_layout, new_top = digests.read_layout(new_path)
+    xor_layout, xor_top = digests.read_layout(xor_path) if xor_path else (None, None)
+except digests.DigestError as error:
+    fail_read(str(error))
+if abs(new_layout.dbu - table_dbu) > 1e-9:
+    fail_read("database units differ (%g um in %s, %g um in %s)" % (table_dbu, table_path, new_layout.dbu, new_path))
+if xor_layout and abs(xor_layout.dbu - new_layout.dbu) > 1e-9:
+    fail_read("database units differ (%g um in %s, %g um in %s)" % (xor_layout.dbu, xor_path, new_layout.dbu, new_path))
+read_time = time.time() - start
 
 
 def may_change(key):
@@ -53,44 +50,17 @@ def may_change(key):
     return base in ECO_LAYERS and purpose in ECO_PURPOSES
 
 
-#------------------------------------------------------------------------------
-# Layouts
-#------------------------------------------------------------------------------
-
-def read_layout(path):
-    if not os.path.isfile(path):
-        fail_read("%s does not exist" % path)
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        fail_read("%s: %s" % (path, str(error).splitlines()[0]))
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        fail_read("%s has %d top cells (%s)" % (path, len(tops), " ".join(top.name for top in tops)))
-    if tops[0].bbox().empty():
-        fail_read("%s holds no drawn shape" % path)
-    return layout, tops[0]
-
-
-start = time.time()
-old_layout, old_top = read_layout(old_path)
-new_layout, new_top = read_layout(new_path)
-if abs(old_layout.dbu - new_layout.dbu) > 1e-9:
-    fail_read("database units differ (%g and %g um)" % (old_layout.dbu, new_layout.dbu))
-read_time = time.time() - start
-
-keys = sorted({(info.layer, info.datatype) for layout in (old_layout, new_layout)
-               for info in (layout.get_info(index) for index in layout.layer_indexes())})
+keys = set(table) | digests.layer_keys(new_layout)
+if xor_layout:
+    keys |= digests.layer_keys(xor_layout)
+    # A layer missing from one side is made there empty, so it compares against nothing
+    for key in keys:
+        xor_layout.layer(*key)
+        new_layout.layer(*key)
 
 #------------------------------------------------------------------------------
-# XOR of shapes and difference of texts, layer by layer
+# Digest of each layer, and XOR against the second GDS
 #------------------------------------------------------------------------------
-
-# A layer missing from one side is made there empty, so it compares against nothing
-for key in keys:
-    old_layout.layer(*key)
-    new_layout.layer(*key)
 
 
 def texts_of(top, index):
@@ -98,42 +68,55 @@ def texts_of(top, index):
 
 
 def compare(key):
-    old_index, new_index = old_layout.find_layer(*key), new_layout.find_layer(*key)
+    digest = digests.digest_layer(new_layout, new_top, key)
+    if not xor_layout:
+        return digest, None, None
+    xor_index, new_index = xor_layout.find_layer(*key), new_layout.find_layer(*key)
     store = db.DeepShapeStore()
-    difference = db.Region(old_top.begin_shapes_rec(old_index), store) ^ db.Region(new_top.begin_shapes_rec(new_index), store)
-    old_texts, new_texts = texts_of(old_top, old_index), texts_of(new_top, new_index)
-    unmatched_texts = sum(((old_texts - new_texts) + (new_texts - old_texts)).values())
-    return key, difference.area() * old_layout.dbu ** 2, not difference.is_empty() or unmatched_texts > 0, unmatched_texts
-
-
-# The deep XOR and the text count run on one core each, so the layers are
-# shared among forked processes that inherit both layouts. The layers with
-# most shapes (counted through one level of instances) go first, to keep the
-# last one from running alone.
-uses = collections.Counter()
-for instance in old_top.each_inst():
-    uses[instance.cell_index] += instance.size()
-
-
-def shape_count(key):
-    index = old_layout.find_layer(*key)
-    return old_top.shapes(index).size() + sum(old_layout.cell(cell).shapes(index).size() * count for cell, count in uses.items())
+    difference = db.Region(xor_top.begin_shapes_rec(xor_index), store) ^ db.Region(new_top.begin_shapes_rec(new_index), store)
+    xor_texts, new_texts = texts_of(xor_top, xor_index), texts_of(new_top, new_index)
+    unmatched_texts = sum(((xor_texts - new_texts) + (new_texts - xor_texts)).values())
+    return digest, difference.area() * new_layout.dbu ** 2, unmatched_texts
 
 
 start = time.time()
-with futures.ProcessPoolExecutor(PROCESSES, mp_context=multiprocessing.get_context("fork")) as pool:
-    results = sorted(pool.map(compare, sorted(keys, key=shape_count, reverse=True)))
+order = digests.largest_first(new_layout, new_top, keys)
+try:
+    results = dict(zip(order, digests.parallel(compare, order)))
+except (digests.DigestError, RuntimeError, MemoryError, BrokenProcessPool) as error:
+    print("FAIL digest         %s" % (str(error).splitlines()[0] if str(error) else "a digest process ended without a result"))
+    sys.exit(1)
+digest_time = time.time() - start
 
-changed = []
-for key, area, differs, unmatched_texts in results:
-    line = "mask %-20s %-7s %-7s %14.6f" % (names.get(key, "unnamed"), "%d/%d" % key, "changed" if differs else "same", area)
-    if unmatched_texts:
-        line += "  texts %d" % unmatched_texts
+#------------------------------------------------------------------------------
+# Changed layers
+#------------------------------------------------------------------------------
+
+# Empty layers are left out of the table, so a layer that is empty on both
+# sides is the same and one that is empty on one side appeared or disappeared
+changed, areas = [], {}
+for key in sorted(keys):
+    digest, xor_area, unmatched_texts = results[key]
+    present = digest.shapes > 0 or digest.texts > 0
+    before = table[key][3] if key in table else 0.0
+    after = digest.area * new_layout.dbu ** 2
+    if key in table and present:
+        status = "same" if table[key][4] == digest.digest else "changed"
+    elif key in table:
+        status = "removed"
+    elif present:
+        status = "added"
+    else:
+        status = "absent"
+    line = "mask %-20s %-7s %-8s %16.6f %16.6f" % (names.get(key, "unnamed"), "%d/%d" % key, status, before, after)
+    if xor_area is not None:
+        line += "  xor %.6f" % xor_area
+        if unmatched_texts:
+            line += " texts %d" % unmatched_texts
     print(line)
-    if differs:
+    if status in ("changed", "removed", "added"):
         changed.append(key)
-
-compare_time = time.time() - start
+        areas[key] = (before, after)
 
 #------------------------------------------------------------------------------
 # Summary
@@ -145,9 +128,27 @@ def listing(selection):
 
 
 forbidden = [key for key in changed if not may_change(key)]
+if new_top.name != table_top:
+    print("top cell            %s in %s, %s in %s" % (new_top.name, new_path, table_top, table_path))
 print("changed             %s" % listing(changed))
-print("time                read %.1f s, compare %.1f s, %d layers, %d processes" % (read_time, compare_time, len(keys), PROCESSES))
+print("time                read %.1f s, digest %.1f s%s, %d layers, %d processes"
+      % (read_time, digest_time, " with XOR against %s" % xor_path if xor_path else "", len(keys), digests.PROCESSES))
 if forbidden:
     print("FAIL masks          changed outside Metal1 to Metal5 and Via1 to Via4: %s" % listing(forbidden))
-    sys.exit(1)
-print("PASS masks          %d of %d layers changed, all within Metal1 to Metal5 and Via1 to Via4" % (len(changed), len(keys)))
+else:
+    print("PASS masks          %d of %d layers changed against %s, all within Metal1 to Metal5 and Via1 to Via4"
+          % (len(changed), len(keys), table_path))
+
+# Changed masks last, as rows of a simple table for the README
+if changed:
+    rule = "%s  %s  %s  %s" % ("=" * 20, "=" * 9, "=" * 17, "=" * 17)
+    print(rule)
+    print("%-20s  %-9s  %-17s  %s" % ("Mask", "GDS layer", "Area before (um2)", "Area after (um2)"))
+    print(rule)
+    for key in changed:
+        print("%-20s  %-9s  %-17s  %s" % (names.get(key, "unnamed"), "%d/%d" % key, "{:,.3f}".format(areas[key][0]),
+                                          "{:,.3f}".format(areas[key][1])))
+    print(rule)
+else:
+    print("changed masks       none")
+sys.exit(1 if forbidden else 0)
