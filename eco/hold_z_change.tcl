@@ -61,7 +61,9 @@ set change_gates {
   {name hold_next       group write kind mux2  pins {S @control_write A1 {u_packet.decoded_data\[0\]} A0 @hold}}
 
   {name hold_west       group write        kind {buf buf_b} pins {A @hold}}
-  {name hold_bottom     group mouth_read   kind {buf buf_b} pins {A @hold_west}}
+  {name hold_mouth_n    group mouth_decode kind inv         pins {A @hold_west}}
+  {name hold_bottom_n   group mouth_read   kind {buf buf_b} pins {A @hold_mouth_n}}
+  {name hold_bottom     group predictor    kind inv         pins {A @hold_bottom_n}}
 
   {name id_read_n       group read kind nand2 pins {A _02530_ B _02524_}}
   {name id_read         group read kind inv   pins {A @id_read_n}}
@@ -72,6 +74,5 @@ set change_gates {
   {name control_bit     group read kind nor2  pins {A @address_other_bottom B @hold_read_n}}
   {name response_bit0   group read kind or2   pins {A insert B @control_bit} insert _02629_}
 
-  {name hold_n          group predictor kind inv  pins {A @hold_bottom}}
-  {name update_start    group predictor kind and2 pins {A insert B @hold_n} insert _01257_}
+  {name update_start    group predictor kind and2 pins {A insert B @hold_bottom_n} insert _01257_}
 }

@@ -92,11 +92,11 @@ eco-bench-1_1: $(ECO_TREE)/design.json $(ECO_NARROW)/final.v
 eco-change: $(ECO_DIR)/change.def
 
 $(STAMPS)/eco-edit: $(ECO_NARROW)/final.odb $(ECO_START) FORCE
-	$(call content_stamp,flow/metal_eco.tcl flow/kit.tcl $(ECO_CHANGE) $(ECO_PLACEMENT) $(ECO_NARROW)/final.def $(ECO_NARROW)/scan_chains.csv,THREADS=$(LAYOUT_THREADS))
+	$(call content_stamp,flow/metal_eco.tcl flow/kit.tcl $(ECO_CHANGE) $(ECO_PLACEMENT) $(ECO_WIRING) scripts/wiring_digest.py $(ECO_NARROW)/final.def $(ECO_NARROW)/scan_chains.csv,THREADS=$(LAYOUT_THREADS))
 
 $(ECO_DIR)/edited.def: $(STAMPS)/eco-edit
 	@mkdir -p $(@D)
-	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) START_DB=$(ECO_NARROW)/final.odb START_DIGEST=$(ECO_PLACEMENT) \
+	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) START_DB=$(ECO_NARROW)/final.odb START_DIGEST=$(ECO_PLACEMENT) START_WIRING=$(ECO_WIRING) \
 	  CHANGE=$(ECO_CHANGE) SCAN_CHAINS=$(ECO_NARROW)/scan_chains.csv \
 	  $(PNR_RUN) flow/metal_eco.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail -20 $(ECO_DIR)/edit.log; exit 1; }
 	grep -E '^(metal_eco|gate|spares left)' $(ECO_DIR)/edit.log

@@ -28,6 +28,14 @@ if {$digest ne $expected} {
 }
 puts "metal_eco: start placement matches ($digest)"
 
+# Its wires and vias too, since the ECO's masks are drawn against them
+if {[catch {exec python3 scripts/wiring_digest.py $results/start.def $::env(START_WIRING)} verdict]} {
+  puts $verdict
+  puts "metal_eco: the start wiring is not the released one"
+  exit 1
+}
+puts "metal_eco: start wiring matches ([lindex [split $verdict \n] end])"
+
 source $::env(CHANGE)
 
 #------------------------------------------------------------------------------
@@ -481,17 +489,17 @@ while {[gets $channel line] >= 0} {
   lappend chains [split $line ,]
 }
 close $channel
-# Of those, the one whose scan input net has the fewest pins, since that net
-# is cut and routed again
+# Of those, the nearest, since HOLD_Z drives its scan input beside the
+# write decode's loads
 set next ""
-set next_pins 0
+set next_distance 0
 foreach row $chains {
   set inst [[ord::get_db_block] findInst [lindex $row 2]]
   if {$inst ne "NULL" && [[$inst findITerm CLK] getNet] eq $leaf} {
-    set pins [llength [[[$inst findITerm SCD] getNet] getITerms]]
-    if {$next eq "" || $pins < $next_pins} {
+    set d [route_distance [location $inst] $flop_place]
+    if {$next eq "" || $d < $next_distance} {
       set next $row
-      set next_pins $pins
+      set next_distance $d
     }
   }
 }
@@ -503,7 +511,8 @@ set next_inst [find_inst [lindex $next 2]]
 set scan_in [[$next_inst findITerm SCD] getNet]
 reconnect [$flop findITerm SCD] $scan_in
 reconnect [$next_inst findITerm SCD] $hold_net
-puts "metal_eco: HOLD_Z enters chain [lindex $next 0] at position [lindex $next 1], ahead of [$next_inst getName]"
+puts [format "metal_eco: HOLD_Z enters chain %s at position %s, ahead of %s, %.1f um away" \
+        [lindex $next 0] [lindex $next 1] [$next_inst getName] $next_distance]
 
 set channel [open $results/scan_chains.csv w]
 puts $channel $header

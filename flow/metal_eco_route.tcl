@@ -48,6 +48,22 @@ set signal_layer_names {Metal2 Metal3 Metal4 Metal5}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The clock trunks run on Metal5 along the long edges of the SRAM rows, with
+# short off-track jogs that the router's search does not keep clear of, so
+# the change's guides keep edge_band um off those edges on Metal5
+set edge_band 8.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu) - $edge_band}]
+    set x1 [expr {[$box xMax] / double($dbu) + $edge_band}]
+    foreach edge [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] {
+      set_global_routing_region_adjustment [list $x0 [expr {$edge - $edge_band}] $x1 [expr {$edge + $edge_band}]] \
+        -layer Metal5 -adjustment 1.0
+    }
+  }
+}
 global_route -verbose
 # A further call goes on from the wires of the last one, while the count of
 # violations falls
@@ -96,34 +112,81 @@ proc faults {path} {
   return $found
 }
 
+# The guides leave the fault's track for fault_run um each way along it, or
+# the next guide runs on into the cell beside the fault
 set fault_margin 2.0
+set fault_run 50.0
+
+# Guides kept off the cells round a fault beside a pin would shut the pin in
+set terminal_margin 10.0
+set open_margin 5.0
+proc near_terminal {names x0 y0 x1 y1 {margin ""}} {
+  global block dbu terminal_margin
+  if {$margin eq ""} {
+    set margin $terminal_margin
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+      if {[$box xMin] / $dbu - $margin < $x1 && [$box xMax] / $dbu + $margin > $x0 &&
+          [$box yMin] / $dbu - $margin < $y1 && [$box yMax] / $dbu + $margin > $y0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 for {set round 1} {$round <= 4 && $left > 0} {incr round} {
   set rerouted {}
   foreach fault [faults $results/route_drc.rpt] {
-    lassign $fault nets layer_name x0 y0 x1 y1
-    if {$layer_name in $signal_layer_names} {
-      set_global_routing_region_adjustment \
-        [list [expr {$x0 - $fault_margin}] [expr {$y0 - $fault_margin}] [expr {$x1 + $fault_margin}] [expr {$y1 + $fault_margin}]] \
-        -layer $layer_name -adjustment 1.0
+    lassign $fault nets layer_name x0 y0 x1 y1 type
+    puts [format "metal_eco_route: fault %s on %s at (%.2f, %.2f) %s" $type $layer_name $x0 $y0 $nets]
+    if {$layer_name in $signal_layer_names && ![near_terminal $nets $x0 $y0 $x1 $y1]} {
+      if {$layer_name in {Metal2 Metal4}} {
+        set region [list [expr {$x0 - $fault_margin}] [expr {$y0 - $fault_run}] [expr {$x1 + $fault_margin}] [expr {$y1 + $fault_run}]]
+      } else {
+        set region [list [expr {$x0 - $fault_run}] [expr {$y0 - $fault_margin}] [expr {$x1 + $fault_run}] [expr {$y1 + $fault_margin}]]
+      }
+      set_global_routing_region_adjustment $region -layer $layer_name -adjustment 1.0
     }
     foreach name $nets {
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial]} {
         lappend rerouted $net
         # An open end at a pin needs the lower layers for access
-        if {[lindex $fault 6] eq "Open" && $net in $long_nets} {
+        if {$type eq "Open" && $net in $long_nets} {
           set_net_routing -layers Metal2-Metal5 $net
         }
       }
     }
+    # and the changed nets on the pins beside it, whose wires shut it in
+    if {$type eq "Open"} {
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && [near_terminal [list [$net getName]] $x0 $y0 $x1 $y1 $open_margin]} {
+          lappend rerouted $net
+        }
+      }
+    }
   }
-  global_route -start_incremental
+  # The incremental global route kept the old guides of nets whose wires
+  # were destroyed, which the detailed router then left open, so every
+  # changed net gets fresh guides
   foreach net [lsort -unique $rerouted] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route
   detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
   set left [violations $results/route_drc.rpt]
   set names {}
