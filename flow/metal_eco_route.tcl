@@ -16,37 +16,50 @@ read_def $results/held.def
 source $rc_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The change's long new nets run on Metal4 and Metal5 and leave the lower
-# layers, full at the ends of the SRAM rows, to their pins
+# The change's nets that run further than upper_span um go on Metal4 and
+# Metal5 and leave the lower layers, full in the west strip and at the ends
+# of the SRAM rows, to their pins. Guided on Metal2 there, a 150 um branch
+# found no free track in its guide and went round by the die's edge.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set upper_span 100.0
 set long_nets {}
 foreach net [$block getNets] {
-  if {![string match eco_* [$net getName]]} {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] < 2} {
     continue
   }
   set xs {}
   set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
+  foreach box $boxes {
     lappend xs [$box xMin]
     lappend ys [$box yMin]
   }
-  if {[llength $xs] > 1} {
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    if {$span > 300.0} {
-      lappend long_nets $net
-    }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $upper_span} {
+    lappend long_nets $net
   }
 }
 if {[llength $long_nets]} {
   set_net_routing -layers Metal4-Metal5 $long_nets
 }
-puts "metal_eco_route: [llength $long_nets] long nets on Metal4 and Metal5"
+puts "metal_eco_route: [llength $long_nets] nets over $upper_span um on Metal4 and Metal5"
 set signal_layer_names {Metal2 Metal3 Metal4 Metal5}
+# The held wires take their own tracks, so the flow's adjustments, which keep
+# room for wires not yet drawn, would only send the change's guides round
+# the west strip on Metal2
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0.0
 }
 
 # The clock trunks run on Metal5 along the long edges of the SRAM rows, with
