@@ -399,34 +399,40 @@ onwards by the review of its patched specification and floorplan section.
        stepping, while a reroute round the spare pins on the same placement
        changes only metal.
      - high
-     - The changed nets are routed with every other wire held as fixed, the
-       nets that only gain a pin keep their wires and are extended, long new
-       nets run on Metal4 and Metal5, and the spares are chosen by distance
-       round the SRAM rows (floorplan document, section 12.3). Rerouting the
-       nets beside violations as well was tried and made thousands of shorts.
-     - Run 15: from 20,969 violations in place to 8 shorts on four decode
-       nets. Open, listed in ``signoff/pending``.
+     - The gates are placed by the data flow in groups, a net that only
+       gains pins joins its held wire at a tap where the tracks are free,
+       the change's guides keep off the clock trunks along the SRAM edges on
+       Metal5, and its nets over 100 um run on Metal4 and Metal5 (floorplan
+       document, sections 12.2 and 12.3). Released wires never move.
+     - Run 16: no violation in the router's first call, and sign-off's
+       routing, antenna and placement checks pass. Closed for routing;
+       setup is open (row R3).
    * - R2
      - The start check covers the placement only, so a rebuild whose wires
        differ from the released masks on a layer that the change leaves
        alone would be called unchanged there.
      - medium
-     - Not fixed. A digest of every layer of the released narrowed GDS, and
-       a check of the change's unchanged layers against it, is needed.
-     - Open; the mask comparison runs against the rebuilt 1.1 GDS.
+     - The start check also digests every wire and via of the start DEF
+       against ``eco/narrow_wiring.sha256``, and the mask comparison takes
+       its reference from committed per-layer digests of the released
+       narrowed GDS (``eco/narrow_gds_layers.txt``).
+     - ``make demo-moved-wire`` (one segment moved by a track fails) and
+       ``make demo-mask-change`` (one Activ box fails). Run 16: 8 of 34
+       layers changed, Metal2 to Metal5 and Via1 to Via4. Closed.
    * - R3
      - Spares picked one gate at a time sent the ``HOLD_Z`` write path back
        and forth between clusters, about 2,000 um through six gates.
      - medium
-     - Gates are chosen by the mean distance to all the cells and gates that
-       they join, led round the SRAM rows, with a cluster that holds a linked
-       gate counted 100 um nearer, and the ``HOLD_Z`` flip-flop and inverter
-       sit with the read and update cells.
-     - Run 15: on a routed variant whose new branches were left open, the
-       write path still crossed the SRAM column through five spare gates and
-       missed setup at the slow corner, and three long nets broke the slew
-       and load limits. Spare buffers at their drivers left two routing
-       violations. Open.
+     - Gates take the spare nearest the anchor of their group, the bank
+       that they read, and one-bit results travel through repeaters at the
+       channel mouths. ``HOLD_Z`` sits beside the write decode and is
+       stitched beside its scan neighbour.
+     - Run 16: the ``HOLD_Z`` paths meet setup (+0.679 ns to the
+       predictor) and no slew, load or fanout limit is missed. Four
+       read-decode endpoints of ``u_packet`` miss setup by up to 0.594 ns,
+       because the taps load the decode 200 um from the nearest cluster
+       (floorplan document, section 12.4). Open, listed in
+       ``signoff/pending``.
    * - R4
      - The sample edge depends on the patch's data, so a write between the
        two possible sample edges acts on a weighted patch and not on a

@@ -546,82 +546,208 @@ Register by register, the patched RTL differs from the frozen one in the
 ``config_write`` decode (``0x16`` joins the writable addresses), the new
 ``HOLD_Z`` flip-flop, bits 0, 8 and 9 of the read data, and the update start
 of the predictor. Written over the nets of the release 1.1 narrowed netlist,
-the difference is 16 gates and the flip-flop (``eco/hold_z_change.tcl``),
+the difference is 22 gates and the flip-flop (``eco/hold_z_change.tcl``),
 which the following table lists by kind. The changed netlist is proved
-equal to the patched RTL by the equivalence check.
+equal to the patched RTL by the equivalence check (``make eco-equiv``).
 
 =========  =====  ==================================================================
 Kind       Count  Use
 =========  =====  ==================================================================
-mux2       2      writable decode of ``0x16``, next state of ``HOLD_Z``
-nor2       3      address decode of ``0x16``, read bit 0
-and2       4      address decode, ``CONTROL`` write, ID bit 8, update start
-nand2      3      address decode, ``CONTROL`` read, ``ID`` read
-or2        2      read bits 0 and 9
-inv        2      ``HOLD_Z`` inverted, ``ID`` read
+mux2       3      writable decode of ``0x16``, address bits 2 and 1, next state of
+                  ``HOLD_Z``
+nor2       3      high nibble and bit 3 of the address compare, ``CONTROL`` write,
+                  read bit 0 term
+nand2      3      address compare, ``CONTROL`` read, ``ID`` read
+or2        2      address compare (``address_other``, high when the address is not
+                  ``0x16``), read bit 0
+and2       2      read bit 8, update start
+xor2       1      read bit 9
+inv        4      ``config_write`` inverted, ``HOLD_Z`` repeater pair, ``ID`` read
+buf        4      repeaters of ``address_other`` and ``HOLD_Z``
 sdfrbp     1      ``HOLD_Z``
 =========  =====  ==================================================================
+
+Bit 9 of the read data is the release value exclusive-ORed with the ``ID``
+read, because the release value of that bit is 0 on an ``ID`` read. The
+equivalence check covers this.
 
 12.2 Spares
 -----------
 
-The ``HOLD_Z`` flip-flop is chosen by query: among the spare flip-flops whose
-clock leaf leads back to ``core_clk`` through buffers alone, so that it runs
-whenever a packet can be decoded, the one nearest the mean place of the read
-and update cells that it drives (``_38862_``, the read accept, and
-``_37595_``, the update start). On the narrowed layout 8 of the 30
-``core_clk`` spare flip-flops are on such leaves, and ``spare_c05_sdfrbp``
-(leaf ``clknet_leaf_101_core_clk``, 7 loads) is taken. Its reset joins the
-nearest net of the core reset's own buffer tree that has fewer than eight
-loads, and its scan enable the nearest such net of the ``scan_en`` tree. It
-enters a chain ahead of the chained flip-flop on its own leaf whose scan
-input net has the fewest pins, so that shift sees no skew between them, and
-the scan chain list of the change is written with it.
+The gates are placed by the data flow, in four groups. Each group has an
+anchor, the mean place of the release cells whose register bank it reads,
+and each gate takes the free spare of its kind nearest its group's anchor,
+where a distance between two places with SRAMs between them goes round the
+nearer end of the SRAM rows. Gates of a group so share a cluster until its
+spares of a kind run out, and terms that combine several bits of one bank
+stay beside that bank. Only one-bit results leave a group. The groups are
+the following:
 
-Each gate takes the spare of its kind with the least mean distance to the
-cells that it connects, where a distance between two places with SRAMs
-between them goes round the nearer end of the SRAM rows, and a cluster that
-already holds a linked gate counts 100 um nearer. The place of a gate not yet
-chosen is estimated in three passes from the cells and gates that it joins.
-The ``HOLD_Z`` inverter takes the place of the flip-flop's ``Q_N``, and two
-spares (``spare_c05_or2`` and ``spare_c25_and2``) are barred, because the
-released wires over their outputs leave the router no way in.
+* The address compare of ``0x16`` reads the decode of ``u_packet`` in the
+  channel between ``u_pred.u_height0`` and ``u_plane_2.u_acc.u_sums``
+  (anchor at 337.9, 496.1 um). Its result ``address_other`` leaves it.
+* The write strobe and the next state of ``HOLD_Z`` read ``config_write``
+  and ``decoded_data[0]`` in the west strip (anchor at 170.2, 799.5 um).
+* The read-data terms of bits 0, 8 and 9 read the read accept and the
+  response register beside the swath SRAM (anchor at 561.4, 147.4 um).
+* The update start reads the predictor's update cell (anchor at 385.7,
+  198.4 um).
+
+A one-bit result that runs further than 300 um gets spare buffers as
+repeaters at the west mouth of each channel that it enters, the spare
+buffer nearest the end of the SRAM rows at the channel's centre line
+(groups ``mouth_decode`` and ``mouth_read``). The ``HOLD_Z`` flip-flop is,
+among the spare flip-flops whose clock leaf leads back to ``core_clk``
+through buffers alone, the one nearest the write group's gates:
+``spare_c30_sdfrbp`` on ``clknet_leaf_61_core_clk`` (6 loads, so the leaf
+stays within the kit's fanout of 8). Its reset joins the nearest net of the
+core reset's own buffer tree that has fewer than eight loads, and its scan
+enable the nearest such net of the ``scan_en`` tree. It enters a chain just
+ahead of the nearest chained flip-flop on its own leaf
+(``u_front.input_valid``, 19.2 um away), so that shift sees no skew between
+them and ``HOLD_Z`` drives a short scan input. Four spares are barred
+(``spare_c05_or2``, ``spare_c25_and2``, ``spare_c07_and2`` and
+``spare_c15_buf_b``), because the released wires over their outputs leave
+the router no access point (DRT-0073); ``spare_c15_delay`` was found so too
+and is not used.
+
+The following table gives each gate's cluster and its distance from its
+inputs, the mean over its inputs of the distance, led round the SRAMs, from
+the nearest pin of each input net (``scripts/eco_distances.py`` on the
+edited design). Before is the rule of run 15 (least mean distance to every
+cell that a gate connects), after is the rule above (run 16). Gates that
+run 15 did not have are marked with a dash.
+
+====================  ==========  ======  ==========  ======
+Gate                  Before      um      After       um
+====================  ==========  ======  ==========  ======
+``writable_a1a0``     c30 mux2    29.7    c30 mux2    29.7
+address bits 3, 0     c15 nor2    363.5   c07 nor2    207.8
+address bits 2, 1     c15 and2    220.6   c07 mux2    198.6
+address compare       c15 nand2   3.0     c07 nand2   11.5
+``address_other``     c25 nor2    265.7   c07 or2     111.4
+``config_write_n``    ..          ..      c25 inv     102.8
+``control_write``     c30 and2    211.4   c25 nor2    187.1
+``hold_next``         c25 mux2    408.0   c25 mux2    95.4
+``HOLD_Z``            c05 sdfrbp  281.5   c30 sdfrbp  95.0
+``HOLD_Z`` inverted   c05 inv     23.5    c15 inv     363.4
+``CONTROL`` read      c05 nand2   487.0   c05 nand2   28.2
+read bit 0 term       c05 nor2    9.8     c06 nor2    269.8
+read bit 0            c06 or2     128.2   c06 or2     79.3
+``ID`` read           c06 nand2   124.9   c06 nand2   124.9
+``ID`` read inverted  c06 inv     11.0    c06 inv     11.0
+read bit 8            c06 and2    62.2    c06 and2    62.2
+read bit 9            c14 or2     269.3   c06 xor2    65.0
+update start          c05 and2    39.3    c05 and2    204.5
+====================  ==========  ======  ==========  ======
+
+The repeaters (``address_other_west`` and ``hold_mouth_n`` in c15,
+``address_other_bottom`` and ``hold_bottom_n`` in c29, ``hold_west`` in c25,
+``hold_bottom`` in c05) are measured from the repeater before them, between
+309 and 462 um. The compare now stays in the decode's own channel, 200 um
+from the bank, where run 15 took it round the row ends to the west strip
+(364 um from its farthest input, 482 um). The longest one-bit results are
+the repeated ``address_other`` and ``HOLD_Z``, which run on Metal4 and
+Metal5.
 
 The ECO starts only from a database whose placement (master, location and
 orientation of every instance, fill included) has the digest of the release
 1.1 narrowed layout in ``eco/narrow_placement.sha256``
-(``scripts/placement_digest.py``), so that the new metal fits the released
-base masks. ``make demo-moved-cell`` shows the check failing on a copy with
-one spare moved by a site. The digest covers the placement only, not the
-released wires.
+(``scripts/placement_digest.py``), and whose every wire and via has the
+digest in ``eco/narrow_wiring.sha256`` (``scripts/wiring_digest.py``), so
+that the new metal fits the released masks. ``make demo-moved-cell`` and
+``make demo-moved-wire`` show the check failing on a copy with one spare
+moved by a site and on one with a wire segment moved by a track.
 
 12.3 Routing
 ------------
 
-Nets that lose a pin lose their wires and are routed whole, as are the new
-nets and three nets of the decode named in the change file, whose branches
-from their released wires ended at the crowded west ends of the SRAM rows.
-Nets that only gain a pin keep their wires and are extended. Every other net
-keeps its released wires as special wires in a copy of the design
-(``flow/eco_wires.py``), so that both routers take them as fixed, and the
-new wires are spliced back into the edited design. New nets whose pins lie
-more than 300 um apart are routed on Metal4 and Metal5, which leaves the
-lower layers to their pins. Routed in place instead, the global router
-counted no released wire as used and the detailed router rerouted the
-neighbours into 20,000 shorts. The layer-by-layer comparison with the
-release 1.1 GDS (``scripts/mask_compare.py``) fails if any layer below
-Metal1, Cont included, or any TopVia or TopMetal layer differs;
-``make demo-mask-change`` shows it failing on a copy with one Activ box.
+Every net that the change leaves alone keeps its released wires as special
+wires in a copy of the design (``flow/eco_wires.py``), so that both routers
+take them as fixed, and the new wires are spliced back into the edited
+design. Nets that lose a pin lose their wires and are routed whole, as are
+the new nets. A net that only gains pins keeps its wires and joins them at
+a tap, one for each cluster of new pins. The tap is a point on a straight
+run of the net's wire on Metal2 to Metal5, 1.4 um or more from the run's
+ends and the net's other shapes and 8 um or more from every SRAM, where the
+track of the layer above (or the one below) is free of other nets for 3 um
+each way. Of those points the tap is the one with the least sum of the
+branch length and a crowding cost of 10 um for each shape of another net
+within 2.5 um on the layers above and below (3 um on its own layer), with
+150 um more within 10 um of the line of the SRAM row ends. In the held copy
+the wire has a gap of 0.8 um each way round the tap, and a temporary pin on
+the wire's layer there is the branch's terminal. The splice puts the wire
+back whole, with the branch meeting it at a vertex. A net whose wire has no
+such point is routed anew whole. Four nets are so here: ``_02290_`` and
+``u_packet.decoded_address[1]`` of the decode, the read accept ``_02524_``
+and the reset net that ``HOLD_Z`` joins.
 
-The change does not route clean. Eight shorts remain on four nets of the
-decode, where they meet the released wires at the west ends of the SRAM
-rows and at the output pin of ``u_packet.decoded_data[0]``, which stands
-against an SRAM corner. Held as special wires too, the nets that only gain a
-pin gave no violation, but the router then left their new branches unrouted,
-which sign-off's routing check found as 12 open nets. On that layout the
-write path into ``HOLD_Z`` also missed setup, and three long nets broke the
-slew and load limits. Run 15 (``runs/15_metal_eco.rst``) gives the attempts
-and figures. The next stepping's spare plan should keep the Metal2 tracks
-over each spare cluster free of other nets through the first route, put
-clusters in each channel between the SRAM rows near the units that a change
-is likely to touch, and hold two spares of each logic kind in a cluster.
+The changed nets that run further than 100 um (new nets, branches and nets
+routed anew) go on Metal4 and Metal5, which leaves the lower layers, full in
+the west strip and at the row ends, to their pins. Guided on Metal2, the ``HOLD_Z`` net found no free track in
+its guide and ran 1.9 mm round by the die's edge. The clock trunks run on
+Metal5 along the long edges of the SRAM rows with short off-track jogs that
+the router's search does not keep clear of, and every fault left in the
+first routes lay on one, so the global route keeps the change's guides 8 um
+off those edges on Metal5. The global route of the held copy uses no layer
+adjustment, because the held wires already take their tracks. A fault that
+is still left is routed again by the stage's own rounds: the changed nets in
+it, and for an open end those with pins within 5 um of it, get fresh guides
+that keep off the fault's track for 50 um each way. The committed change
+routes clean in the first call and needs no round. Released wires never
+move, because rerouting the held nets beside a fault pushed the router's
+first pass past the count at which it stops repairing (run 16).
+
+The change routes clean, with no open net, and the layer-by-layer
+comparison with the committed digests of the release 1.1 GDS
+(``scripts/mask_compare.py``, ``eco/narrow_gds_layers.txt``) finds Metal2
+to Metal5 and Via1 to Via4 changed and every other layer the same. It fails
+if any layer below Metal1, Cont included, or any TopVia or TopMetal layer
+differs, and ``make demo-mask-change`` shows it failing on a copy with one
+Activ box.
+
+12.4 Timing
+-----------
+
+The change does not meet setup. Four read-data endpoints of ``u_packet``
+miss at the slow corner, the worst by 0.594 ns (``u_packet.decoded_address[6]``
+to ``u_packet.response_data[0]``), where the release had 1.0 to 1.3 ns of
+slack. Every tap of the address compare lies on the read decode, whose
+paths from the address register to the response register are the block's
+longest in ``u_packet``, and the nearest clusters lie 200 um from it. The
+branches add 45 to 120 fF to drivers of one to two times the minimum size
+(``_38628_``, 122 fF, 1.0 ns), and the read-data gates at the response
+register's inputs drive 60 to 110 fF back from c06. Hold, slew, load and
+fanout meet their limits. Run 16 gives the paths.
+
+12.5 Spare Plan of the Next Stepping
+------------------------------------
+
+A metal-only change of the decode or the read path needs spares within
+about 30 um of the cells that it joins, so that each tap's branch stays
+under 15 fF. The release 1.1 narrowed layout has 30 clusters of one spare
+of each of the seven logic kinds, two buffers, a delay cell and a
+flip-flop. The following table gives the clusters in each channel between
+SRAM rows and the free Metal2 tracks over them (``scripts/spare_room.py``
+on the release 1.1 narrowed DEF, a track counted free when no other net's
+Metal2 comes within spacing of it over the cluster).
+
+==================  ==========  =====================================
+Channel (y, um)     Clusters    Free Metal2 tracks over each
+==================  ==========  =====================================
+132.3 to 223.0      c05, c06    49 of 81, 29 of 84
+464.9 to 559.4      c07, c11    32 of 100, 27 of 89
+763.6 to 858.1      c08, c13    44 of 136, 17 of 81
+1134.0 to 1228.5    c09         8 of 78
+1432.6 to 1527.1    c04, c12    25 of 78, 42 of 83
+1731.2 to 1822.0    c10         41 of 78
+==================  ==========  =====================================
+
+The other 19 clusters lie in the strips beside the rows, where c15, c29
+and c30 keep 12 of 87, 14 of 110 and none of 37 tracks free. The next base
+stepping should place a cluster within 30 um of each decode and read mux
+of ``u_packet`` and of the predictor's update cells, three clusters in each
+channel, two spares of each logic kind and two inverting buffers in a
+cluster, and keep the Metal2 and Metal3 tracks over each cluster free of
+other nets through the first route (a routing blockage released before the
+final route), so that a change finds its outputs reachable.

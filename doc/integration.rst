@@ -458,6 +458,7 @@ revision, so its LEF abstract serves both.
 The change is planned in the metal layers only: Metal1 to Metal5 and Via1 to
 Via4 may change, every layer below Metal1 and every TopVia and TopMetal layer
 must not, which the mask comparison of the change checks. Revision 1.2 is not
-released. Its changed nets do not route clean on the released layout, so no GDS,
-netlist, timing model or parasitics of it exist, and the top must keep
+released. Its changed nets route clean on the released layout, but four
+read-decode paths of ``u_packet`` miss setup at the slow corner by up to
+0.594 ns, so no hand-off views of it are made and the top must keep
 revision 1.1 of the narrowed outline (floorplan document, section 12).

@@ -46,6 +46,7 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 14      base, clean rebuild 1.1       release          +0.430    0.000     +0.110    1,326       0, deck 0    780,147
 14      narrowed, clean rebuild 1.1   release          +0.367    0.000     +0.135    2,779       0, deck 0    790,677
 15      narrowed, metal-only change   change routing   ..        ..        ..        ..          8            ..
+16      narrowed, change rerouted     sign-off         -0.594    -1.484    +0.130    ..          0            ..
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -70,4 +71,6 @@ Record                                   Decision
                                          SRAM read cells at their pins (runs 11 to 13)
 ``14_release_1_1.rst``                   Clean rebuild by one command, release 1.1
 ``15_metal_eco.rst``                     CONTROL change on spares, which does not route
+``16_metal_eco_second.rst``              CONTROL change by data flow and taps, which routes
+                                         clean and misses setup
 =======================================  ==================================================
