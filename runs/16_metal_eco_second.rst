@@ -52,6 +52,8 @@ Same, changed nets over 100 um on Metal4 and Metal5                 0 (committed
 Decode from address bits on two clusters                            4 edges over capacity, then 13
 Only new nets over 100 um on Metal4 and Metal5                      0
 Decode from the address copies with 3 to 4 ns of slack              global route over capacity
+High nibble from those copies in c15, bit 2 from its inverter       5, round the east end of the rows
+Same, with the compare finished in c15                              0, not adopted (section 4)
 ==================================================================  ==========================================
 
 The blockages counted against the held wires under them (``Short
@@ -123,6 +125,13 @@ Clock tree (own)                              core clock insertion 2.158 ns and 
 Masks (own)                                   Metal2 to Metal5 and Via1 to Via4 changed, as allowed
 ============================================  ============================================================
 
+Run again with the pending list of commit ``c4ba189``, the sign-off ended
+as follows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN focus_est_narrow_eco (not signed off): 29 passed; open: slack, record; not applicable: rebuilt, levels, faults
+
 4. Timing
 =========
 
@@ -180,6 +189,13 @@ channel. Two ways round them were tried and failed:
   ``net34635`` and ``net34636`` for bits 0, 3, 4, 5 and 7), but their
   wires run down the west strip, so their taps lay 440 to 600 um from c07
   and c11, and the global route of the held copy ran over capacity.
+* With the high nibble taken from those copies in c15 (beside their
+  buffers) and the compare finished there, the change routed clean and bit
+  19 came back to +0.926 ns, but bits 0 and 9 fell to -0.657 and -0.679 ns
+  (own timer): their paths also run through the bit 2 inverter
+  ``_38635_``, whose net the new tap took to 120 fF (0.84 ns), and the read
+  gates at the register still cost 0.7 to 0.9 ns. That variant was not
+  adopted, and its equivalence was not proved.
 
 No spare buffer can isolate a branch, because no cluster lies within 200 um
 of the decode. Floorplan document, section 12.5, gives the spare plan that
