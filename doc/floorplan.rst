@@ -574,7 +574,7 @@ equivalence check covers this.
 12.2 Spares
 -----------
 
-The gates are placed by the data flow, in four groups. Each group has an
+The gates are placed by the data flow, in groups. Each group has an
 anchor, the mean place of the release cells whose register bank it reads,
 and each gate takes the free spare of its kind nearest its group's anchor,
 where a distance between two places with SRAMs between them goes round the
@@ -592,6 +592,8 @@ the following:
   response register beside the swath SRAM (anchor at 561.4, 147.4 um).
 * The update start reads the predictor's update cell (anchor at 385.7,
   198.4 um).
+* The writable decode of ``0x16`` reads the packet's write-enable terms in
+  the west strip (anchor at 138.4, 948.8 um).
 
 A one-bit result that runs further than 300 um gets spare buffers as
 repeaters at the west mouth of each channel that it enters, the spare
@@ -616,13 +618,13 @@ inputs, the mean over its inputs of the distance, led round the SRAMs, from
 the nearest pin of each input net (``scripts/eco_distances.py`` on the
 edited design). Before is the rule of run 15 (least mean distance to every
 cell that a gate connects), after is the rule above (run 16). Gates that
-run 15 did not have are marked with a dash.
+run 15 did not have are marked with two dots.
 
 ====================  ==========  ======  ==========  ======
 Gate                  Before      um      After       um
 ====================  ==========  ======  ==========  ======
 ``writable_a1a0``     c30 mux2    29.7    c30 mux2    29.7
-address bits 3, 0     c15 nor2    363.5   c07 nor2    207.8
+high nibble, bit 3    c15 nor2    363.5   c07 nor2    207.8
 address bits 2, 1     c15 and2    220.6   c07 mux2    198.6
 address compare       c15 nand2   3.0     c07 nand2   11.5
 ``address_other``     c25 nor2    265.7   c07 or2     111.4
@@ -643,10 +645,10 @@ update start          c05 and2    39.3    c05 and2    204.5
 
 The repeaters (``address_other_west`` and ``hold_mouth_n`` in c15,
 ``address_other_bottom`` and ``hold_bottom_n`` in c29, ``hold_west`` in c25,
-``hold_bottom`` in c05) are measured from the repeater before them, between
-309 and 462 um. The compare now stays in the decode's own channel, 200 um
-from the bank, where run 15 took it round the row ends to the west strip
-(364 um from its farthest input, 482 um). The longest one-bit results are
+``hold_bottom`` in c05) are measured from the gate or repeater before them, between
+208 and 462 um. The compare now stays in the decode's own channel, 200 um
+from the bank, where run 15 took it round the row ends to the west strip, a
+mean of 364 um from its inputs and 482 um from the farthest. The longest one-bit results are
 the repeated ``address_other`` and ``HOLD_Z``, which run on Metal4 and
 Metal5.
 
