@@ -592,8 +592,8 @@ the following:
   response register beside the swath SRAM (anchor at 561.4, 147.4 um).
 * The update start reads the predictor's update cell (anchor at 385.7,
   198.4 um).
-* The writable decode of ``0x16`` reads the packet's write-enable terms in
-  the west strip (anchor at 138.4, 948.8 um).
+* The writable decode of ``0x16`` reads the writable-address terms in the
+  west strip (anchor at 138.4, 948.8 um).
 
 A one-bit result that runs further than 300 um gets spare buffers as
 repeaters at the west mouth of each channel that it enters, the spare
