@@ -696,10 +696,10 @@ adjustment, because the held wires already take their tracks. A fault that
 is still left is routed again by the stage's own rounds: the changed nets in
 it, and for an open end those with pins within 5 um of it, get fresh guides
 that keep off the fault's track for 50 um each way. The committed change
-routes clean in the first call and needs no round. Note that the rounds
-are unproven: with and without the 50 um run they moved the last fault
-along the same SRAM edge alike, so the adjustments may not reach a second
-global route in the same session. Released wires never
+routes clean in the first call and needs no round. The rounds closed the
+last faults of the first clean route (run 16), but later moved a fault
+along an SRAM edge alike with and without the 50 um run, so whether the
+adjustments reach a second global route in the same session was not shown. Released wires never
 move, because rerouting the held nets beside a fault pushed the router's
 first pass past the count at which it stops repairing (run 16).
 

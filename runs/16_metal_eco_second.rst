@@ -65,10 +65,11 @@ route. Every fault that the rounds moved lay on a Metal5 clock trunk along a
 long SRAM edge (for example ``Short Metal5 (204.86, 561.44)
 clknet_0_core_clk eco_address_other``), where the trunk has off-track jogs
 of 0.4 to 2 um. With the change's guides kept off those edges, the first
-call closes. The rounds themselves closed no fault: with and without
-keeping the new guides off the fault's track for 50 um, they moved the
-fault along the edge in the same steps, so the region adjustments may not
-reach the second global route of a session.
+call closes. The rounds closed the last faults of the first clean route
+(2, 4, 1, 0). Later, with and without keeping the new guides off the
+fault's track for 50 um, they moved the fault along the edge in the same
+steps, so whether the region adjustments reach the second global route of a
+session was not shown.
 
 The following table gives the attempt that run 15 recorded as "nets beside
 the last violations released", run again on run 15's edited design with the
