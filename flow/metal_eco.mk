@@ -84,6 +84,35 @@ eco-bench-1_1: $(ECO_TREE)/design.json $(ECO_NARROW)/final.v
 	  [ $$failed -ne $(words $(ECO_NEW_TESTS)) ] || exit 1
 
 #------------------------------------------------------------------------------
+# New read cases on unqualified variants of the patched RTL
+#------------------------------------------------------------------------------
+
+# Each variant takes a qualifier off the read terms, and the case named
+# beside it must fail on it: make eco-variants ends in an error when a case
+# passes on its variant
+ECO_VARIANTS      := tile slot late
+ECO_VARIANT_tile  := tile_read_order/hold
+ECO_VARIANT_slot  := control_wait/hold
+ECO_VARIANT_late  := control_adjacent/hold
+
+.PHONY: eco-variants $(addprefix eco-variant-,$(ECO_VARIANTS))
+
+eco-variants: $(addprefix eco-variant-,$(ECO_VARIANTS))
+
+$(addprefix eco-variant-,$(ECO_VARIANTS)): eco-variant-%: $(ECO_TREE)/design.json eco/variants/%.patch
+	rm -rf $(BUILD)/eco/variant_$*
+	mkdir -p $(BUILD)/eco/variant_$*
+	cp -r $(ECO_TREE)/. $(BUILD)/eco/variant_$*/tree
+	patch -d $(BUILD)/eco/variant_$*/tree -p1 --no-backup-if-mismatch --quiet < eco/variants/$*.patch
+	-cd $(BUILD)/eco/variant_$*/tree && tclsh $(CURDIR)/scripts/eco_bench_netlist.tcl $(CURDIR)/$(BUILD)/eco/variant_$*/logs \
+	  "$(ECO_VARIANT_$*)" $(call simulate,focus_est_tb) $(SRAM_MODELS) $(abspath $(CELL_MODELS)) $(RTL_FILES) \
+	  tb/focus_model.sv tb/focus_est_tb.sv > $(CURDIR)/$(BUILD)/eco/variant_$*/results.txt 2>&1
+	@cat $(BUILD)/eco/variant_$*/results.txt
+	@! grep -q '^PASS ' $(BUILD)/eco/variant_$*/results.txt && grep -q '^FAIL ' $(BUILD)/eco/variant_$*/results.txt \
+	  && echo "eco-variant-$*: $(ECO_VARIANT_$*) fails on the variant, as it must" \
+	  || { echo "eco-variant-$*: $(ECO_VARIANT_$*) does not fail on the variant"; exit 1; }
+
+#------------------------------------------------------------------------------
 # Change on the released narrowed layout
 #------------------------------------------------------------------------------
 
@@ -195,3 +224,16 @@ $(addprefix check-clocks-$(ECO_LEVEL)-,$(CLOCK_CORNERS)): check-clocks-$(ECO_LEV
 .PHONY: eco-checks
 eco-checks: check-scan-$(ECO_LEVEL) check-reset-$(ECO_LEVEL) $(addprefix check-clocks-$(ECO_LEVEL)-,$(CLOCK_CORNERS)) \
   check-workload-$(ECO_LEVEL) check-pins-$(ECO_LEVEL) $(ECO_MASKS)
+
+#------------------------------------------------------------------------------
+# Sign-off of the ECO level
+#------------------------------------------------------------------------------
+
+# Beside the outlines' sign-offs in make signoff, with the change's own checks
+SIGNOFF_CHECKS += eco-checks
+
+signoff-$(ECO_LEVEL): $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_SYNTH_DIR)/focus_est.v \
+  $(BUILD)/eco/design.json $(VIEWS)/$(ECO_LEVEL)_typ.spef
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(ECO_LEVEL).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/signoff_$(ECO_LEVEL).log; exit $$status

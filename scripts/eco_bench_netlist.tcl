@@ -32,12 +32,19 @@ file mkdir $work
 # FAIL line. A failed run reports its first BENCH FAIL line.
 set failed 0
 foreach test $tests {
-  set run [lsearch -inline -regexp $runs "^\\+test=${test}( |\$)"]
+  # NAME/RUN runs the case NAME with the other arguments of the run RUN
+  lassign [split $test /] name base
+  if {$base eq ""} {
+    set base $name
+  }
+  set run [lsearch -inline -regexp $runs "^\\+test=${base}( |\$)"]
   if {$run eq ""} {
     puts [format "FAIL %-14s no run of this name in design.json" $test]
     incr failed
     continue
   }
+  regsub "^\\+test=$base" $run "+test=$name" run
+  set test $name
 
   set log  $work/$test.log
   set code 0
