@@ -138,6 +138,154 @@ def read_names(path):
 
 
 #------------------------------------------------------------------------------
+# Branches to pins that a net lost
+#------------------------------------------------------------------------------
+
+def read_trimmed(path):
+    """Nets that lost one pin, with the box of that pin's cell."""
+    trimmed = {}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 7:
+            sys.exit(f"eco_wires: unparsed trimmed line {line.strip()}")
+        trimmed.setdefault(words[0], []).append(tuple(map(int, words[3:])))
+    return trimmed
+
+
+def elements(routing):
+    """Each statement of a regular routing as its segments, vias and patches,
+    with the statement's text."""
+    out = []
+    for statement in re.split(r"\b(?:ROUTED|NEW)\b", routing)[1:]:
+        text = statement.strip().lstrip("+").strip()
+        if not text:
+            continue
+        layer = text.split()[0]
+        rest = text[len(layer):]
+        path = []
+        x = y = None
+        for match in re.finditer(POINT, rest):
+            px, py = match.group(1), match.group(2)
+            x = x if px == "*" else int(px)
+            y = y if py == "*" else int(py)
+            path.append((x, y))
+        parts = []
+        for a, b in zip(path, path[1:]):
+            parts.append(("segment", layer, a, b))
+        tail = re.sub(POINT, "", rest).strip().split()
+        if tail and tail[0] == "RECT":
+            parts.append(("patch", layer, path[0], path[0]))
+        elif tail and re.match(r"Via(\d)", tail[0]):
+            number = int(re.match(r"Via(\d)", tail[0]).group(1))
+            parts.append(("via", f"Metal{number}", path[-1], path[-1]))
+            parts.append(("via", f"Metal{number + 1}", path[-1], path[-1]))
+        elif len(path) == 1:
+            parts.append(("patch", layer, path[0], path[0]))
+        out.append((text, parts))
+    return out
+
+
+def touches(part, layer, point):
+    _, part_layer, a, b = part
+    if part_layer != layer:
+        return False
+    return min(a[0], b[0]) <= point[0] <= max(a[0], b[0]) and min(a[1], b[1]) <= point[1] <= max(a[1], b[1])
+
+
+def trim_routing(name, routing, boxes, strays=False):
+    """The routing less each branch that ends on a pin in boxes, walked back
+    from the pin's via to the first junction."""
+    statements = elements(routing)
+    alive = [True] * len(statements)
+
+    def ends(index):
+        points = []
+        for part in statements[index][1]:
+            points += [(part[1], part[2]), (part[1], part[3])]
+        return points
+
+    def neighbours(index):
+        found = set()
+        for other in range(len(statements)):
+            if other == index or not alive[other]:
+                continue
+            if any(touches(part, layer, point) for layer, point in ends(index) for part in statements[other][1]) or \
+               any(touches(part, layer, point) for layer, point in ends(other) for part in statements[index][1]):
+                found.add(other)
+        return found
+
+    def on_metal1(index):
+        return any(part[1] == "Metal1" for part in statements[index][1])
+
+    # A via is dangling when one of its layers meets nothing, a path when one
+    # of its ends does
+    def dangling(index):
+        parts = statements[index][1]
+        if not any(part[0] == "via" for part in parts):
+            path = [part for part in parts if part[0] == "segment"]
+            if not path:
+                return len(neighbours(index)) <= 1
+            for layer, point in ((path[0][1], path[0][2]), (path[-1][1], path[-1][3])):
+                if not any(touches(o, layer, point) for other in range(len(statements))
+                           if other != index and alive[other] for o in statements[other][1]):
+                    return True
+            return False
+        for part in parts:
+            if part[0] != "via":
+                continue
+            met = False
+            for other in range(len(statements)):
+                if other == index or not alive[other]:
+                    continue
+                if any(touches(o, part[1], part[2]) or touches(part, o[1], o[2]) or touches(part, o[1], o[3])
+                       for o in statements[other][1]):
+                    met = True
+                    break
+            if not met:
+                return True
+        return False
+
+    def inside(part):
+        return any(box[0] <= part[2][0] <= box[2] and box[1] <= part[2][1] <= box[3] for box in boxes)
+
+    if strays:
+        # Vias onto Metal1 that no pin of the net lies under
+        start = [index for index, (text, parts) in enumerate(statements)
+                 if any(part[0] == "via" and part[1] == "Metal1" for part in parts)
+                 and not any(inside(part) for part in parts if part[1] == "Metal1")]
+    else:
+        start = [index for index, (text, parts) in enumerate(statements)
+                 if any(part[1] == "Metal1" and inside(part) for part in parts)]
+        if not start:
+            sys.exit(f"eco_wires: no pin access of {name} in the cell that it lost")
+    frontier = list(start)
+    removed = []
+    while frontier:
+        index = frontier.pop()
+        if not alive[index]:
+            continue
+        before = neighbours(index)
+        alive[index] = False
+        removed.append(statements[index][0])
+        for other in before:
+            if alive[other] and not on_metal1(other) and dangling(other):
+                frontier.append(other)
+    kept = [text for index, (text, _) in enumerate(statements) if alive[index]]
+    if not removed:
+        return routing, removed
+    return "+ ROUTED " + "\n      NEW ".join(kept), removed
+
+
+def trim_entry(entry, boxes):
+    name = net_name(entry)
+    connections, routing = split_routing(entry)
+    routing, removed = trim_routing(name, routing, boxes)
+    return connections + "\n      " + routing + " ;", removed
+
+
+#------------------------------------------------------------------------------
 # Taps
 #------------------------------------------------------------------------------
 
@@ -411,6 +559,12 @@ def choose_taps(entries, head, taps_path, macros_path):
                 renewed.add(name)
                 break
             score, distance, cost, layer, point, segment = best
+            # Clusters whose best tap is the same point share one branch
+            shared = [i for i, item in enumerate(chosen) if item[0] == name and item[5] == point]
+            if shared:
+                item = chosen[shared[0]]
+                chosen[shared[0]] = item[:3] + (item[3] + pins,) + item[4:]
+                continue
             tap = f"{name}__tap_{group}"
             chosen.append((name, tap, group, pins, layer, point, segment, distance, cost))
     return chosen, renewed
@@ -482,6 +636,13 @@ def tap_pin(tap, layer, point):
 def hold(edited, changed_path, taps_path, macros_path, held, chosen_path):
     head, entries, tail = sections(edited)
     changed = read_names(changed_path)
+    trimmed = read_trimmed(changed_path.replace("nets_changed.txt", "nets_trimmed.txt"))
+    for index, entry in enumerate(entries):
+        if net_name(entry) in trimmed:
+            entries[index], removed = trim_entry(entry, trimmed[net_name(entry)])
+            print(f"eco_wires: {net_name(entry)} keeps its wire less {len(removed)} statements to the pin it lost")
+            for text in removed:
+                print(f"eco_wires:   {text}")
     chosen, renewed = choose_taps(entries, head, taps_path, macros_path)
     write_chosen(chosen, renewed, chosen_path)
     taps = {}
@@ -600,6 +761,10 @@ def splice(edited, routed, changed_path, chosen_path, out_path):
     head, entries, tail = sections(edited)
     _, routed_entries, _ = sections(routed)
     changed = read_names(changed_path)
+    trimmed = read_trimmed(changed_path.replace("nets_changed.txt", "nets_trimmed.txt"))
+    for index, entry in enumerate(entries):
+        if net_name(entry) in trimmed:
+            entries[index], _ = trim_entry(entry, trimmed[net_name(entry)])
     chosen = read_chosen(chosen_path)
     taps = {}
     for item in chosen:
@@ -613,6 +778,21 @@ def splice(edited, routed, changed_path, chosen_path, out_path):
     missing = sorted((changed - set(taps)) - set(wires)) + sorted(tap_names - set(wires))
     if missing:
         sys.exit(f"eco_wires: changed nets not in the routed design: {' '.join(missing[:10])}")
+    pin_boxes = {}
+    for line in open(changed_path.replace("nets_changed.txt", "pin_boxes.txt")):
+        words = line.split()
+        if len(words) != 7:
+            sys.exit(f"eco_wires: unparsed pin box line {line.strip()}")
+        pin_boxes.setdefault(words[0], []).append(tuple(map(int, words[3:])))
+    for name, entry in wires.items():
+        owner = name.split("__tap_")[0]
+        connections, routing = split_routing(entry)
+        if not routing:
+            continue
+        routing, removed = trim_routing(name, routing, pin_boxes.get(owner, []), strays=True)
+        if removed:
+            print(f"eco_wires: {name} loses {len(removed)} statements off its pins: {'; '.join(removed)}")
+            wires[name] = connections + "\n      " + routing + " ;"
     nets = []
     for entry in entries:
         name = net_name(entry)

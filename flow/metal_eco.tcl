@@ -195,6 +195,7 @@ foreach inst [spare_insts] {
   dict lappend free $kind [list $inst $cluster [location $inst]]
 }
 set used {}
+set used_names {}
 
 proc mean_place {points} {
   set x 0.0
@@ -251,16 +252,13 @@ dict for {group spec} $change_groups {
     dict set anchors $group [channel_mouth [dict get $anchors [dict get $spec mouth]]]
   }
 }
-dict for {group place} $anchors {
-  puts [format "metal_eco: group %-13s anchored at (%.1f, %.1f)" $group {*}$place]
-}
 
 # Rule: a gate takes the free spare of its kinds nearest its group's anchor,
 # led round the SRAMs, with the lower cluster number and the first kind
 # listed on a tie. Gates of one group so share a cluster until its spares of
 # a kind run out, and multi-bit terms stay beside the bank that they read.
-proc take_spare {kinds group anchor} {
-  global free used
+proc take_spare {name kinds group anchor} {
+  global free used used_names
   set best ""
   foreach kind $kinds {
     if {![dict exists $free $kind]} {
@@ -285,6 +283,7 @@ proc take_spare {kinds group anchor} {
   dict set free $kind [lreplace [dict get $free $kind] $index $index]
   set inst [lindex $entry 0]
   lappend used [list [$inst getName] $kind $group $cluster [format %.1f $d]]
+  lappend used_names $name
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -357,13 +356,75 @@ proc net_with_room {pin reference place} {
 }
 
 #------------------------------------------------------------------------------
+# Flip-flops
+#------------------------------------------------------------------------------
+
+# Each new register takes, in the order listed, the spare flip-flop of
+# core_clk on a free-running leaf nearest its group's anchor, led round the
+# SRAMs. Packets are decoded while the gated clocks are stopped.
+set outputs [dict create]
+set places [dict create]
+set flops [dict create]
+set candidates {}
+foreach entry [dict get $free sdfrbp] {
+  set clock [[[lindex $entry 0] findITerm CLK] getNet]
+  set free_running [clock_free_running $clock core_clk]
+  puts [format "spare flop %-20s leaf %-28s %s" [[lindex $entry 0] getName] [$clock getName] \
+          [expr {$free_running ? "free-running" : "gated"}]]
+}
+foreach spec $change_flops {
+  set name [dict get $spec name]
+  set group [dict get $spec group]
+  set anchor [dict get $anchors $group]
+  set best ""
+  foreach entry [dict get $free sdfrbp] {
+    if {![clock_free_running [[[lindex $entry 0] findITerm CLK] getNet] core_clk]} {
+      continue
+    }
+    set d [route_distance [lindex $entry 2] $anchor]
+    if {$best eq "" || $d < [lindex $best 0]} {
+      set best [list $d [lindex $entry 1] [lindex $entry 0]]
+    }
+  }
+  if {$best eq ""} {
+    puts "metal_eco: no spare flip-flop on a free-running core_clk leaf for $name"
+    exit 1
+  }
+  lassign $best flop_distance flop_cluster flop
+  set index [lsearch -exact -index 0 [dict get $free sdfrbp] $flop]
+  dict set free sdfrbp [lreplace [dict get $free sdfrbp] $index $index]
+  lappend used [list [$flop getName] sdfrbp $group $flop_cluster [format %.1f $flop_distance]]
+  lappend used_names $name
+  $flop setDoNotTouch 0
+  set leaf [[$flop findITerm CLK] getNet]
+  puts [format "metal_eco: %s is %s on leaf %s, %d loads, %.1f um from group %s" $name [$flop getName] \
+          [$leaf getName] [load_count $leaf] $flop_distance $group]
+  if {[load_count $leaf] > $spare_tie_fanout} {
+    puts "metal_eco: leaf [$leaf getName] has more than $spare_tie_fanout loads"
+    exit 1
+  }
+  set net [odb::dbNet_create $block eco_$name]
+  touch $net
+  [$flop findITerm Q] connect $net
+  dict set outputs $name $net
+  dict set places $name [location $flop]
+  dict set flops $name $flop
+}
+
+# Groups placed beside a new flip-flop
+dict for {group spec} $change_groups {
+  if {[dict exists $spec flop]} {
+    dict set anchors $group [dict get $places [dict get $spec flop]]
+  }
+}
+dict for {group place} $anchors {
+  puts [format "metal_eco: group %-18s anchored at (%.1f, %.1f)" $group {*}$place]
+}
+
+#------------------------------------------------------------------------------
 # Gates
 #------------------------------------------------------------------------------
 
-set hold_net [odb::dbNet_create $block eco_hold_z]
-touch $hold_net
-set outputs [dict create hold $hold_net]
-set places [dict create]
 set gate_inputs [dict create]
 
 proc input_net {value} {
@@ -383,7 +444,7 @@ foreach gate $change_gates {
   set name [dict get $gate name]
   set group [dict get $gate group]
   set pins [dict get $gate pins]
-  set inst [take_spare [dict get $gate kind] $group [dict get $anchors $group]]
+  set inst [take_spare $name [dict get $gate kind] $group [dict get $anchors $group]]
   regexp {^spare_(c\d+)_} [$inst getName] -> cluster
   set output_pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
 
@@ -424,64 +485,59 @@ foreach gate $change_gates {
   }
   dict set outputs $name $out
   dict set places $name [location $inst]
-  puts [format "gate %-20s %-12s %-6s %-22s at (%.1f, %.1f)" $name $group [spare_kind $inst] [$inst getName] \
+  puts [format "gate %-22s %-18s %-6s %-22s at (%.1f, %.1f)" $name $group [spare_kind $inst] [$inst getName] \
           {*}[location $inst]]
 }
 
 #------------------------------------------------------------------------------
-# HOLD_Z flip-flop
+# Pins tied low
 #------------------------------------------------------------------------------
 
-# Among the spare flip-flops of core_clk on a free-running leaf, the one
-# nearest the gates of the write group, led round the SRAMs
-set points {}
-foreach gate $change_gates {
-  if {[dict get $gate group] eq $hold_group} {
-    lappend points [dict get $places [dict get $gate name]]
+# A term that the change removes has its pin moved onto the nearest spare
+# tie-low net with room, led round the SRAMs
+set trimmed {}
+if {[info exists change_ties]} {
+  foreach pin $change_ties {
+    lassign [split $pin /] inst_name pin_name
+    set inst [find_inst $inst_name]
+    set place [location $inst]
+    set best ""
+    foreach tie [spare_insts] {
+      if {[[$tie getMaster] getName] ne $spare_tie_cell} {
+        continue
+      }
+      set net [[$tie findITerm $spare_tie_pin] getNet]
+      if {$net eq "NULL" || [load_count $net] >= $spare_tie_fanout} {
+        continue
+      }
+      set d [route_distance [location $tie] $place]
+      if {$best eq "" || $d < [lindex $best 0]} {
+        set best [list $d $net]
+      }
+    }
+    if {$best eq ""} {
+      puts "metal_eco: no spare tie-low net with room for $pin"
+      exit 1
+    }
+    [lindex $best 1] setDoNotTouch 0
+    set old [[find_pin $inst $pin_name] getNet]
+    reconnect [find_pin $inst $pin_name] [lindex $best 1]
+
+    # The old net keeps its released wire less the branch to the pin
+    # (flow/eco_wires.py), since routed anew a long decode net took other
+    # ways round the SRAMs and met the held wires there
+    dict unset cut [$old getName]
+    dict unset touched [$old getName]
+    set box [$inst getBBox]
+    lappend trimmed [list [$old getName] $inst_name $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    puts [format "tie %-24s onto %-22s %.1f um away" $pin [[lindex $best 1] getName] [lindex $best 0]]
   }
 }
-set decode [mean_place $points]
-puts [format "metal_eco: write decode centred at (%.1f, %.1f)" {*}$decode]
-set candidates {}
-foreach entry [dict get $free sdfrbp] {
-  set clock [[[lindex $entry 0] findITerm CLK] getNet]
-  set free_running [clock_free_running $clock core_clk]
-  set d [route_distance [lindex $entry 2] $decode]
-  puts [format "spare flop %-20s leaf %-28s %-12s %7.1f um from the write decode" \
-          [[lindex $entry 0] getName] [$clock getName] [expr {$free_running ? "free-running" : "gated"}] $d]
-  if {$free_running} {
-    lappend candidates [list $d [lindex $entry 1] [lindex $entry 0]]
-  }
-}
-if {[llength $candidates] == 0} {
-  puts "metal_eco: no spare flip-flop on a free-running core_clk leaf"
-  exit 1
-}
-lassign [lindex [lsort -real -index 0 $candidates] 0] flop_distance flop_cluster flop
-set index [lsearch -exact -index 0 [dict get $free sdfrbp] $flop]
-dict set free sdfrbp [lreplace [dict get $free sdfrbp] $index $index]
-lappend used [list [$flop getName] sdfrbp $hold_group $flop_cluster [format %.1f $flop_distance]]
-$flop setDoNotTouch 0
-set flop_place [location $flop]
-dict set places hold $flop_place
-set leaf [[$flop findITerm CLK] getNet]
-puts "metal_eco: HOLD_Z is [$flop getName] on leaf [$leaf getName], [load_count $leaf] loads"
-if {[load_count $leaf] > $spare_tie_fanout} {
-  puts "metal_eco: leaf [$leaf getName] has more than $spare_tie_fanout loads"
-  exit 1
-}
-[$flop findITerm Q] connect $hold_net
 
 #------------------------------------------------------------------------------
-# HOLD_Z flip-flop pins
+# Flip-flop pins
 #------------------------------------------------------------------------------
 
-reconnect [$flop findITerm D] [input_net [dict get $hold_flop D]]
-reconnect [$flop findITerm RESET_B] [net_with_room RESET_B {*}[lrange [dict get $hold_flop RESET_B] 1 end] $flop_place]
-reconnect [$flop findITerm SCE] [net_with_room SCE {*}[lrange [dict get $hold_flop SCE] 1 end] $flop_place]
-
-# Scan: the flip-flop goes into the chain just ahead of a chained
-# flip-flop on its own leaf, so that shift sees no skew between them
 set chains {}
 set channel [open $::env(SCAN_CHAINS)]
 gets $channel header
@@ -489,42 +545,60 @@ while {[gets $channel line] >= 0} {
   lappend chains [split $line ,]
 }
 close $channel
-# Of those, the nearest, since HOLD_Z drives its scan input beside the
-# write decode's loads
-set next ""
-set next_distance 0
-foreach row $chains {
-  set inst [[ord::get_db_block] findInst [lindex $row 2]]
-  if {$inst ne "NULL" && [[$inst findITerm CLK] getNet] eq $leaf} {
-    set d [route_distance [location $inst] $flop_place]
-    if {$next eq "" || $d < $next_distance} {
-      set next $row
-      set next_distance $d
+
+foreach spec $change_flops {
+  set name [dict get $spec name]
+  set flop [dict get $flops $name]
+  set place [dict get $places $name]
+  set leaf [[$flop findITerm CLK] getNet]
+  reconnect [$flop findITerm D] [input_net [dict get $spec D]]
+  reconnect [$flop findITerm RESET_B] [net_with_room RESET_B [dict get $spec like] $place]
+  reconnect [$flop findITerm SCE] [net_with_room SCE [dict get $spec like] $place]
+
+  # Scan: the flip-flop goes into the chain just ahead of the nearest
+  # chained flip-flop on its own leaf, so that shift sees no skew between them
+  set next ""
+  set next_distance 0
+  foreach row $chains {
+    set inst [[ord::get_db_block] findInst [lindex $row 2]]
+    if {$inst ne "NULL" && [[$inst findITerm CLK] getNet] eq $leaf} {
+      set d [route_distance [location $inst] $place]
+      if {$next eq "" || $d < $next_distance} {
+        set next $row
+        set next_distance $d
+      }
     }
   }
+  if {$next eq ""} {
+    puts "metal_eco: no chained flip-flop on leaf [$leaf getName]"
+    exit 1
+  }
+  set next_inst [find_inst [lindex $next 2]]
+  set scan_in [[$next_inst findITerm SCD] getNet]
+  reconnect [$flop findITerm SCD] $scan_in
+  reconnect [$next_inst findITerm SCD] [dict get $outputs $name]
+  puts [format "metal_eco: %s enters chain %s at position %s, ahead of %s, %.1f um away" \
+          $name [lindex $next 0] [lindex $next 1] [$next_inst getName] $next_distance]
+
+  # The chain is renumbered from the new flip-flop on
+  set rows {}
+  foreach row $chains {
+    lassign $row chain position inst clock
+    if {$chain == [lindex $next 0] && $position >= [lindex $next 1]} {
+      if {$position == [lindex $next 1]} {
+        lappend rows [list $chain $position [$flop getName] core_clk]
+      }
+      incr position
+    }
+    lappend rows [list $chain $position $inst $clock]
+  }
+  set chains $rows
 }
-if {$next eq ""} {
-  puts "metal_eco: no chained flip-flop on leaf [$leaf getName]"
-  exit 1
-}
-set next_inst [find_inst [lindex $next 2]]
-set scan_in [[$next_inst findITerm SCD] getNet]
-reconnect [$flop findITerm SCD] $scan_in
-reconnect [$next_inst findITerm SCD] $hold_net
-puts [format "metal_eco: HOLD_Z enters chain %s at position %s, ahead of %s, %.1f um away" \
-        [lindex $next 0] [lindex $next 1] [$next_inst getName] $next_distance]
 
 set channel [open $results/scan_chains.csv w]
 puts $channel $header
 foreach row $chains {
-  lassign $row chain position inst clock
-  if {$chain == [lindex $next 0] && $position >= [lindex $next 1]} {
-    if {$position == [lindex $next 1]} {
-      puts $channel [join [list $chain $position [$flop getName] core_clk] ,]
-    }
-    incr position
-  }
-  puts $channel [join [list $chain $position $inst $clock] ,]
+  puts $channel [join $row ,]
 }
 close $channel
 
@@ -574,17 +648,12 @@ proc input_distance {inst inputs} {
 
 set channel [open $results/spares_used.csv w]
 puts $channel "gate,instance,kind,group,cluster,anchor_distance_um,input_distance_um"
-set gate_names [dict create]
-foreach gate $change_gates {
-  dict set gate_names [dict get $gate name] 1
+foreach spec $change_flops {
+  dict set gate_inputs [dict get $spec name] [list [list [dict get $spec D] [input_net [dict get $spec D]]]]
 }
-foreach entry $used gate [concat [dict keys $gate_names] hold] {
+foreach entry $used gate $used_names {
   set inst [find_inst [lindex $entry 0]]
-  if {$gate eq "hold"} {
-    set inputs [list [list [dict get $hold_flop D] [input_net [dict get $hold_flop D]]]]
-  } else {
-    set inputs [dict get $gate_inputs $gate]
-  }
+  set inputs [dict get $gate_inputs $gate]
   puts $channel [join [concat $gate $entry [format %.1f [input_distance $inst $inputs]]] ,]
 }
 close $channel
@@ -634,6 +703,23 @@ set channel [open $results/taps.txt w]
 foreach name [lsort [dict keys $gained]] {
   if {![dict exists $cut $name] && [[dict get $touched $name] getWire] ne "NULL"} {
     puts $channel "$name [join [dict get $gained $name] { }]"
+  }
+}
+close $channel
+
+set channel [open $results/nets_trimmed.txt w]
+foreach row $trimmed {
+  puts $channel [join $row " "]
+}
+close $channel
+
+# Pin boxes of the changed nets, against which the splice drops any via
+# that the router left off a pin
+set channel [open $results/pin_boxes.txt w]
+foreach name [lsort [dict keys $touched]] {
+  foreach iterm [[dict get $touched $name] getITerms] {
+    set box [$iterm getBBox]
+    puts $channel "$name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
 close $channel
