@@ -14,6 +14,9 @@ SIGNOFF   ?= signoff
 
 LEVELS := focus_est focus_est_narrow
 
+# The change of the narrowed outline is signed off beside them (flow/metal_eco.mk)
+SIGNOFF_LEVELS := $(LEVELS) focus_est_narrow_eco
+
 RTL_FILES := rtl/focus_pkg.sv $(filter-out rtl/focus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -149,10 +152,10 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-runs; status=$$?; \
 	  echo "== sign-off verdicts"; \
-	  for level in $(LEVELS); do tail -1 $(BUILD)/signoff_$$level.log 2>/dev/null || echo "$$level: no sign-off log"; done; \
+	  for level in $(SIGNOFF_LEVELS); do tail -1 $(BUILD)/signoff_$$level.log 2>/dev/null || echo "$$level: no sign-off log"; done; \
 	  echo "== make signoff ended with status $$status"; exit $$status
 
-signoff-runs: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
+signoff-runs: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS)
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(SIGNOFF_INPUTS) $(VIEWS)/%_typ.spef $(DECAP_DIR)/decap_cells.csv
 	@mkdir -p $(BUILD)

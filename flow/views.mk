@@ -1,11 +1,11 @@
 #==============================================================================
-# views.mk : hand-off views of the base and narrowed outlines
+# views.mk : hand-off views of each signed-off level
 #==============================================================================
 
 VIEWS      := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 
-VIEW_LEVELS  := focus_est focus_est_narrow
+VIEW_LEVELS  := focus_est focus_est_narrow focus_est_narrow_eco
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_EDGES   := west north east south

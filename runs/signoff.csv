@@ -29,3 +29,18 @@ focus_est_narrow,setup_slack_ns,0.367348
 focus_est_narrow,synth_cells,41700
 focus_est_narrow,timed_endpoints,24344
 focus_est_narrow,wire_length_um,3.41186e+06
+focus_est_narrow_eco,bench_patch_latency_cycles,44.79
+focus_est_narrow_eco,bench_pixels_per_cycle,4
+focus_est_narrow_eco,cell_area_um2,790677
+focus_est_narrow_eco,core_area_um2,2.19546e+06
+focus_est_narrow_eco,die_area_um2,2.26077e+06
+focus_est_narrow_eco,excepted_endpoints,1616
+focus_est_narrow_eco,exceptions,7
+focus_est_narrow_eco,hold_slack_ns,0.134188
+focus_est_narrow_eco,max_delays_ns,47.299
+focus_est_narrow_eco,period_ns,7.299
+focus_est_narrow_eco,power_mw,101.19
+focus_est_narrow_eco,setup_slack_ns,0.201421
+focus_est_narrow_eco,synth_cells,41587
+focus_est_narrow_eco,timed_endpoints,24362
+focus_est_narrow_eco,wire_length_um,3.42835e+06
