@@ -172,7 +172,15 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py
 	$(KLAYOUT_PYTHON) flow/gds_merge.py $< $@ > $(ECO_DIR)/gds_merge.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/gds_merge.log; exit 1; }
 
-$(ECO_DIR)/scan_chains.csv: $(ECO_DIR)/edited.def ;
+$(ECO_DIR)/scan_chains.csv $(ECO_DIR)/spares_used.csv: $(ECO_DIR)/edited.def ;
+
+# Picture of the change at 1.5 um a pixel: used spares in red, and in blue
+# every routing statement that the released narrowed layout lacks
+.PHONY: eco-map
+eco-map: $(ECO_DIR)/eco_map.png
+
+$(ECO_DIR)/eco_map.png: $(ECO_NARROW)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/spares_used.csv scripts/eco_map.py scripts/cell_map.py
+	python3 scripts/eco_map.py $(ECO_NARROW)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/spares_used.csv $@ 1.5
 
 # Ports and pins are the narrowed revision's
 define eco_pins
@@ -230,7 +238,7 @@ eco-checks: check-scan-$(ECO_LEVEL) check-reset-$(ECO_LEVEL) $(addprefix check-c
 #------------------------------------------------------------------------------
 
 # Beside the outlines' sign-offs in make signoff, with the change's own checks
-SIGNOFF_CHECKS += eco-checks
+SIGNOFF_CHECKS += eco-checks eco-map
 
 signoff-$(ECO_LEVEL): $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_SYNTH_DIR)/focus_est.v \
   $(BUILD)/eco/design.json $(VIEWS)/$(ECO_LEVEL)_typ.spef
