@@ -12,7 +12,8 @@ tree, the power grid, the z crossing and the divider had changed, and once
 more after the decoupling and spare cells were added to the floorplan
 document (sections 9 and 10), and again after that budget and the clocking
 of the spare flip-flops were revised. The metal-only change of the narrowed
-revision was reviewed in the same way (rows E1 to E3 and R1 onwards). Each fault was shown by a worked case. The following table keeps
+revision was reviewed in the same way (rows E1 to E3 and R1 onwards), and
+so was its retimed read path (rows E4 to E7). Each fault was shown by a worked case. The following table keeps
 every fault, its severity, the fix now in the specification, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
@@ -24,8 +25,9 @@ The following table lists the faults of the first review (rows 1 to 10), of
 the second (rows 11 to 15), of the review of the changed plan (rows 16 to
 23), of the review of the decoupling and spare cells (rows 24 to 33) and of
 the review of their revised budget and spare clocking (rows 34 to 42). Rows
-E1 to E3 were raised against the plan of the metal-only change, and rows R1
-onwards by the review of its patched specification and floorplan section.
+E1 to E3 were raised against the plan of the metal-only change, rows R1
+onwards by the review of its patched specification and floorplan section,
+and rows E4 to E7 against the plan's retimed selects.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +396,56 @@ onwards by the review of its patched specification and floorplan section.
      - Run 15 chose ``spare_c30_sdfrbp`` on a free-running leaf with 6 loads.
        Patched bench ``test=hold_blanking``. The own clock check on the ECO
        layout was not run, since the change did not route.
+   * - E4
+     - A tile read is accepted, and before its word returns a packet
+       addressed ``0x00`` or ``0x16`` (an ignored read, a swath start, a bad
+       packet) reloads a retimed select. An unqualified term then clears
+       bit 8, sets bit 9 or puts ``HOLD_Z`` into bit 0 of the tile's word.
+     - high
+     - Each read term acts only where ``read_value`` is loaded, at the
+       response register's hold and load inputs, qualified by the read load
+       (``read_accepted`` and not a tile address). Bit 8's ``ID`` term is
+       removed from the decode.
+     - Patched bench ``test=hold``, case ``tile_read_order`` (16 rounds,
+       both words, both addresses). It fails on ``eco/variants/tile.patch``,
+       whose terms also act on the tile load (``make eco-variants``, run 17).
+   * - E5
+     - ``CONTROL`` is written to 1, then the bus idles. An unqualified term
+       ORs into the held response register, so bits 0, 8 and 9 change in
+       hold cycles, and an equivalence proof against RTL with the same
+       registers fails.
+     - high
+     - The same qualifier. The term enters only where the register loads.
+     - ``make eco-equiv``: the edited netlist is EQUIVALENT to the patched
+       RTL, which has the same registers (run 17). The proof lets registers
+       pair freely. A strict one-to-one pairing was tried and stops on
+       registers of the release design that no name pairs, on the release
+       1.1 netlist too.
+   * - E6
+     - Slot option: ``CONTROL`` is read with ``tag_ready`` low, then written
+       to 1 while the response waits. The slot's bit 0 changes before it is
+       sent, and an exclusive-OR term toggles bit 9 in each waiting cycle.
+     - high
+     - No term at the slot. The terms enter the response register, whose
+       load is the read load, and the slot copies it under
+       ``response_valid`` as before. The interface specification now says
+       that a write while the response waits does not change it.
+     - Case ``control_wait`` (``CONTROL`` and ``ID`` held an odd and an even
+       number of edges). It fails on ``eco/variants/slot.patch``, whose
+       terms follow the live values while the response waits.
+   * - E7
+     - ``CONTROL`` is written, the core is reset, and no packet follows. The
+       address register, which has no reset, still holds ``0x16`` while the
+       select reads 0, so "equal at every edge" is false. The same holds
+       after a scan load.
+     - low
+     - The claim holds from the first ``packet_valid`` after a reset. The
+       RTL's select registers have the spare's reset (the core reset, to 0),
+       and the write strobe and read accept are cleared by reset.
+     - Equivalence against the patched RTL with those resets (run 17), the
+       reset check of the level, and case ``hold_reset``. Case
+       ``control_adjacent`` (write and read in adjacent beats) fails on
+       ``eco/variants/late.patch``, whose read sees the write one edge late.
    * - R1
      - The change does not route, so no metal-only change signs off in this
        stepping, while a reroute round the spare pins on the same placement
@@ -423,16 +475,14 @@ onwards by the review of its patched specification and floorplan section.
      - Spares picked one gate at a time sent the ``HOLD_Z`` write path back
        and forth between clusters, about 2,000 um through six gates.
      - medium
-     - Gates take the spare nearest the anchor of their group, the bank
-       that they read, and one-bit results travel through repeaters at the
-       channel mouths. ``HOLD_Z`` sits beside the write decode and is
-       stitched beside its scan neighbour.
-     - Run 16: the ``HOLD_Z`` paths meet setup (+0.679 ns to the
-       predictor) and no slew, load or fanout limit is missed. Four
-       read-decode endpoints of ``u_packet`` miss setup by up to 0.594 ns,
-       because the taps load the decode 200 um from the nearest cluster
-       (floorplan document, section 12.4). Open, listed in
-       ``signoff/pending``.
+     - Gates take the spare nearest the anchor of their group, and one-bit
+       results travel through repeaters at the channel mouths. The selects
+       of ``CONTROL`` and ``ID`` are retimed into spare flip-flops beside
+       the writable-address decode, so no tap loads the read decode.
+     - Run 16 missed setup by 0.594 ns on four read-decode endpoints. Run
+       17 meets setup at +0.201 ns (``u_packet.response_data[9]``, through
+       the read load) and hold at +0.134 ns, with no slew, load or fanout
+       miss. Closed.
    * - R4
      - The sample edge depends on the patch's data, so a write between the
        two possible sample edges acts on a weighted patch and not on a

@@ -543,33 +543,41 @@ is a patch of the frozen RTL, specification, model and testbench
 ----------
 
 Register by register, the patched RTL differs from the frozen one in the
-``config_write`` decode (``0x16`` joins the writable addresses), the new
-``HOLD_Z`` flip-flop, bits 0, 8 and 9 of the read data, and the update start
-of the predictor. Written over the nets of the release 1.1 narrowed netlist,
-the difference is 22 gates and the flip-flop (``eco/hold_z_change.tcl``),
-which the following table lists by kind. The changed netlist is proved
-equal to the patched RTL by the equivalence check (``make eco-equiv``).
+``config_write`` decode (``0x16`` joins the writable addresses), three new
+flip-flops, bits 0, 8 and 9 of the read data, and the update start of the
+predictor. The selects of ``CONTROL`` and of the ``ID`` are retimed into two
+of the flip-flops, each loaded under ``packet_valid`` with the compare of the
+packet's address, as the address register is. The write strobe of
+``CONTROL`` and the read terms start at these flip-flops, so no net of the
+read decode (address register to response register) gains a pin. Written
+over the nets of the release 1.1 narrowed netlist, the difference is 30
+gates and the three flip-flops (``eco/hold_z_change.tcl``), which the
+following table lists by kind. The changed netlist is proved equal to the
+patched RTL by the equivalence check (``make eco-equiv``).
 
 =========  =====  ==================================================================
 Kind       Count  Use
 =========  =====  ==================================================================
-mux2       3      writable decode of ``0x16``, address bits 2 and 1, next state of
-                  ``HOLD_Z``
-nor2       3      high nibble and bit 3 of the address compare, ``CONTROL`` write,
-                  read bit 0 term
-nand2      3      address compare, ``CONTROL`` read, ``ID`` read
-or2        2      address compare (``address_other``, high when the address is not
-                  ``0x16``), read bit 0
-and2       2      read bit 8, update start
+sdfrbp     3      ``control_select``, ``id_select``, ``HOLD_Z``
+or2        3      address compare (upper bits, low bits of ``0x16``)
+nor2       3      address compare
+nand2      5      address compare, ``CONTROL`` write strobe, ``CONTROL`` read term
+mux2       4      load of each select, next state of ``HOLD_Z``, update start
+and2       4      writable decode of ``0x16``, ``CONTROL`` and ``HOLD_Z``, ``ID``
+                  read term, read bit 0
 xor2       1      read bit 9
-inv        4      ``config_write`` inverted, ``HOLD_Z`` repeater pair, ``ID`` read
-buf        4      repeaters of ``address_other`` and ``HOLD_Z``
-sdfrbp     1      ``HOLD_Z``
+buf        6      repeaters of ``HOLD_Z``, ``id_select`` and the ``CONTROL`` term
+inv        2      repeater pair of the ``CONTROL`` term
 =========  =====  ==================================================================
 
-Bit 9 of the read data is the release value exclusive-ORed with the ``ID``
-read, because the release value of that bit is 0 on an ``ID`` read. The
-equivalence check covers this.
+The read terms enter the response register through its hold and load
+inputs, not its read-value input, and each is qualified by the read load
+(``read_accepted`` and not a tile address), so a held response and a tile
+read's word never change. Bit 0 gains ``CONTROL`` on the hold term's side,
+and bit 9 is that side's term exclusive-ORed with the ``ID`` read term,
+which is exact because the term is 1 whenever the read load is. Bit 8
+loses the decode's ``ID`` term: its pin moves to a spare tie-low net, and
+the decode net keeps its released wire less the branch to that pin.
 
 12.2 Spares
 -----------
@@ -583,40 +591,39 @@ spares of a kind run out, and terms that combine several bits of one bank
 stay beside that bank. Only one-bit results leave a group. The groups are
 the following:
 
-* The address compare of ``0x16`` reads the decode of ``u_packet`` in the
-  channel between ``u_pred.u_height0`` and ``u_plane_2.u_acc.u_sums``
-  (anchor at 337.9, 496.1 um). Its result ``address_other`` leaves it.
-* The write strobe and the next state of ``HOLD_Z`` read ``config_write``
-  and ``decoded_data[0]`` in the west strip (anchor at 170.2, 799.5 um).
-* The read-data terms of bits 0, 8 and 9 read the read accept and the
-  response register beside the swath SRAM (anchor at 561.4, 147.4 um).
+* The address compares of ``0x16`` and ``0x00`` read the packet's address
+  bits beside the writable-address decode in the west strip (anchor at
+  139.5, 948.1 um), and so do the two select flip-flops.
+* The load of each select, the write strobe, the next state of ``HOLD_Z``
+  and the ``CONTROL`` read term sit beside their flip-flop (groups
+  anchored on it).
+* The read load's two terms sit beside its driver (anchor at 408.2,
+  213.6 um), and the two gates into the response register beside it
+  (anchor at 602.1, 129.5 um).
 * The update start reads the predictor's update cell (anchor at 385.7,
   198.4 um).
 * The writable decode of ``0x16`` reads the writable-address terms in the
   west strip (anchor at 138.4, 948.8 um).
 
-A one-bit result that runs further than 300 um gets spare buffers as
-repeaters at the west mouth of each channel that it enters, the spare
-buffer nearest the end of the SRAM rows at the channel's centre line
-(groups ``mouth_decode`` and ``mouth_read``). The ``HOLD_Z`` flip-flop is,
-among the spare flip-flops whose clock leaf leads back to ``core_clk``
-through buffers alone, the one nearest the write group's gates:
-``spare_c30_sdfrbp`` on ``clknet_leaf_61_core_clk`` (6 loads, so the leaf
-stays within the kit's fanout of 8). Its reset joins the nearest net of the
-core reset's own buffer tree that has fewer than eight loads, and its scan
-enable the nearest such net of the ``scan_en`` tree. It enters a chain just
-ahead of the nearest chained flip-flop on its own leaf
-(``u_front.input_valid``, 19.2 um away), so that shift sees no skew between
-them and ``HOLD_Z`` drives a short scan input. Four spares are barred
-(``spare_c05_or2``, ``spare_c25_and2``, ``spare_c07_and2`` and
-``spare_c15_buf_b``), because the released wires over their outputs leave
-the router no access point (DRT-0073); ``spare_c15_delay`` was found so too
-and is not used.
+A one-bit result that runs south from the west strip gets a spare buffer
+beside its flip-flop, one at the west mouth of the channel at 512 um and one
+at the mouth at 178 um. Each new flip-flop is, among the spare flip-flops
+whose clock leaf leads back to ``core_clk`` through buffers alone, the one
+nearest its group, taken in the order ``control_select``, ``id_select``,
+``HOLD_Z``: ``spare_c30_sdfrbp`` (leaf of 6 loads), ``spare_c26_sdfrbp``
+(7) and ``spare_c02_sdfrbp`` (8, the kit's fanout). Each joins the nearest
+net with fewer than eight loads of the core reset's own buffer tree and of
+the ``scan_en`` tree, and enters a chain just ahead of the nearest chained
+flip-flop on its own leaf, so that shift sees no skew between them. Five
+spares are barred, because the released wires over their outputs leave the
+router no access point (DRT-0073): ``spare_c05_or2``, ``spare_c25_and2``,
+``spare_c07_and2``, ``spare_c15_buf_b`` and ``spare_c06_mux2``.
 
-The following table gives each gate's cluster and its distance from its
-inputs, the mean over its inputs of the distance, led round the SRAMs, from
-the nearest pin of each input net (``scripts/eco_distances.py`` on the
-edited design). Before is the rule of run 15 (least mean distance to every
+The following table, from run 16 before the selects were retimed, gives
+each gate's cluster and its distance from its inputs, the mean over its
+inputs of the distance, led round the SRAMs, from the nearest pin of each
+input net (``scripts/eco_distances.py`` on the edited design). Before is the
+rule of run 15 (least mean distance to every
 cell that a gate connects), after is the rule above (run 16). Gates that
 run 15 did not have are marked with two dots.
 
@@ -711,19 +718,26 @@ if any layer below Metal1, Cont included, or any TopVia or TopMetal layer
 differs, and ``make demo-mask-change`` shows it failing on a copy with one
 Activ box.
 
+Revision 1.2 as laid out in run 17 adds two rules. A pin that the change
+moves off a released net (bit 8's ``ID`` term) leaves that net's wire in
+place less the branch to the pin, walked back from the pin's via to the
+first junction, because the long decode net routed anew took another way
+round the SRAMs and met a held wire there. After routing, a via that the
+router left off every pin of its net is dropped with the wire that led only
+to it. The router's own check passed two such vias, which sign-off's
+routing and DRC checks failed as Metal1 minimum area.
+
 12.4 Timing
 -----------
 
-The change does not meet setup. Four read-data endpoints of ``u_packet``
-miss at the slow corner, the worst by 0.594 ns (``u_packet.decoded_address[6]``
-to ``u_packet.response_data[0]``), where the release had 1.0 to 1.3 ns of
-slack. Every tap of the address compare lies on the read decode, whose
-paths from the address register to the response register are the block's
-longest in ``u_packet``, and the nearest clusters lie 200 um from it. The
-branches add 45 to 120 fF to drivers of one to two times the minimum size
-(``_38628_``, 122 fF, 1.0 ns), and the read-data gates at the response
-register's inputs drive 60 to 110 fF back from c06. Hold, slew, load and
-fanout meet their limits. Run 16 gives the paths.
+The change meets setup and hold in every mode and corner. The worst setup
+slack is +0.201 ns at the slow corner, from ``u_packet.decoded_address[0]``
+through the read load to ``u_packet.response_data[9]`` (run 17), against
++0.367 ns at release 1.1 and -0.594 ns when the change tapped the decode
+(run 16). The read load's path gains the ``ID`` term's gate in c05 and the
+exclusive-OR in c06, 100 um from the response register. The endpoints of
+bits 8 and 19 are back at their release slack (+0.979 and +1.005 ns), since
+no tap loads the decode. Hold, slew, load and fanout meet their limits.
 
 12.5 Spare Plan of the Next Stepping
 ------------------------------------
@@ -755,4 +769,6 @@ of ``u_packet`` and of the predictor's update cells, three clusters in each
 channel, two spares of each logic kind and two inverting buffers in a
 cluster, and keep the Metal2 and Metal3 tracks over each cluster free of
 other nets through the first route (a routing blockage released before the
-final route), so that a change finds its outputs reachable.
+final route), so that a change finds its outputs reachable. Revision 1.2 uses three of
+the eight spare flip-flops on free-running ``core_clk`` leaves, which leaves
+none in the west strip.

@@ -218,24 +218,37 @@ of ``+test=config`` and ``0x17`` as its unused address, and adds one run,
 after another with both resets between them, since sign-off allows twelve
 runs. Each case can also be run alone by its name.
 
-==================  =========================================================================  ============
-Case                Content                                                                    Review rows
-==================  =========================================================================  ============
-``control``         Reset value, only bit 0 stored, read-back, bad packets ignored, ``0x17``   R7
-                    unused, ID reads ``{16'hF0C5, 8'h02, taps}``, one patch held between two
-``hold_swath``      Set before a patch, cleared mid-swath, a held patch of zero weight, a      R5, E1
-                    tile read at a held update start, a held first patch that still clears
-                    the history, a hold during a motion reset with ``DROPPED_COMMANDS`` at 0
-``hold_toggle``     ``HOLD_Z`` toggled every patch, written in blanking and after line 15
-``hold_edge``       Register edge one before, at and one after the update start, for          R4
-                    weighted and forced-zero patches, then a second pass over the tiles
-``hold_blanking``   Writes between lines and after line 15; pixel beats that look like a      E3
-                    ``CONTROL`` write do not act
-``hold_step``       Case E1: a held run with a 20 um stage step, then the next patches and    E1, R5
-                    the next swath over the same tiles against the model
-``hold_reset``      Core reset with ``HOLD_Z`` set, between patches and in line 6, writes     none
-                    before edge 260 ignored
-==================  =========================================================================  ============
+======================  =========================================================================  ============
+Case                    Content                                                                    Review rows
+======================  =========================================================================  ============
+``control``             Reset value, only bit 0 stored, read-back, bad packets ignored, ``0x17``   R7
+                        unused, ID reads ``{16'hF0C5, 8'h02, taps}``, one patch held between two
+``hold_swath``          Set before a patch, cleared mid-swath, a held patch of zero weight, a      R5, E1
+                        tile read at a held update start, a held first patch that still clears
+                        the history, a hold during a motion reset with ``DROPPED_COMMANDS`` at 0
+``hold_toggle``         ``HOLD_Z`` toggled every patch, written in blanking and after line 15
+``hold_edge``           Register edge one before, at and one after the update start,               R4
+                        for weighted and forced-zero patches, then a second pass over the tiles
+``hold_blanking``       Writes between lines and after line 15; pixel beats that look like a       E3
+                        ``CONTROL`` write do not act
+``hold_step``           Case E1: a held run with a 20 um stage step, then the next patches and     E1, R5
+                        the next swath over the same tiles against the model
+``hold_reset``          Core reset with ``HOLD_Z`` set, between patches and in line 6, writes      E7
+                        before edge 260 ignored
+``tile_read_order``     Tile reads of both words of two tiles whose bits 0, 8 and 9 differ, each   E4
+                        followed before its word returns by a swath start, a bad packet and an
+                        ignored read to ``0x00`` or ``0x16``, with ``tag_ready`` high and low
+``control_wait``        Reads of ``CONTROL`` and ``ID`` held an odd and an even number of edges    E6
+                        by ``tag_ready`` while ``CONTROL`` is written and packets to ``0x00`` and
+                        ``0x16`` arrive
+``control_adjacent``    Write and read of ``CONTROL`` in adjacent beats, both ways round           E7
+======================  =========================================================================  ============
+
+Each of the last three cases fails on a variant of the patched RTL without
+the qualifier that it checks (``make eco-variants``, variants in
+``eco/variants``): read terms that also act on a tile read's load, terms
+that follow the live values while a response waits, and a read that sees a
+write one edge late.
 
 The model decides each patch's hold at its update start, from the timing of
 section 7.4 of the interface specification, so the bench checks the sample

@@ -1,0 +1,154 @@
+=====================================================
+Run 17: Metal-Only Change of CONTROL, Retimed Selects
+=====================================================
+
+1. Change
+=========
+
+Run 16 routed the ``CONTROL`` change clean but missed setup by 0.594 ns on
+four read-decode endpoints of ``u_packet``, because its taps loaded the
+decode from the address register to the response register 200 um from the
+nearest spare cluster. Run 17 takes the change off that decode. The patch
+now retimes the selects of ``CONTROL`` and ``ID`` into two select
+registers, each loaded under ``packet_valid`` with the compare of the
+packet's address, and the write strobe and read terms start at them. The
+read terms enter the response register through its hold and load inputs,
+qualified by the read load, and bit 8's ``ID`` term leaves the decode
+(floorplan document, sections 12.1 and 12.4). The stage
+(``make build/focus_est_narrow_eco/final.gds``, 4 threads) starts from the
+release database only if both digests match:
+
+.. code-block:: text
+
+   metal_eco: control_select is spare_c30_sdfrbp on leaf clknet_leaf_61_core_clk, 6 loads, 66.5 um from group select
+   metal_eco: id_select is spare_c26_sdfrbp on leaf clknet_leaf_21_core_clk, 7 loads, 239.0 um from group select
+   metal_eco: hold_z is spare_c02_sdfrbp on leaf clknet_leaf_31_core_clk, 8 loads, 440.3 um from group write
+   tie _38869_/B1               onto spare_c15_tie3_low     18.4 um away
+   metal_eco: spares used 33
+   eco_wires: _02530_ keeps its wire less 3 statements to the pin it lost
+   eco_wires: 53501 nets held as special wires, 75 changed nets left to route, 19 taps on 16 nets, 2 nets with new pins routed anew
+   metal_eco_route: call 2 leaves 0 violations
+   eco_wires: net26095__tap_c25 loses 2 statements off its pins: Metal1 ( 135845 818580 ) Via1_YY; Metal2 ( 134880 818580 ) ( 135845 * )
+
+The edited netlist is proved equal to the patched RTL (``make eco-equiv``
+on the edited netlist, EQUIVALENT, exit 0). The stage from the edit to the
+GDS takes 2 min 21 s.
+
+.. image:: ../doc/eco_narrow.png
+   :width: 380
+   :alt: Revision 1.2: used spares in red, new and changed wires in blue
+
+The picture (``doc/eco_narrow.png``, made by ``scripts/eco_map.py`` from
+the start and final DEF of this run) marks the 33 used spares in red and,
+in blue, every routing statement of the final layout that the release
+lacks. A released statement split at a tap shows whole.
+
+2. Routing
+==========
+
+The following table continues the attempts of runs 15 and 16, each on the
+edited release 1.1 database, in the order run. Violations are the router's,
+then sign-off's.
+
+=============================================================  ==========================================
+Attempt                                                        Result
+=============================================================  ==========================================
+Retimed selects, gates by group, the ID decode's pin retied    1 short of the decode net, routed anew,
+                                                               on a held Metal5 wire at the west SRAM
+                                                               edge, moving along it in 4 fault rounds
+Same, the decode net keeps its wire less the lost branch       1 minimum-area fault of the trimmed via,
+                                                               then 0 with the via dropped too
+Same, as committed                                             0 router violations; sign-off: 2 Metal1
+                                                               minimum-area faults at vias off a pin
+Same, vias off every pin dropped at the splice                 0, and sign-off's routing and DRC pass
+=============================================================  ==========================================
+
+The first layout of the change placed the write group's gates 300 to 1,000
+um apart (``control_write_n`` in c15 and ``hold_next`` in c27), because each
+cluster holds one spare of each kind. The compare was rewritten in kinds
+that four west clusters hold, and the write gates were placed beside the
+``HOLD_Z`` flip-flop. ``spare_c06_mux2`` has no access point (DRT-0073), so
+bit 9's term is an exclusive-OR, which is exact because the hold side's
+term is 1 whenever the read load is.
+
+3. Timing
+=========
+
+The following table gives each net that the change touches on a path with
+less than 2 ns of slack, with its worst slack through any pin and its
+capacitance at the slow corner, before (release 1.1 narrowed layout, with
+sign-off's parasitics) and after (this run's layout, with sign-off's
+parasitics of ``signoff run --only routing,drc,lvs,slack,...``). The
+figures come from the project's own timer session on each.
+
+==========================  =========  =======  =========  =======  ===================================
+Net                         Before ns  fF       After ns   fF       Change
+==========================  =========  =======  =========  =======  ===================================
+``net31342`` (read load)    1.176      76.7     0.201      91.4     2 pins in c05
+``_02628_`` (bit 0 hold)    1.276      5.2      0.339      51.5     driver moved to c06's and2
+``_02936_`` (bit 9 hold)    1.178      7.4      0.201      31.7     driver moved to c06's xor2
+``_02530_`` (ID decode)     1.931      361.8    1.936      358.7    bit 8's pin tied low
+``_01257_`` (update start)  2.058      15.9     0.724      29.6     driver moved to c05's mux2
+``u_front.packet_valid``    2.168      44.0     1.042      248.8    2 pins, branch 490 um
+``u_packet.config_write``   2.082      88.6     1.052      212.0    1 pin, branch 490 um
+``net26095`` (address a2)   2.076      61.3     1.563      140.8    1 pin
+``u_front.beat_data[64]``   2.332      141.4    1.941      205.3    3 pins
+==========================  =========  =======  =========  =======  ===================================
+
+The read decode keeps its release slack: ``_02290_`` (1.007 to 1.005 ns),
+``_02524_`` (1.062 to 1.059 ns) and bit 8's decode endpoint ``_02925_``
+(0.984 to 0.979 ns). The worst path of the level, as sign-off reports it:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 138 s
+   setup/func/slow_1p08V_125C: 0.20142 ns, u_packet.decoded_address[0]$_DFFE_PP_/Q to u_packet.response_data[9]$_DFFE_PP_/D
+
+    Delay    Time   Description
+    1.143   4.751 ^ _38624_/Y (sg13g2_a21oi_1)        tile-address decode, as released
+    0.387   5.998 v rebuffer31344/Y (sg13g2_inv_1)    read load
+    0.422   7.528 v _39274_/Y (sg13g2_a22oi_1)        bit 9 hold term, 38 fF to c06
+    0.555   8.083 ^ spare_c06_xor2/X (sg13g2_xor2_1)  ID read term
+    0.211   8.294 v _39275_/Y (sg13g2_o21ai_1)
+                                            0.201   slack (MET)
+
+The next endpoints are ``u_packet.response_data[0]`` (+0.339 ns) and the
+release's own worst, ``u_fit.metric[2][19]`` (+0.367 ns). Hold is +0.134 ns
+at the fast corner, and no slew, load or fanout limit is missed.
+
+4. Tests and Proof
+==================
+
+The patched testbench gains three cases in the chained run ``test=hold``,
+written from the patched interface specification: ``tile_read_order``,
+``control_wait`` and ``control_adjacent`` (design review, rows E4 to E7).
+``make eco-bench`` passes 12 of 12 runs. ``make eco-variants`` applies
+three variants without a qualifier to a copy of the patched tree and runs
+the case beside each, which must fail:
+
+==================  =====================================  ================================================================
+Variant             Qualifier taken off                    Case and its first failure
+==================  =====================================  ================================================================
+``tile.patch``      read terms act on the tile load too    ``tile_read_order``: tile 180 low reads 00018fc0, expected 00018dc0
+``slot.patch``      terms follow live values in the slot   ``control_wait``: register 16 reads 00000001, expected 00000000
+``late.patch``      read sees the write one edge late      ``control_adjacent``: register 16 reads 00000000, expected 00000001
+==================  =====================================  ================================================================
+
+The interface specification now says that a read returns the last value
+written before its packet, and section 9 has a row for a write against a
+waiting read response. The full sign-off of the level with ``--record``
+(6 jobs, 31 minutes, on the layout before the stray vias were dropped)
+passed lock, design, bench, coverage, mutants, gate-level bench, equiv,
+rtl and every timing, power and IR check. The surviving mutants are those
+of release 1.1. The select registers have the spare's reset, and the
+equivalence proof runs with registers free to pair. The same proof with
+strict one-to-one pairing ends INCONCLUSIVE on registers of the release
+design that no name pairs (``_2672_[6]``, clear or preset differs), and so
+does it on the base outline's release 1.1 netlist against the frozen RTL, so
+it was not used.
+
+5. Not Done
+===========
+
+Section 6 records the release run. CI does not lay out the ECO level,
+because the stage needs the full narrowed layout.
