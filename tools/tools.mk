@@ -23,6 +23,9 @@ SYNTH_EXCERPT = grep -E '^(ERROR|Warning|Note): \['
 
 PNR_RUN = $(PNR) -exit
 
+# Options of the router's own that a layout script takes by a procedure
+ROUTE_HOOKS = tools/route_hooks.tcl
+
 #------------------------------------------------------------------------------
 # Equivalence
 #------------------------------------------------------------------------------
