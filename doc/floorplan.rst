@@ -703,7 +703,7 @@ adjustment, because the held wires already take their tracks. A fault that
 is still left is routed again by the stage's own rounds: the changed nets in
 it, and for an open end those with pins within 5 um of it, get fresh guides
 that keep off the fault's track for 50 um each way. The committed change
-routes clean in the first call and needs no round. The rounds closed the
+routes clean in the second call and needs no round. The rounds closed the
 last faults of the first clean route (run 16), but later moved a fault
 along an SRAM edge alike with and without the 50 um run, so whether the
 adjustments reach a second global route in the same session was not shown. Released wires never
@@ -722,10 +722,16 @@ Revision 1.2 as laid out in run 17 adds two rules. A pin that the change
 moves off a released net (bit 8's ``ID`` term) leaves that net's wire in
 place less the branch to the pin, walked back from the pin's via to the
 first junction, because the long decode net routed anew took another way
-round the SRAMs and met a held wire there. After routing, a via that the
-router left off every pin of its net is dropped with the wire that led only
-to it. The router's own check passed two such vias, which sign-off's
-routing and DRC checks failed as Metal1 minimum area.
+round the SRAMs and met a held wire there. The router cures antenna
+violations with bridges alone, on the layers that the change may alter,
+and the splice refuses a routed design that holds any cell the edited one
+lacks. Each branch starts at a temporary pin that stands for the held wire
+to its driver, so the router sees antenna violations on branches that the
+whole net does not have (6 here, 4 of them bridged). Its full cure also
+placed two antenna diodes in place of fillers; the splice dropped them, and
+the wires left to their pins failed sign-off's routing check as Metal1,
+then as Metal2 and Metal3 minimum area (run 17). Sign-off's antenna check
+judges the whole net in the GDS.
 
 12.4 Timing
 -----------

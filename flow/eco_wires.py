@@ -194,7 +194,7 @@ def touches(part, layer, point):
     return min(a[0], b[0]) <= point[0] <= max(a[0], b[0]) and min(a[1], b[1]) <= point[1] <= max(a[1], b[1])
 
 
-def trim_routing(name, routing, boxes, strays=False):
+def trim_routing(name, routing, boxes):
     """The routing less each branch that ends on a pin in boxes, walked back
     from the pin's via to the first junction."""
     statements = elements(routing)
@@ -250,16 +250,10 @@ def trim_routing(name, routing, boxes, strays=False):
     def inside(part):
         return any(box[0] <= part[2][0] <= box[2] and box[1] <= part[2][1] <= box[3] for box in boxes)
 
-    if strays:
-        # Vias onto Metal1 that no pin of the net lies under
-        start = [index for index, (text, parts) in enumerate(statements)
-                 if any(part[0] == "via" and part[1] == "Metal1" for part in parts)
-                 and not any(inside(part) for part in parts if part[1] == "Metal1")]
-    else:
-        start = [index for index, (text, parts) in enumerate(statements)
-                 if any(part[1] == "Metal1" and inside(part) for part in parts)]
-        if not start:
-            sys.exit(f"eco_wires: no pin access of {name} in the cell that it lost")
+    start = [index for index, (text, parts) in enumerate(statements)
+             if any(part[1] == "Metal1" and inside(part) for part in parts)]
+    if not start:
+        sys.exit(f"eco_wires: no pin access of {name} in the cell that it lost")
     frontier = list(start)
     removed = []
     while frontier:
@@ -759,7 +753,7 @@ def split_at(routing, layer, point):
 
 def splice(edited, routed, changed_path, chosen_path, out_path):
     head, entries, tail = sections(edited)
-    _, routed_entries, _ = sections(routed)
+    routed_head, routed_entries, _ = sections(routed)
     changed = read_names(changed_path)
     trimmed = read_trimmed(changed_path.replace("nets_changed.txt", "nets_trimmed.txt"))
     for index, entry in enumerate(entries):
@@ -778,21 +772,11 @@ def splice(edited, routed, changed_path, chosen_path, out_path):
     missing = sorted((changed - set(taps)) - set(wires)) + sorted(tap_names - set(wires))
     if missing:
         sys.exit(f"eco_wires: changed nets not in the routed design: {' '.join(missing[:10])}")
-    pin_boxes = {}
-    for line in open(changed_path.replace("nets_changed.txt", "pin_boxes.txt")):
-        words = line.split()
-        if len(words) != 7:
-            sys.exit(f"eco_wires: unparsed pin box line {line.strip()}")
-        pin_boxes.setdefault(words[0], []).append(tuple(map(int, words[3:])))
-    for name, entry in wires.items():
-        owner = name.split("__tap_")[0]
-        connections, routing = split_routing(entry)
-        if not routing:
-            continue
-        routing, removed = trim_routing(name, routing, pin_boxes.get(owner, []), strays=True)
-        if removed:
-            print(f"eco_wires: {name} loses {len(removed)} statements off its pins: {'; '.join(removed)}")
-            wires[name] = connections + "\n      " + routing + " ;"
+    # The change may add no cell: a cell that the router added (an antenna
+    # diode, say) would be lost here with wires to its pins left open
+    added = sorted(set(components(routed_head)) - set(components(head)))
+    if added:
+        sys.exit(f"eco_wires: the routed design adds {len(added)} cells that the change may not: {' '.join(added[:10])}")
     nets = []
     for entry in entries:
         name = net_name(entry)

@@ -135,8 +135,8 @@ $(ECO_DIR)/held.def: $(ECO_DIR)/edited.def flow/eco_wires.py
 	python3 flow/eco_wires.py hold $< $(ECO_DIR)/nets_changed.txt $(ECO_DIR)/taps.txt $(ECO_DIR)/macros.txt \
 	  $@ $(ECO_DIR)/taps_chosen.txt
 
-$(ECO_DIR)/routed.def: $(ECO_DIR)/held.def flow/metal_eco_route.tcl
-	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/metal_eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
+$(ECO_DIR)/routed.def: $(ECO_DIR)/held.def flow/metal_eco_route.tcl $(ROUTE_HOOKS)
+	RESULTS=$(ECO_DIR) THREADS=$(LAYOUT_THREADS) ROUTE_HOOKS=$(ROUTE_HOOKS) $(PNR_RUN) flow/metal_eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/route.log; exit 1; }
 	@if [ -s $(ECO_DIR)/route_drc.rpt ]; then \
 	  echo "eco: the changed nets did not route clean, $$(grep -c '^violation type' $(ECO_DIR)/route_drc.rpt) violations left"; \

@@ -713,17 +713,6 @@ foreach row $trimmed {
 }
 close $channel
 
-# Pin boxes of the changed nets, against which the splice drops any via
-# that the router left off a pin
-set channel [open $results/pin_boxes.txt w]
-foreach name [lsort [dict keys $touched]] {
-  foreach iterm [[dict get $touched $name] getITerms] {
-    set box [$iterm getBBox]
-    puts $channel "$name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  }
-}
-close $channel
-
 set channel [open $results/nets_changed.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $channel $name

@@ -3,6 +3,9 @@
 #==============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+# The router's own options come from the hook file that make names
+# (eco_detailed_route: its antenna cure adds no cell)
+source $::env(ROUTE_HOOKS)
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
 
@@ -86,10 +89,10 @@ proc violations {path} {
   close $channel
   return $count
 }
-detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
+eco_detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
 set left [violations $results/route_drc.rpt]
 for {set call 2} {$call <= 12 && $left > 0} {incr call} {
-  detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
+  eco_detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
   set before $left
   set left [violations $results/route_drc.rpt]
   puts "metal_eco_route: call $call leaves $left violations"
@@ -200,7 +203,7 @@ for {set round 1} {$round <= 4 && $left > 0} {incr round} {
     }
   }
   global_route
-  detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
+  eco_detailed_route -output_drc $results/route_drc.rpt -verbose 0 -spread_off_track
   set left [violations $results/route_drc.rpt]
   set names {}
   foreach net [lsort -unique $rerouted] {
