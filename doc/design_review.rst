@@ -457,8 +457,10 @@ and rows E4 to E7 against the plan's retimed selects.
        Metal5, and its nets over 100 um run on Metal4 and Metal5 (floorplan
        document, sections 12.2 and 12.3). Released wires never move.
      - Run 16: no violation in the router's first call, and sign-off's
-       routing, antenna and placement checks pass. Closed for routing;
-       setup is open (row R3).
+       routing, antenna and placement checks pass. Run 17: the retimed
+       change routes clean in the router's second call, with no cell added,
+       and the release run's routing, DRC, LVS and antenna checks pass.
+       Closed.
    * - R2
      - The start check covers the placement only, so a rebuild whose wires
        differ from the released masks on a layer that the change leaves

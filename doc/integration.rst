@@ -8,7 +8,9 @@ Focus Estimator Integration Notes
 The focus estimator is a hard block of the sensor front-end ASIC. It is
 delivered in two revisions with the same ports and function: the base outline
 (level ``focus_est``) and the narrowed outline (level ``focus_est_narrow``),
-whose east neighbor takes a full-height strip of the base's east edge. The
+whose east neighbor takes a full-height strip of the base's east edge.
+Revision 1.2 of the narrowed outline (level ``focus_est_narrow_eco``,
+section 9) adds a control register by a metal-only change. The
 block takes the pixel bus on its west edge, sends tags on its east edge and
 z commands on its south edge, and receives clocks, resets and scan on its
 north edge. It runs on ``core_clk`` (137 MHz) and ``motion_clk`` (50 MHz),
@@ -23,8 +25,9 @@ and 6 can be brought up to date from a later layout.
 =================
 
 ``make views`` builds the following views of each revision into
-``build/views/``, with ``LEVEL`` standing for ``focus_est`` or
-``focus_est_narrow``.
+``build/views/``, with ``LEVEL`` standing for ``focus_est``,
+``focus_est_narrow`` or ``focus_est_narrow_eco`` (revision 1.2 of the
+narrowed outline, section 9).
 
 ==================  ======================================  ==================================================
 View                File                                    Content
@@ -334,7 +337,9 @@ block's drop of run 10 (0.16%); revision 1.1 measured 0.26% on both
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
 following table gives them as ``make integration-figures`` traces them in the
 final netlist, which matched the chain lists of the layout at both ends of
-every chain. Both revisions have the same chains.
+every chain. Both revisions have the same chains. Revision 1.2 of the
+narrowed outline adds three spare flip-flops to chains 0 and 1, which then
+hold 762 flops each, with the same first and last flops (section 9).
 
 =====  =====  ==========  ========================================  ========================================
 Chain  Flops  Clock       First flop                                Last flop
@@ -446,19 +451,52 @@ The following points were not checked:
 9. Revision 1.2
 ===============
 
-Revision 1.2 of the narrowed outline adds the ``CONTROL`` register at
-``0x16`` (bit 0 ``HOLD_Z``), with which the focus servo stops the block from
-following the stage while it moves it between swaths or for a calibration
-(interface specification, section 7.4). Software tells the revisions apart by
-ID bits [15:8]: ``8'h01`` for revision 1.1 of either outline, ``8'h02`` for
-revision 1.2, and a write to ``CONTROL`` is ignored on revision 1.1. Ports,
-pins, pin order, outline and every cell place stay those of the 1.1 narrowed
-revision, so its LEF abstract serves both.
+Revision 1.2 of the narrowed outline (level ``focus_est_narrow_eco``,
+release 1.2) adds the ``CONTROL`` register at ``0x16`` (bit 0 ``HOLD_Z``),
+with which the focus servo stops the block from following the stage while
+it moves it between swaths or for a calibration (interface specification,
+section 7.4). Software tells the revisions apart by ID bits [15:8]:
+``8'h01`` for revision 1.1 of either outline, ``8'h02`` for revision 1.2. A
+write to ``CONTROL`` is ignored on revision 1.1, which reads zero there. A
+read of any register returns the last value written before its packet, so a
+write in the next beat, or while the response waits for ``tag_ready``, does
+not change a response already taken. A core reset clears ``HOLD_Z``.
 
-The change is planned in the metal layers only: Metal1 to Metal5 and Via1 to
-Via4 may change, every layer below Metal1 and every TopVia and TopMetal layer
-must not, which the mask comparison of the change checks. Revision 1.2 is not
-released. Its changed nets route clean on the released layout, but four
-read-decode paths of ``u_packet`` miss setup at the slow corner by up to
-0.594 ns, so no hand-off views of it are made and the top must keep
-revision 1.1 of the narrowed outline (floorplan document, section 12).
+The change is metal-only, on spare cells of release 1.1: ports, pins, pin
+order, outline and every cell place are those of revision 1.1 of the
+narrowed outline. Sign-off counts no cell added, removed, resized or moved,
+and 76 nets rerouted. Against the committed layer digests of the release 1.1
+GDS, Metal2 to Metal5 and Via1 to Via4 change, and every layer below Metal1
+and every TopVia and TopMetal layer is the same (the README, section 2,
+gives the areas). A top that places revision 1.1 takes revision 1.2 by
+swapping the GDS, netlist and timing views; the abstract's pins and outline
+are the same, and the own pin check found no pin moved or changed in layer.
+
+``make views`` builds the full set of section 2 for revision 1.2, and
+their read-back checks passed in run 17. The following table gives its
+figures beside those of revision 1.1 of the narrowed outline, from the same
+run.
+
+=====================================  ============  ============  ============  ============
+Figure (ns)                            1.1 func      1.2 func      1.1 shift     1.2 shift
+=====================================  ============  ============  ============  ============
+Clock-to-output, late, slow            3.645         3.648         5.010         5.021
+Clock-to-output, early, fast           1.108         1.109         1.047         1.047
+Input setup, slow                      -0.213        -0.217        -0.065        -0.066
+=====================================  ============  ============  ============  ============
+
+The clock insertion of revision 1.2 (``make integration-figures``, run 17)
+is within 0.007 ns of revision 1.1's at each corner: ``core_clk`` from 1.590
+to 1.925 ns with a mean of 1.711 ns at the slow corner, 1.017 to 1.273 ns
+(mean 1.113) at the typical corner and 0.680 to 0.871 ns (mean 0.754) at the
+fast corner, on the same 5,372 clock pins; ``motion_clk`` as in section 4.1
+to within 0.001 ns. The port budgets of section 4.2 hold unchanged, and
+sign-off's port register skew is 0.097 ns.
+
+The three flip-flops that the change puts into use (``HOLD_Z`` and the two
+select registers) are spare scan flip-flops on free-running ``core_clk``
+leaves with the core reset. They join scan chains 0 and 1, which hold 762
+flops each on revision 1.2; the chain ends are those of section 6.1, and
+the own scan check shifted a marker through every chain of the final
+netlist. Power at the workload is 101.19 mW (101.15 mW on revision 1.1)
+and the static drop 0.26%, as in section 5.4.

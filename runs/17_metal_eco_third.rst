@@ -28,11 +28,12 @@ release database only if both digests match:
    eco_wires: _02530_ keeps its wire less 3 statements to the pin it lost
    eco_wires: 53501 nets held as special wires, 75 changed nets left to route, 19 taps on 16 nets, 2 nets with new pins routed anew
    metal_eco_route: call 2 leaves 0 violations
-   eco_wires: net26095__tap_c25 loses 2 statements off its pins: Metal1 ( 135845 818580 ) Via1_YY; Metal2 ( 134880 818580 ) ( 135845 * )
+   eco_wires: wires of 75 changed nets and 19 branches spliced in
 
 The edited netlist is proved equal to the patched RTL (``make eco-equiv``
 on the edited netlist, EQUIVALENT, exit 0). The stage from the edit to the
-GDS takes 2 min 21 s.
+GDS takes 1 min 37 s. The router's antenna cure, with bridges alone,
+bridged 4 of the 6 branches on which it saw a violation and added no cell.
 
 .. image:: ../doc/eco_narrow.png
    :width: 380
@@ -58,10 +59,26 @@ Retimed selects, gates by group, the ID decode's pin retied    1 short of the de
                                                                edge, moving along it in 4 fault rounds
 Same, the decode net keeps its wire less the lost branch       1 minimum-area fault of the trimmed via,
                                                                then 0 with the via dropped too
-Same, as committed                                             0 router violations; sign-off: 2 Metal1
+Same, with the router's full antenna cure                      0 router violations; sign-off: 2 Metal1
                                                                minimum-area faults at vias off a pin
-Same, vias off every pin dropped at the splice                 0, and sign-off's routing and DRC pass
+Same, vias off every pin dropped at the splice                 0 router violations; sign-off (release
+                                                               run, first try): 1 Metal2 and 1 Metal3
+                                                               minimum-area fault at the same places
+Same, antenna cure with bridges alone, no cell added           0, and sign-off's routing, DRC, LVS and
+                                                               antenna checks pass
 =============================================================  ==========================================
+
+The vias off a pin led to two antenna diodes (``ANTENNA_2`` and
+``ANTENNA_3``) that the router's antenna cure had placed, in place of two
+fillers, on the branches of ``net26095`` and ``net26096``. The splice keeps
+the edited design's cells, so the diodes were dropped and their wires left
+as stubs; trimming the stubs then left a stacked via with too little metal
+on the layer between. The branches start at a temporary pin that stands for
+the held wire to the driver, so the router sees antenna violations there
+that the whole net does not have. The route now cures antennas with bridges
+alone, and the splice ends in an error when the routed design holds a cell
+that the edited design lacks; on the failed run's routed design it names
+``ANTENNA_2``, ``ANTENNA_3`` and two fillers.
 
 The first layout of the change placed the write group's gates 300 to 1,000
 um apart (``control_write_n`` in c15 and ``hold_next`` in c27), because each
@@ -137,7 +154,7 @@ Variant             Qualifier taken off                    Case and its first fa
 The interface specification now says that a read returns the last value
 written before its packet, and section 9 has a row for a write against a
 waiting read response. The full sign-off of the level with ``--record``
-(6 jobs, 31 minutes, on the layout before the stray vias were dropped)
+(6 jobs, 31 minutes, on the layout with the router's full antenna cure)
 passed lock, design, bench, coverage, mutants, gate-level bench, equiv,
 rtl and every timing, power and IR check. The surviving mutants are those
 of release 1.1. The select registers have the spare's reset, and the
@@ -147,8 +164,49 @@ design that no name pairs (``_2672_[6]``, clear or preset differs), and so
 does it on the base outline's release 1.1 netlist against the frozen RTL, so
 it was not used.
 
-5. Not Done
+5. Release Run
+==============
+
+``make -j 4 signoff SIGNOFF_FLAGS=--release`` ran once from a clean clone
+of commit ``87009c1`` into an empty build folder, in 33 min 10 s, with the
+thread counts that the makefiles pin. It gave ``SIGNOFF PASS`` on all three
+levels: ``focus_est`` (29 checks passed), ``focus_est_narrow`` (30) and
+``focus_est_narrow_eco`` (30), each with lock, rebuilt, levels and faults not
+applicable, and the base with frozen not applicable. Every own check of
+``make signoff`` passed, the ECO level's included: scan shift through all
+eight chains (762 flops on chains 0 and 1), the reset check, the clock check
+at each corner, the workload on the final netlist (4.000 pixels a cycle,
+44.79 cycles of latency), the pin check and the mask comparison. An earlier
+try of the same command, on the commit before the router's antenna cure was
+limited, failed only the ECO level's routing check (section 2).
+
+Sign-off's figures of the ECO level in that run:
+
+=========================================  ==============================
+Figure                                     focus_est_narrow_eco
+=========================================  ==============================
+Setup slack, worst (func, slow)            +0.201 ns
+Hold slack, worst (fast)                   +0.134 ns
+Cells added, removed, resized, moved       0, 0, 0, 0
+Nets rerouted against release 1.1          76
+Wire length, vias                          3,428,340 um, 399,372
+Router and DRC violations                  0, 0
+Power at the workload, leakage             101.19 mW, 20.7 uW
+Static IR drop                             3.08 mV (0.26%)
+Core clock skew, port register skew        0.305 ns, 0.097 ns
+Synthesized cells of the patched RTL       41,587
+=========================================  ==============================
+
+``runs/17_setup_worst.txt`` holds the four worst setup paths of that run's
+report and the worst in full. The figures of both 1.1 levels in the same run
+equal those of run 14 (setup +0.430 and +0.367 ns, hold +0.110 and +0.135
+ns), and ``runs/signoff.csv`` holds the level's rows from the full sign-off
+with ``--record`` of section 4, whose timing, power and IR figures the
+release run repeats.
+
+6. Not Done
 ===========
 
-Section 6 records the release run. CI does not lay out the ECO level,
-because the stage needs the full narrowed layout.
+CI does not lay out the ECO level, because the stage needs the full
+narrowed layout. The strict one-to-one equivalence pairing stays
+inconclusive (section 4).

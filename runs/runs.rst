@@ -47,6 +47,7 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 14      narrowed, clean rebuild 1.1   release          +0.367    0.000     +0.135    2,779       0, deck 0    790,677
 15      narrowed, metal-only change   change routing   ..        ..        ..        ..          8            ..
 16      narrowed, change rerouted     sign-off         -0.594    -1.484    +0.130    ..          0            ..
+17      narrowed, retimed selects     release          +0.201    0.000     +0.134    ..          0, deck 0    790,677
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -73,4 +74,6 @@ Record                                   Decision
 ``15_metal_eco.rst``                     CONTROL change on spares, which does not route
 ``16_metal_eco_second.rst``              CONTROL change by data flow and taps, which routes
                                          clean and misses setup
+``17_metal_eco_third.rst``               CONTROL change on retimed selects, which closes
+                                         setup; release 1.2 of the narrowed outline
 =======================================  ==================================================
