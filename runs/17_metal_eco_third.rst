@@ -93,10 +93,13 @@ term is 1 whenever the read load is.
 
 The following table gives each net that the change touches on a path with
 less than 2 ns of slack, with its worst slack through any pin and its
-capacitance at the slow corner, before (release 1.1 narrowed layout, with
-sign-off's parasitics) and after (this run's layout, with sign-off's
-parasitics of ``signoff run --only routing,drc,lvs,slack,...``). The
-figures come from the project's own timer session on each.
+capacitance at the slow corner, before (release 1.1 narrowed layout) and
+after (the layout of the release run, section 5), each with the slow-corner
+parasitics and the effective constraints that sign-off wrote in that run.
+The figures come from a timer session on each (``read_def``, ``read_sdc``,
+``read_spef``, the worst ``slack_max`` over the net's pins and
+``report_net``'s largest total capacitance), a session outside the make
+flow whose script is not committed.
 
 ==========================  =========  =======  =========  =======  ===================================
 Net                         Before ns  fF       After ns   fF       Change
