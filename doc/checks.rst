@@ -274,10 +274,22 @@ Spares      Base DEF with the clock pin of ``spare_c03_sdfrbp`` on      ``FAIL f
 Spares      Base DEF cut off after its first 1,000,000 bytes            ``FAIL read``
 Spares      Base DEF after global placement, before the spares          ``FAIL read``, no spare cells
 Spares      Spare DEF of the base before legalization                   ``FAIL sites``, 0 of 448 on a row site
+Splice      Routed design of revision 1.2 from the first release try    Error: the routed design adds 4 cells that the
+            of run 17, with two antenna diodes in place of fillers      change may not, ``ANTENNA_2 ANTENNA_3
+                                                                        FILLER_ANT_1 FILLER_ANT_2``
 ==========  ==========================================================  =====================================================
 
 On the base of run 11 every bad copy also failed ``spares/distance``, as that
 base did.
+
+The splice of the metal-only change (``flow/eco_wires.py splice``) takes
+the routed wires of the changed nets back into the edited design and keeps
+the edited design's cells. It ends in an error when the routed design holds
+a cell that the edited design lacks, since that cell would be lost with
+wires to its pins left open. The revision 1.2 checks (``make eco-checks``:
+scan shift, reset, clocks at each corner, workload, pins and the mask
+comparison) passed in run 17, with chains 0 and 1 at 762 flops and the same
+clock, workload and pin figures as the narrowed outline to within 0.01 ns.
 
 A copy of the narrowed DEF with ``tag_data[0]`` and ``tag_data[1]`` swapped
 passes the pin check, which reports the east pins in its ``INFO`` line and
