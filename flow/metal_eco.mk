@@ -192,6 +192,56 @@ endef
 $(foreach edge,west north east south,$(eval $(call eco_pins,$(edge))))
 
 #------------------------------------------------------------------------------
+# Net table of the change
+#------------------------------------------------------------------------------
+
+# Worst setup slack and largest capacitance of the nets in ECO_NET_LIST, on
+# the release 1.1 narrowed layout (before) and the changed layout (after),
+# each read with the slow-corner parasitics and the effective constraints
+# that its sign-off wrote, so make signoff comes first. Run 17's table in
+# section 3 comes from make eco-net-table. A net not found, or a figure not
+# read, ends the session in an error.
+ECO_NET_LIST   := eco/net_table_nets.txt
+ECO_NET_TABLE  := $(BUILD)/eco/net_table.txt
+ECO_NET_CORNER := slow_1p08V_125C
+
+eco_net_spef = $(BUILD)/signoff/$(1)/parasitics/$(ECO_NET_CORNER).spef
+eco_net_sdc  = $(BUILD)/signoff/$(1)/timing/func/$(ECO_NET_CORNER)/effective.sdc
+
+.PHONY: eco-net-table
+eco-net-table: $(ECO_NET_TABLE)
+
+# $(call eco_net_side,LABEL,LEVEL)
+define eco_net_side
+$(BUILD)/eco/net_table_$(1).txt: $(BUILD)/$(2)/final.def $(call eco_net_spef,$(2)) $(call eco_net_sdc,$(2)) \
+  $(ECO_NET_LIST) scripts/net_table.tcl flow/kit.tcl
+	@mkdir -p $$(@D)
+	@if [ $(BUILD)/$(2)/final.def -nt $(call eco_net_spef,$(2)) ]; then \
+	  echo "eco-net-table: $(BUILD)/$(2)/final.def is newer than its sign-off parasitics, run make signoff first"; exit 1; fi
+	DEF=$(BUILD)/$(2)/final.def SDC=$(call eco_net_sdc,$(2)) SPEF=$(call eco_net_spef,$(2)) NETS=$(ECO_NET_LIST) LABEL=$(1) \
+	  timeout 1800 $$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/net_table.tcl > $$(@:.txt=.log) 2>&1; status=$$$$?; \
+	  grep -E '^(net|net_table|FAIL) ' $$(@:.txt=.log) > $$@.next; \
+	  if [ $$$$status = 0 ]; then mv $$@.next $$@; cat $$@; else cat $$@.next; grep -q '^net_table ' $$@.next || tail -3 $$(@:.txt=.log); \
+	    rm -f $$@.next; exit 1; fi
+endef
+
+$(eval $(call eco_net_side,before,focus_est_narrow))
+$(eval $(call eco_net_side,after,$(ECO_LEVEL)))
+
+# Both sides a net a row, slack to 1 ps and capacitance to 0.1 fF
+$(ECO_NET_TABLE): $(BUILD)/eco/net_table_before.txt $(BUILD)/eco/net_table_after.txt
+	awk '$$1 != "net" { next } \
+	  FILENAME == ARGV[1] { order[++count] = $$3; slack[$$3] = $$4; cap[$$3] = $$5; pins[$$3] = $$6; next } \
+	  { after_slack[$$3] = $$4; after_cap[$$3] = $$5; after_pins[$$3] = $$6 } \
+	  END { printf "%-24s %10s %8s %5s %10s %8s %5s\n", "net", "before_ns", "fF", "pins", "after_ns", "fF", "pins"; \
+	    for (i = 1; i <= count; i++) { net = order[i]; \
+	      if (!(net in after_slack)) { print "eco-net-table: " net " has no after figures" > "/dev/stderr"; exit 1 } \
+	      printf "%-24s %10.3f %8.1f %5d %10.3f %8.1f %5d\n", net, slack[net], cap[net], pins[net], \
+	        after_slack[net], after_cap[net], after_pins[net] } }' \
+	  $^ > $@.next && mv $@.next $@ || { rm -f $@.next; exit 1; }
+	@cat $@
+
+#------------------------------------------------------------------------------
 # Own checks of the ECO level
 #------------------------------------------------------------------------------
 

@@ -96,10 +96,16 @@ less than 2 ns of slack, with its worst slack through any pin and its
 capacitance at the slow corner, before (release 1.1 narrowed layout) and
 after (the layout of the release run, section 5), each with the slow-corner
 parasitics and the effective constraints that sign-off wrote in that run.
-The figures come from a timer session on each (``read_def``, ``read_sdc``,
-``read_spef``, the worst ``slack_max`` over the net's pins and
-``report_net``'s largest total capacitance), a session outside the make
-flow whose script is not committed.
+The figures come from ``scripts/net_table.tcl``, a timer session on each
+(``read_def``, ``read_sdc``, ``read_spef``, the worst ``slack_max`` over
+the net's pins and ``report_net``'s largest total capacitance) on the nets
+of ``eco/net_table_nets.txt``. ``make eco-net-table`` runs it on both
+levels of a build, with that build's
+``signoff/LEVEL/parasitics/slow_1p08V_125C.spef`` and
+``signoff/LEVEL/timing/func/slow_1p08V_125C/effective.sdc``, and writes
+``build/eco/net_table.txt``. On the release run's build it gives all 36
+figures of the table exactly as printed, and the pins added or lost in
+the Change column (``net31342`` 7 to 9 pins, ``_02530_`` 6 to 5).
 
 ==========================  =========  =======  =========  =======  ===================================
 Net                         Before ns  fF       After ns   fF       Change
