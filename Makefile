@@ -47,6 +47,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/metal_eco_checks.mk
 -include flow/metal_eco.mk
+-include flow/release_digests.mk
 
 #------------------------------------------------------------------------------
 # Settings that the layout flow may give
