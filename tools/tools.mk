@@ -26,6 +26,9 @@ PNR_RUN = $(PNR) -exit
 # Options of the router's own that a layout script takes by a procedure
 ROUTE_HOOKS = tools/route_hooks.tcl
 
+# Options of the repair's own that a level's settings take by a procedure
+REPAIR_HOOKS = tools/repair_hooks.tcl
+
 #------------------------------------------------------------------------------
 # Equivalence
 #------------------------------------------------------------------------------
