@@ -44,9 +44,26 @@ foreach line $mode_lines {
   }
 }
 
+# The period that the session took from the environment is written out, so
+# that the copy reads the same without it
 set flat {}
 set banner [file tail $::env(MODE_SDC)]
+set period_block 0
 foreach line $lines {
+  if {[string match "# The core period is *" $line] || [string match "# sign-off give theirs in CORE_PERIOD_NS*" $line]} {
+    continue
+  }
+  if {$line eq "if \{\[info exists ::env(CORE_PERIOD_NS)\]\} \{"} {
+    set period_block 1
+    continue
+  }
+  if {$period_block} {
+    if {$line eq "\}"} {
+      set period_block 0
+      lappend flat "set core_period   [format %g [get_property [get_clocks core_clk] period]]"
+    }
+    continue
+  }
   if {[string match "# $banner :*" $line]} {
     set line "# [file tail $::env(HANDOFF_SDC)][string range $line [string length "# $banner"] end]"
   }
@@ -65,7 +82,7 @@ foreach line $lines {
 
 # The copy must stand alone
 set flat_text [join $flat \n]
-if {[regexp -line {^source |at_mean_arrival} $flat_text found]} {
+if {[regexp -line {^source |at_mean_arrival|CORE_PERIOD_NS} $flat_text found]} {
   error "[file tail $::env(HANDOFF_SDC)] still holds: $found"
 }
 

@@ -2,7 +2,13 @@
 # flow.sdc : layout constraints, function clocks with free straps
 #==============================================================================
 
-set core_period   7.299
+# The core period is 7.299 ns (137 MHz) for the released levels. The 150 MHz speed grade's build and
+# sign-off give theirs in CORE_PERIOD_NS, which make passes to nothing else
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 7.299
+}
 set motion_period 20.0
 
 # scan_en and test_mode stay free, so that shift paths are timed and get hold repair at the function clocks
