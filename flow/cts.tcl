@@ -9,6 +9,7 @@ set results $::env(RESULTS)
 read_db $results/place_detail.odb
 read_corners
 read_sdc $::env(SDC)
+level_repair_settings
 source $rc_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_fill_* sg13g2_decap_*}
@@ -73,6 +74,7 @@ proc centre_of {box} {
 
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set count 0
+set sram_leaves {}
 foreach {iterm net} $held {
   lassign [centre_of [$iterm getBBox]] pin_x pin_y
   set best [list $net {}]
@@ -97,8 +99,93 @@ foreach {iterm net} $held {
   $leaf setPlacementStatus PLACED
   $leaf setSourceType TIMING
   $leaf_net setSigType CLOCK
+  lappend sram_leaves $leaf [lindex $best 0] $net
 }
 puts "sram clock leaves: $count"
+
+# SRAM clock advance
+# With sram_leaf_advance above 0, each SRAM leaf buffer moves to the net of
+# its own tree, within sram_leaf_reach um, whose arrival clocks the SRAM that
+# much ahead of the leaf buffers beside it, so that the read data gains the
+# time. The read data's hold has a nanosecond and more in hand.
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $buffers
+}
+
+proc output_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+}
+
+proc input_loads {net} {
+  return [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+}
+
+proc leaf_advance {leaf parent} {
+  set beside [lmap load [$parent getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $leaf ? [$load getInst] : [continue]}}]
+  set mean [expr {[tcl::mathop::+ {*}[lmap inst $beside {output_arrival $inst}]] / [llength $beside]}]
+  return [expr {$mean - [output_arrival $leaf]}]
+}
+
+proc hang_leaf {leaf net location} {
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $net
+  $leaf setLocation {*}$location
+  estimate_parasitics -placement
+}
+
+# Candidates go by the arrival that they promise, and the first whose
+# measured advance comes within 50 ps of the aim stays. A leaf that moves up
+# the tree is tried beside its new driver, where it drives the long wire to
+# the SRAM itself, and then at the SRAM pin, since on the weaker upper nets
+# that wire slowed the whole branch.
+if {$sram_leaf_advance > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set starts [dict create]
+  foreach {leaf parent root} $sram_leaves {
+    set start [leaf_advance $leaf $parent]
+    set own_delay [expr {[output_arrival $leaf] - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+    set aim [expr {[output_arrival $leaf] + $start - $sram_leaf_advance}]
+    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+    set candidates {}
+    foreach buffer [tree_buffers $root] {
+      if {[string match sram_clock_* [$buffer getName]]} continue
+      set net [[$buffer findITerm X] getNet]
+      if {[input_loads $net] >= 8} continue
+      lassign [centre_of [$buffer getBBox]] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > [dbu $sram_leaf_reach]} continue
+      lappend candidates [list [expr {abs([output_arrival $buffer] + $own_delay - $aim)}] $net $buffer]
+    }
+    set best [list $parent [$leaf getLocation] $start]
+    set tries {}
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+      lassign $candidate -> net driver
+      lappend tries $net [$driver getLocation] $net [lindex $best 1]
+    }
+    foreach {net location} $tries {
+      hang_leaf $leaf $net $location
+      set advance [leaf_advance $leaf $parent]
+      if {abs($advance - $sram_leaf_advance) < abs([lindex $best 2] - $sram_leaf_advance)} {
+        set best [list $net $location $advance]
+      }
+      if {abs($advance - $sram_leaf_advance) <= 0.05} break
+    }
+    hang_leaf $leaf {*}[lrange $best 0 1]
+    dict set starts $leaf $start
+  }
+  foreach {leaf parent root} $sram_leaves {
+    puts [format "sram clock advance: %-22s %.3f ns ahead of the leaf buffers beside it, %.3f before" \
+      [$leaf getName] [leaf_advance $leaf $parent] [dict get $starts $leaf]]
+  }
+}
 
 # Spare flip-flop clocks
 # Each goes on the nearest leaf net of its clock, gated or not, that has

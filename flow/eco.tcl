@@ -37,6 +37,7 @@ if {[llength $corners] > 1} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+level_repair_settings
 source $rc_settings
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -81,12 +81,16 @@ if {$outline eq "base"} {
   set die_height [expr {$core_rows * $row + 2 * $margin_y}]
   set strip 0
 } else {
-  # Narrowed: the base die less an east strip of one eighth of the base free area
+  # Narrowed: the base die less an east strip of one eighth of the base free
+  # area. The speed grade keeps the base die exactly.
   set base_outline $::env(BASE_RESULTS)/outline.csv
   set die_width  [dbu [outline_value $base_outline die_width]]
   set die_height [dbu [outline_value $base_outline die_height]]
   set base_free  [outline_value $base_outline free_area]
-  set strip [expr {int(ceil([dbu [expr {$base_free / 8.0 / [um $die_height]}]] / double($site))) * $site}]
+  set strip 0
+  if {$outline eq "narrow"} {
+    set strip [expr {int(ceil([dbu [expr {$base_free / 8.0 / [um $die_height]}]] / double($site))) * $site}]
+  }
   set die_width [expr {$die_width - $strip}]
 }
 

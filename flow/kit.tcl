@@ -288,3 +288,17 @@ proc report_densities {column_east} {
     [dict get $densities overall] [dict get $densities west] [dict get $densities east]]
   return $densities
 }
+
+#------------------------------------------------------------------------------
+# Level settings
+#------------------------------------------------------------------------------
+
+# A level's own settings file (LEVEL_SETTINGS) may change these, and may
+# redefine level_repair_settings, which each repair stage calls once the
+# design and its constraints are read
+set sram_leaf_advance 0.0
+set sram_leaf_reach   150.0
+proc level_repair_settings {} {}
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}

@@ -31,11 +31,16 @@ FLOORPLAN_INPUTS_focus_est_narrow := $(addprefix $(BASE_LAYOUT)/,outline.csv mac
 STITCH_INPUTS_focus_est           :=
 STITCH_INPUTS_focus_est_narrow    := $(BASE_LAYOUT)/scan_chains.csv
 
-LAYOUT_WORDS = OUTLINE=$(OUTLINE_$*) UTILIZATION=$(LAYOUT_UTILIZATION) DENSITY=$(PLACE_DENSITY) THREADS=$(LAYOUT_THREADS)
+# A level may have a flow SDC and settings of its own (LEVEL_SDC_level, LEVEL_ENV_level), which only
+# its stages read
+level_sdc = $(or $(LEVEL_SDC_$(1)),$(LAYOUT_SDC))
+
+LAYOUT_WORDS = $(strip OUTLINE=$(OUTLINE_$*) UTILIZATION=$(LAYOUT_UTILIZATION) DENSITY=$(PLACE_DENSITY) \
+  THREADS=$(LAYOUT_THREADS) $(LEVEL_ENV_$*) $(if $(LEVEL_FILES_$*),$(shell cat $(LEVEL_FILES_$*) | sha256sum)))
 
 LAYOUT_ENV = RESULTS=$(BUILD)/$* OUTLINE=$(OUTLINE_$*) THREADS=$(LAYOUT_THREADS) \
-  UTILIZATION=$(LAYOUT_UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY) SDC=$(LAYOUT_SDC) \
-  NETLIST=$(NETLIST_$*) BASE_RESULTS=$(BASE_LAYOUT)
+  UTILIZATION=$(LAYOUT_UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY) SDC=$(call level_sdc,$*) \
+  NETLIST=$(NETLIST_$*) BASE_RESULTS=$(BASE_LAYOUT) $(LEVEL_ENV_$*)
 
 # $(call layout_stage,STAGE): run one stage script on the level of the stem
 # $(call layout_stage,STAGE[,SETTINGS,LOG]): the same with extra settings and log name
@@ -66,7 +71,7 @@ define layout_extract
 	done
 endef
 
-LAYOUT_LEVELS := focus_est focus_est_narrow
+LAYOUT_LEVELS := focus_est focus_est_narrow focus_est_fast
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 #------------------------------------------------------------------------------
@@ -92,15 +97,15 @@ $(STAMPS)/layout-%-pdn: $(BUILD)/%/scan_swap.odb FORCE
 $(BUILD)/%/pdn.odb: $(STAMPS)/layout-%-pdn
 	$(call layout_stage,pdn)
 
-$(STAMPS)/layout-%-place_global: $(BUILD)/%/pdn.odb $(LAYOUT_SDC) FORCE
-	$(call content_stamp,flow/place_global.tcl flow/kit.tcl flow/report.tcl $< $(LAYOUT_SDC) $(REPORT_SDC) sdc/common.sdc,$(LAYOUT_WORDS))
+$(STAMPS)/layout-%-place_global: $(BUILD)/%/pdn.odb $$(call level_sdc,$$*) FORCE
+	$(call content_stamp,flow/place_global.tcl flow/kit.tcl flow/report.tcl $< $(call level_sdc,$*) $(REPORT_SDC) sdc/common.sdc,$(LAYOUT_WORDS))
 
 $(BUILD)/%/place_global.odb: $(STAMPS)/layout-%-place_global
 	$(call layout_stage,place_global)
 	$(call layout_report,place_global)
 
 $(STAMPS)/layout-%-scan_stitch: $(BUILD)/%/place_global.odb $$(STITCH_INPUTS_$$*) FORCE
-	$(call content_stamp,flow/scan_stitch.tcl flow/kit.tcl $< $(LAYOUT_SDC) $(STITCH_INPUTS_$*),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/scan_stitch.tcl flow/kit.tcl $< $(call level_sdc,$*) $(STITCH_INPUTS_$*),$(LAYOUT_WORDS))
 
 $(BUILD)/%/scan_stitch.odb: $(STAMPS)/layout-%-scan_stitch
 	$(call layout_stage,scan_stitch)
@@ -112,7 +117,7 @@ $(BUILD)/%/spares.odb: $(STAMPS)/layout-%-spares
 	$(call layout_stage,spares)
 
 $(STAMPS)/layout-%-place_detail: $(BUILD)/%/spares.odb FORCE
-	$(call content_stamp,flow/place_detail.tcl flow/kit.tcl flow/report.tcl $< $(LAYOUT_SDC) $(REPORT_SDC) sdc/common.sdc,$(LAYOUT_WORDS))
+	$(call content_stamp,flow/place_detail.tcl flow/kit.tcl flow/report.tcl $< $(call level_sdc,$*) $(REPORT_SDC) sdc/common.sdc,$(LAYOUT_WORDS))
 
 $(BUILD)/%/place_detail.odb: $(STAMPS)/layout-%-place_detail
 	$(call layout_stage,place_detail)
@@ -120,13 +125,13 @@ $(BUILD)/%/place_detail.odb: $(STAMPS)/layout-%-place_detail
 	$(call layout_picture,place_detail)
 
 $(STAMPS)/layout-%-cts: $(BUILD)/%/place_detail.odb FORCE
-	$(call content_stamp,flow/cts.tcl flow/kit.tcl $< $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/cts.tcl flow/kit.tcl $< $(call level_sdc,$*),$(LAYOUT_WORDS))
 
 $(BUILD)/%/cts.odb: $(STAMPS)/layout-%-cts
 	$(call layout_stage,cts)
 
 $(STAMPS)/layout-%-route: $(BUILD)/%/cts.odb FORCE
-	$(call content_stamp,flow/route.tcl flow/kit.tcl $< $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/route.tcl flow/kit.tcl $< $(call level_sdc,$*),$(LAYOUT_WORDS))
 
 $(BUILD)/%/route.odb: $(STAMPS)/layout-%-route
 	$(call layout_stage,route)
@@ -140,7 +145,7 @@ $(BUILD)/%/route_slow.spef: $(STAMPS)/layout-%-route_extract
 # ECO in four steps: loads and setup at slow on the routed layout, hold at
 # slow and fast, then each once more
 $(STAMPS)/layout-%-eco_setup: $(BUILD)/%/route.odb $(BUILD)/%/route_slow.spef FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/route_slow.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/route_slow.spef $(call level_sdc,$*),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco_setup.odb: $(STAMPS)/layout-%-eco_setup
 	$(call layout_stage,eco,ECO_STEP=setup,eco_setup)
@@ -152,7 +157,7 @@ $(BUILD)/%/eco_setup_slow.spef: $(STAMPS)/layout-%-eco_setup_extract
 	$(call layout_extract,eco_setup)
 
 $(STAMPS)/layout-%-eco_hold: $(BUILD)/%/eco_setup.odb $(BUILD)/%/eco_setup_slow.spef FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_slow.spef $(BUILD)/$*/eco_setup_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_slow.spef $(BUILD)/$*/eco_setup_fast.spef $(call level_sdc,$*),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco_hold.odb: $(STAMPS)/layout-%-eco_hold
 	$(call layout_stage,eco,ECO_STEP=hold,eco_hold)
@@ -164,7 +169,7 @@ $(BUILD)/%/eco_hold_slow.spef: $(STAMPS)/layout-%-eco_hold_extract
 	$(call layout_extract,eco_hold)
 
 $(STAMPS)/layout-%-eco_setup_again: $(BUILD)/%/eco_hold.odb $(BUILD)/%/eco_hold_slow.spef FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_hold_slow.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_hold_slow.spef $(call level_sdc,$*),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco_setup_again.odb: $(STAMPS)/layout-%-eco_setup_again
 	$(call layout_stage,eco,ECO_STEP=setup_again,eco_setup_again)
@@ -176,7 +181,7 @@ $(BUILD)/%/eco_setup_again_slow.spef: $(STAMPS)/layout-%-eco_setup_again_extract
 	$(call layout_extract,eco_setup_again)
 
 $(STAMPS)/layout-%-eco: $(BUILD)/%/eco_setup_again.odb $(BUILD)/%/eco_setup_again_slow.spef FORCE
-	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_again_slow.spef $(BUILD)/$*/eco_setup_again_fast.spef $(LAYOUT_SDC),$(LAYOUT_WORDS))
+	$(call content_stamp,flow/eco.tcl flow/kit.tcl $< $(BUILD)/$*/eco_setup_again_slow.spef $(BUILD)/$*/eco_setup_again_fast.spef $(call level_sdc,$*),$(LAYOUT_WORDS))
 
 $(BUILD)/%/eco.odb: $(STAMPS)/layout-%-eco
 	$(call layout_stage,eco,ECO_STEP=hold_again,eco)
@@ -244,8 +249,9 @@ check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 # The check reads the placed DEF, the scan netlist before repair and, for the
 # narrowed outline, the base DEF whose pins and strip it is held to
 $(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: $(BUILD)/%/place_detail.odb $(BASE_LAYOUT)/place_detail.odb
-	OUTLINE=$(OUTLINE_$*) DEF=$(BUILD)/$*/place_detail.def NETLIST=$(BASE_LAYOUT)/scan.v \
-	  BASE_DEF=$(BASE_LAYOUT)/place_detail.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	OUTLINE=$(OUTLINE_$*) DEF=$(BUILD)/$*/place_detail.def NETLIST=$(or $(SCAN_NETLIST_$*),$(BASE_LAYOUT)/scan.v) \
+	  BASE_DEF=$(BASE_LAYOUT)/place_detail.def BASE_NETLIST=$(BASE_LAYOUT)/scan.v \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/$*/floorplan_check.txt 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/$*/floorplan_check.txt; exit $$status
 

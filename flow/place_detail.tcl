@@ -9,6 +9,7 @@ set results $::env(RESULTS)
 read_db $results/spares.odb
 read_corner slow
 read_sdc $::env(SDC)
+level_repair_settings
 source $rc_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

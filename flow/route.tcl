@@ -11,6 +11,7 @@ read_db $results/cts.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+level_repair_settings
 source $rc_settings
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -98,7 +98,7 @@ proc split_loads {loads fanout} {
     [split_loads [lmap entry [lrange $sorted $cut end] {lindex $entry 0}] $fanout]]
 }
 
-if {$outline eq "base"} {
+if {$outline ne "narrow"} {
   #----------------------------------------------------------------------------
   # Chains
   #----------------------------------------------------------------------------

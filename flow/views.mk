@@ -5,7 +5,7 @@
 VIEWS      := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 
-VIEW_LEVELS  := focus_est focus_est_narrow focus_est_narrow_eco
+VIEW_LEVELS  := focus_est focus_est_narrow focus_est_narrow_eco focus_est_fast
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_EDGES   := west north east south
@@ -23,7 +23,7 @@ level_views = $(addprefix $(VIEWS)/$(1),.lef .v .gds .png _cells.png \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(call model_suffix,$(mode))_$(corner).lib)) \
   $(foreach edge,$(VIEW_EDGES),_pins_$(edge).txt))
 
-VIEW_ENV = DEF=$(BUILD)/$*/final.def THREADS=$(VIEW_THREADS)
+VIEW_ENV = DEF=$(BUILD)/$*/final.def THREADS=$(VIEW_THREADS) $(LEVEL_ENV_$*)
 
 # $(call view_log,NAME): log of a session, with its tail shown when it fails
 view_log = > $(VIEWS_WORK)/$*_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/$*_$(1).log; exit 1; }
@@ -97,7 +97,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode
 
 define mode_views
 $(STAMPS)/views-%-sdc_$(1): FORCE
-	$$(call content_stamp,flow/mode_sdc.tcl flow/kit.tcl sdc/$(1).sdc sdc/common.sdc,THREADS=$(VIEW_THREADS))
+	$$(call content_stamp,flow/mode_sdc.tcl flow/kit.tcl sdc/$(1).sdc sdc/common.sdc,$$(strip THREADS=$(VIEW_THREADS) $$(LEVEL_ENV_$$*)))
 
 $(VIEWS)/%_$(1).sdc: $(VIEWS)/%_slow.spef $(VIEWS)/%_fast.spef $(STAMPS)/views-%-sdc_$(1)
 	$$(VIEW_ENV) MODE_SDC=sdc/$(1).sdc HANDOFF_SDC=$$@ SLOW_SPEF=$$(word 1,$$^) FAST_SPEF=$$(word 2,$$^) \

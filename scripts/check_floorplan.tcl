@@ -110,6 +110,9 @@ if {$outline eq "base"} {
   set ratio [expr {$die_height / $die_width}]
   verdict [expr {abs($ratio - $aspect) <= 0.005 * $aspect}] outline \
     [format "die %.2f x %.2f um, height %.4f times the width" $die_width $die_height $ratio]
+} elseif {$outline eq "grade"} {
+  verdict [expr {$die eq $base_die && $core eq [dict get $base core]}] outline \
+    [format "die %.2f x %.2f um and core as the base's" $die_width $die_height]
 } else {
   set expected [expr {[um [lindex $base_die 2]] - $strip}]
   verdict [expr {abs($die_width - $expected) < 0.001 && [lindex $die 3] == [lindex $base_die 3]}] outline \
@@ -118,15 +121,24 @@ if {$outline eq "base"} {
 }
 
 # The scan netlist before any repair, counted from its own text
-set netlist_area 0.0
-set channel [open $::env(NETLIST)]
-foreach {-> master} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s} [read $channel]] {
-  set netlist_area [expr {$netlist_area + [master_area [$db findMaster $master]]}]
+proc netlist_area {path} {
+  set area 0.0
+  set channel [open $path]
+  foreach {-> master} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s} [read $channel]] {
+    set area [expr {$area + [master_area [[ord::get_db] findMaster $master]]}]
+  }
+  close $channel
+  return $area
 }
-close $channel
+set netlist_area [netlist_area $::env(NETLIST)]
 set free_area [expr {[box_area $core] - [dict get $this sram_area]}]
 set utilization [expr {100.0 * $netlist_area / $free_area}]
-if {$outline eq "base"} {
+if {$outline eq "grade"} {
+  set base_figure [expr {100.0 * [netlist_area $::env(BASE_NETLIST)] / $free_area}]
+  verdict [expr {$utilization <= $narrow_limit}] utilization \
+    [format "%.2f%% (%.0f um2 of scan netlist over %.0f um2 free), base %.2f%%, at most %.1f%%" \
+      $utilization $netlist_area $free_area $base_figure $narrow_limit]
+} elseif {$outline eq "base"} {
   lassign $base_utilization low high
   verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
     [format "%.2f%% (%.0f um2 of scan netlist over %.0f um2 free), target %.1f to %.1f%%" \
