@@ -12,7 +12,10 @@ PREDICTOR_TAPS ?= 4
 VERILATOR ?= verilator
 SIGNOFF   ?= signoff
 
-LEVELS := focus_est focus_est_narrow
+LEVELS := focus_est focus_est_narrow focus_est_fast
+
+# Only the speed grade's own commands get a core period (flow/grade.mk)
+unexport CORE_PERIOD_NS
 
 # The change of the narrowed outline is signed off beside them (flow/metal_eco.mk)
 SIGNOFF_LEVELS := $(LEVELS) focus_est_narrow_eco
@@ -42,6 +45,7 @@ define content_stamp
 endef
 
 include tools/tools.mk
+-include flow/grade.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include scripts/checks.mk
@@ -137,7 +141,7 @@ ci-layout: $(CI_LAYOUT)
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
-$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*) $$(DESIGN_FILE_$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*)
 
 #------------------------------------------------------------------------------
@@ -158,7 +162,7 @@ signoff:
 
 signoff-runs: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS)
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: $(SIGNOFF_INPUTS) $(VIEWS)/%_typ.spef $(DECAP_DIR)/decap_cells.csv
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(SIGNOFF_INPUTS) $(VIEWS)/%_typ.spef $(DECAP_DIR)/decap_cells.csv $$(DESIGN_FILE_$$*)
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/signoff_$*.log; \
