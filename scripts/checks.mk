@@ -17,7 +17,7 @@ WORKLOAD_CHECKS := $(addprefix check-workload-,$(LEVELS))
 TM2_CHECKS      := $(addprefix check-tm2-,$(LEVELS))
 SPARE_CHECKS    := $(addprefix check-spares-,$(LEVELS))
 
-.PHONY: checks check-scan check-reset check-clocks check-pins check-workload check-tm2 check-spares
+.PHONY: checks check-scan check-reset check-clocks check-pins check-pins-narrow check-pins-fast check-workload check-tm2 check-spares
 .PHONY: demo-reset-cut demo-tm2-added demo-spares-fault
 .PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS) $(TM2_CHECKS) $(SPARE_CHECKS)
 .SECONDEXPANSION:
@@ -72,11 +72,17 @@ $(CHECK_DIR)/cut/final.v: $(BUILD)/focus_est/final.v
 
 check-clocks: $(CLOCK_CHECKS)
 
+# The speed grade holds its east-port registers' insertion delay, with the late
+# derate, to 2.4 ns at the slow corner. The other levels and corners report it.
+PORT_INSERTION_LIMIT_focus_est_fast := 2.4
+port_insertion = $(if $(and $(PORT_INSERTION_LIMIT_$(1)),$(filter slow,$(2))),PORT_INSERTION_LIMIT=$(PORT_INSERTION_LIMIT_$(1)))
+
 $(CLOCK_CHECKS): level = $(word 1,$(subst -, ,$*))
 $(CLOCK_CHECKS): corner = $(word 2,$(subst -, ,$*))
 $(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl flow/extract.tcl
 	@mkdir -p $(CHECK_DIR)/$(level)
-	CORNER=$(corner) DEF=$< SPEF=$(CHECK_DIR)/$(level)/$(corner).spef MODE_SDC=sdc/func.sdc \
+	$(LEVEL_ENV_$(level)) $(call port_insertion,$(level),$(corner)) \
+	  CORNER=$(corner) DEF=$< SPEF=$(CHECK_DIR)/$(level)/$(corner).spef MODE_SDC=sdc/func.sdc \
 	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl \
 	  > $(CHECK_DIR)/$(level)/clocks_$(corner).log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/$(level)/clocks_$(corner).log > $(CHECK_DIR)/$(level)/clocks_$(corner).txt; \
@@ -84,12 +90,20 @@ $(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def
 	  cat $(CHECK_DIR)/$(level)/clocks_$(corner).txt; exit $$status
 
 #------------------------------------------------------------------------------
-# Narrowed outline's pins against the base
+# Pins against the base
 #------------------------------------------------------------------------------
 
-check-pins: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def
+check-pins: check-pins-narrow check-pins-fast
+
+check-pins-narrow: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def
 	@mkdir -p $(CHECK_DIR)
 	tclsh scripts/pin_match.tcl $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def | tee $(CHECK_DIR)/pin_match.txt; exit $${PIPESTATUS[0]}
+
+# The speed grade keeps the base's die and every pin unchanged
+check-pins-fast: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_fast/final.def
+	@mkdir -p $(CHECK_DIR)
+	tclsh scripts/pin_match.tcl $(BUILD)/focus_est/final.def $(BUILD)/focus_est_fast/final.def same \
+	  | tee $(CHECK_DIR)/pin_match_fast.txt; exit $${PIPESTATUS[0]}
 
 #------------------------------------------------------------------------------
 # Throughput and patch latency of the final netlists
@@ -97,9 +111,10 @@ check-pins: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def
 
 check-workload: $(WORKLOAD_CHECKS)
 
-$(WORKLOAD_CHECKS): check-workload-%: $(BUILD)/%/final.v
+$(WORKLOAD_CHECKS): check-workload-%: $(BUILD)/%/final.v $$(DESIGN_FILE_$$*)
 	@mkdir -p $(CHECK_DIR)/$*
-	tclsh scripts/workload.tcl signoff/$*.limits.toml $(CHECK_DIR)/$*/workload.log \
+	$(LEVEL_ENV_$*) DESIGN=$(or $(DESIGN_FILE_$*),design.json) \
+	  tclsh scripts/workload.tcl signoff/$*.limits.toml $(CHECK_DIR)/$*/workload.log \
 	  $(call simulate,focus_est_tb) $(GATE_MODELS) $< tb/focus_model.sv tb/focus_est_tb.sv \
 	  | tee $(CHECK_DIR)/$*/workload.txt; exit $${PIPESTATUS[0]}
 
@@ -221,7 +236,7 @@ report-sram: $(SRAM_REPORTS)
 
 $(BUILD)/checks/%/sram_paths_slow.txt $(BUILD)/checks/%/sram_paths_fast.txt: check-clocks-%-slow check-clocks-%-fast scripts/sram_paths.tcl
 	for corner in slow fast; do \
-	  CORNER=$$corner DEF=$(BUILD)/$*/final.def SPEF=$(BUILD)/checks/$*/$$corner.spef MODE_SDC=sdc/func.sdc \
+	  $(LEVEL_ENV_$*) CORNER=$$corner DEF=$(BUILD)/$*/final.def SPEF=$(BUILD)/checks/$*/$$corner.spef MODE_SDC=sdc/func.sdc \
 	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/sram_paths.tcl \
 	    > $(BUILD)/checks/$*/sram_paths_$$corner.log 2>&1 || exit 1; \
 	  grep -E '^(corner|slow|fast) ' $(BUILD)/checks/$*/sram_paths_$$corner.log > $(BUILD)/checks/$*/sram_paths_$$corner.txt; \

@@ -1,11 +1,20 @@
 #==============================================================================
-# pin_match.tcl : narrowed outline's pins against the base
+# pin_match.tcl : a level's pins against the base
 #==============================================================================
 
-# Words: base DEF, narrowed DEF
-lassign $argv base_def narrow_def
+# Words: base DEF, level DEF, and the mode: narrow (the default) holds the
+# kept edges of the narrowed outline, same holds the die and every pin
+lassign $argv base_def level_def mode
+if {$mode eq ""} {
+  set mode narrow
+}
+if {$mode ni {narrow same}} {
+  puts "FAIL mode           '$mode' is neither narrow nor same"
+  exit 1
+}
 
 # Signal pins of a DEF as {name {layer shape x y orient}}, with the die box
+# and the supply pins as {name words}
 proc read_pins {path} {
   set channel [open $path]
   set text [read $channel]
@@ -22,16 +31,20 @@ proc read_pins {path} {
     error "$path has no PINS section"
   }
   set pins {}
+  set supplies {}
   foreach entry [lrange [split [string map {"\n    - " "\x01"} [string range $text $start $stop]] "\x01"] 1 end] {
     set entry [string map {"\n" " "} $entry]
-    if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+    if {[regexp {\+ USE (POWER|GROUND)} $entry]} {
+      dict set supplies [lindex $entry 0] [regexp -all -inline {\S+} $entry]
+      continue
+    }
     if {![regexp {^(\S+) .*\+ LAYER (\S+) (\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} \
             $entry -> name layer shape x y orient]} {
       error "$path: pin entry not understood: [string range $entry 0 80]"
     }
     dict set pins $name [list $layer $shape $x $y $orient]
   }
-  return [list $units [list $x1 $y1 $x2 $y2] $pins]
+  return [list $units [list $x1 $y1 $x2 $y2] $pins $supplies]
 }
 
 # Side of the die edge nearest to a pin's position
@@ -51,14 +64,56 @@ proc verdict {ok name detail} {
 }
 
 if {[catch {
-  lassign [read_pins $base_def] base_units base_die base_pins
-  lassign [read_pins $narrow_def] units narrow_die narrow_pins
+  lassign [read_pins $base_def] base_units base_die base_pins base_supplies
+  lassign [read_pins $level_def] units level_die level_pins level_supplies
 } message]} {
   puts "FAIL read           $message"
   exit 1
 }
 
 verdict [expr {$base_units == $units}] units "$units database units per micron in both"
+
+#------------------------------------------------------------------------------
+# Same die and pins as the base
+#------------------------------------------------------------------------------
+
+# Pins of a level against the base's, as a verdict and its detail
+proc difference_detail {base level what} {
+  set missing {}
+  set changed {}
+  dict for {name pin} $base {
+    if {![dict exists $level $name]} {
+      lappend missing $name
+    } elseif {[dict get $level $name] ne $pin} {
+      lappend changed $name
+    }
+  }
+  set extra {}
+  foreach name [dict keys $level] {
+    if {![dict exists $base $name]} {
+      lappend extra $name
+    }
+  }
+  set detail "[dict size $base] pins, [llength $missing] missing, [llength $extra] extra, [llength $changed] changed in $what"
+  set named [lrange [concat $missing $extra $changed] 0 2]
+  if {[llength $named] > 0} {
+    append detail ", such as $named"
+  }
+  return [list [expr {[dict size $base] > 0 && [llength $named] == 0}] $detail]
+}
+
+if {$mode eq "same"} {
+  verdict [expr {$base_die eq $level_die}] die \
+    "($level_die) against the base's ($base_die) in database units"
+
+  lassign [difference_detail $base_pins $level_pins "layer, shape, position or orientation"] ok detail
+  verdict $ok signal_pins $detail
+  lassign [difference_detail $base_supplies $level_supplies "their shapes"] ok detail
+  verdict $ok supply_pins $detail
+
+  puts "pin_match: $failures failed"
+  exit [expr {$failures > 0}]
+}
 
 #------------------------------------------------------------------------------
 # Base pins by edge
@@ -79,7 +134,7 @@ foreach edge {west north south} {
   foreach name [dict get $edges $edge] {
     set pin [dict get $base_pins $name]
     incr count
-    if {![dict exists $narrow_pins $name] || [dict get $narrow_pins $name] ne $pin} {
+    if {![dict exists $level_pins $name] || [dict get $level_pins $name] ne $pin} {
       lappend moved $name
     }
   }
@@ -96,8 +151,8 @@ set tally {}
 foreach edge {west north south east} {
   lappend tally "$edge [llength [dict get $edges $edge]]"
   foreach name [dict get $edges $edge] {
-    if {![dict exists $narrow_pins $name] ||
-        [side $narrow_die {*}[lrange [dict get $narrow_pins $name] 2 3]] ne $edge} {
+    if {![dict exists $level_pins $name] ||
+        [side $level_die {*}[lrange [dict get $level_pins $name] 2 3]] ne $edge} {
       lappend off_edge $name
     }
   }
@@ -108,7 +163,7 @@ verdict [expr {[dict size $base_pins] > 0 && [llength $off_edge] == 0}] same_edg
 # East order is judged by sign-off's frozen pin_order against the base's
 # stitched DEF, so it is only reported here.
 puts [format "INFO %-14s %d pins on the east edge at x = %.2f um, order left to sign-off's frozen pin_order check" \
-  east_order [llength [dict get $edges east]] [expr {double([lindex $narrow_die 2]) / $units}]]
+  east_order [llength [dict get $edges east]] [expr {double([lindex $level_die 2]) / $units}]]
 
 puts "pin_match: $failures failed"
 exit [expr {$failures > 0}]

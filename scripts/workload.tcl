@@ -11,6 +11,12 @@ set command     [lrange $argv 2 end]
 
 set time_limit_s 1800
 
+# A level with a period of its own gives its design file in DESIGN
+set design_file design.json
+if {[info exists ::env(DESIGN)]} {
+  set design_file $::env(DESIGN)
+}
+
 set failures 0
 proc verdict {ok name detail} {
   global failures
@@ -25,7 +31,7 @@ proc verdict {ok name detail} {
 #------------------------------------------------------------------------------
 
 if {[catch {
-  set channel [open design.json]
+  set channel [open $design_file]
   set design [json::json2dict [read $channel]]
   close $channel
   set run [lsearch -inline -glob [dict get $design bench plusargs] *test=workload*]
@@ -60,6 +66,7 @@ if {[catch {exec timeout $time_limit_s {*}$command {*}$run +period_ns=$period >&
 verdict [expr {$code eq "0"}] run [expr {$code eq "124" ? "stopped at the limit of $time_limit_s s" : "exit code $code, log $log"}]
 
 set figures {}
+set periods {}
 set passes 0
 set fails 0
 if {[catch {open $log} channel]} {
@@ -69,6 +76,8 @@ if {[catch {open $log} channel]} {
 while {[gets $channel line] >= 0} {
   if {[regexp {^FIGURE (\w+) (-?[\d.]+)$} $line -> figure value]} {
     dict set figures $figure $value
+  } elseif {[regexp {\] test \S+, seed -?\d+, core_clk (-?[\d.]+) ns,} $line -> value]} {
+    lappend periods $value
   } elseif {[string match "FIGURE *" $line]} {
     verdict 0 log "unexpected line: $line"
   } elseif {$line eq "BENCH PASS"} {
@@ -79,6 +88,11 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 verdict [expr {$passes == 1 && $fails == 0}] bench "BENCH PASS $passes, BENCH FAIL lines $fails"
+
+# The testbench prints the core period that it runs at, to three decimals
+set asked [format %.3f $period]
+set printed [expr {[llength $periods] ? "[join $periods {, }] ns" : "not printed"}]
+verdict [expr {$periods eq [list $asked]}] period "core_clk $printed in the log, $asked ns in $design_file"
 
 dict for {figure bound} $bounds {
   lassign $bound side limit
