@@ -5,42 +5,55 @@ Focus Estimator Own Checks
 1. Checks
 =========
 
-The sign-off command judges both outlines, but it does not trace the scan
+The sign-off command judges every level, but it does not trace the scan
 chains, look for unknown outputs, hold the clock tree to its insertion and
-skew targets, compare the positions of the narrowed pins with the base, time
-the workload on the final netlists, show that the final GDS holds no
-TopMetal2 or hold the spare cells to their insertion. Seven short checks of
-the project's own cover these. Each prints one PASS or FAIL line per item with
-its figure and exits non-zero on a FAIL. A missing file, a crash, a line that
-the check cannot read and a run that reaches its time limit are each a FAIL.
-``make signoff`` runs every check after the layout, ``make checks`` runs them
-alone, and the results are written to ``build/checks/``. The following table
-lists the checks.
+skew targets, compare the pins of the narrowed outline and of the speed grade
+with the base, time the workload on the final netlists, show that the final
+GDS holds no TopMetal2, hold the spare cells to their insertion or show that
+the released layouts are unchanged. Eight short checks of the project's own
+cover these. They run on the base ``focus_est``, the narrowed outline
+``focus_est_narrow`` and the 150 MHz speed grade ``focus_est_fast``, which is
+laid out in the base's die with the base's SRAM column and pins and runs
+``core_clk`` at 6.666 ns in function mode in place of 7.299 ns. Each check
+prints one PASS or FAIL line per item with its figure and exits non-zero on a
+FAIL. A missing file, a crash, a line that the check cannot read and a run
+that reaches its time limit are each a FAIL. ``make signoff`` runs every check
+after the layout. ``make checks`` runs all but the release digests alone, and
+``make check-release-digests`` runs those. The results are written to
+``build/checks/``. The following table lists the checks.
 
-==============  ====================  ===================================================  ==============================
-Check           Make target           Measures                                             Limit
-==============  ====================  ===================================================  ==============================
-Scan shift      ``check-scan``        A pattern through each of the 8 chains of each       Out after exactly the chain's
-                                      final netlist                                        length, no bit wrong
-Reset           ``check-reset``       ``tag_valid``, ``tag_last`` and ``z_valid`` from     Never X or Z
-                                      reset on, on the RTL and both final netlists
-Clocks          ``check-clocks``      Insertion delay and skew of ``core_clk`` and skew    Insertion 3.0 ns, skew 0.6 ns
-                                      of ``motion_clk``, each layout at each corner
-Pins            ``check-pins``        Narrowed west, north and south pins against the      Identical, every base pin on
-                                      base, and the edge of every base pin                 its edge
-Workload        ``check-workload``    Throughput and patch latency of both final           4.0 pixels a cycle, 96 cycles
-                                      netlists
-TopMetal2       ``check-tm2``         Shapes on the TopMetal2 layer of each final GDS,     None
-                                      flattened
-Spares          ``check-spares``      Spare cells of each final DEF against their          None missing or connected,
-                                      insertion, and the distance of every standard cell   300 um
-                                      to a cluster
-==============  ====================  ===================================================  ==============================
+================  =========================  ===================================================  ==============================
+Check             Make target                Measures                                             Limit
+================  =========================  ===================================================  ==============================
+Scan shift        ``check-scan``             A pattern through each of the 8 chains of each       Out after exactly the chain's
+                                             final netlist                                        length, no bit wrong
+Reset             ``check-reset``            ``tag_valid``, ``tag_last`` and ``z_valid`` from     Never X or Z
+                                             reset on, on the RTL and every final netlist
+Clocks            ``check-clocks``           Insertion delay and skew of ``core_clk`` and skew    Insertion 3.0 ns, skew 0.6 ns,
+                                             of ``motion_clk``, each layout at each corner,       grade's east-port registers
+                                             and the insertion delay of the east-port registers   2.4 ns at the slow corner
+Pins              ``check-pins-narrow``      Narrowed west, north and south pins against the      Identical, every base pin on
+                                             base, and the edge of every base pin                 its edge
+Pins              ``check-pins-fast``        Die, signal pins and supply pins of the speed        Identical
+                                             grade against the base
+Workload          ``check-workload``         Throughput and patch latency of each final           4.0 pixels a cycle, 96 cycles,
+                                             netlist, and the core period of its run              the level's period
+TopMetal2         ``check-tm2``              Shapes on the TopMetal2 layer of each final GDS,     None
+                                             flattened
+Spares            ``check-spares``           Spare cells of each final DEF against their          None missing or connected,
+                                             insertion, and the distance of every standard cell   300 um
+                                             to a cluster
+Release digests   ``check-release-digests``  Placement and wiring of the base and narrowed        Equal to the committed
+                                             final DEFs, layers of the three released GDS files   references
+================  =========================  ===================================================  ==============================
 
-Each check also has a target for each level, such as
+``make check-pins`` runs both pin comparisons. Each of the other checks, the
+release digests aside, also has a target for each level, such as
 ``check-scan-focus_est_narrow``, ``check-reset-rtl``,
-``check-clocks-focus_est-slow``, ``check-tm2-focus_est`` or
-``check-spares-focus_est_narrow``.
+``check-clocks-focus_est_fast-slow``, ``check-tm2-focus_est`` or
+``check-spares-focus_est_fast``. The floorplan and scan check of the placed
+layouts (``make check-floorplan``) is described in the floorplan document,
+section 11, and its case of the speed grade in section 2.9.
 
 2. Method
 =========
@@ -77,21 +90,54 @@ Each layout is timed at each corner in an OpenROAD session of its own, from
 ``build/LEVEL/final.def`` with the kit's Liberty of that corner. Parasitics are
 extracted from the layout with the flow platform's IHP rules, scaled by 1.12
 at the slow corner and 0.88 at the fast one. The session reads
-``sdc/func.sdc`` with its 5% derates and propagates the clocks. The insertion
-delay is the latest rising arrival, counted from the clock port, at the clock
-pins of the flip-flops and of the SRAMs (18 on ``core_clk``). The skew is the
-spread of those same arrivals. The SDC sets no ``set_max_transition
--clock_path``, so no clock slew check is needed beside sign-off's own.
+``sdc/func.sdc`` with its 5% derates and the level's core period (6.666 ns for
+the speed grade) and propagates the clocks. The insertion delay is the latest
+rising arrival, counted from the clock port, at the clock pins of the
+flip-flops and of the SRAMs. The skew is the spread of those same arrivals. At
+every level ``core_clk`` must reach 18 SRAM clock pins, its insertion delay
+must be at most 3.0 ns, and the skew of each clock at most 0.6 ns. The SDC
+sets no ``set_max_transition -clock_path``, so no clock slew check is needed
+beside sign-off's own.
+
+The session also prints INFO lines on two groups of clock pins.
+
+* For each SRAM clock pin (``A_CLK`` or ``B_CLK``) the capture registers of
+  its read data are found by tracing the fan-out of the port's data outputs
+  to the first flip-flops. The trace passes through logic as well as buffers,
+  because most read ports pass a hold or bypass multiplexer before their
+  register. The line gives the arrival at the SRAM clock pin, the range of
+  arrivals at its capture registers and the offset between them (SRAM clock
+  pin less capture register). A last line gives the range of offsets over all
+  read ports. ``sram_leaf_offset`` fails only when no read port with capture
+  registers is found.
+* The east-port registers are those that launch ``tag_data``, ``tag_valid``
+  and ``tag_last`` and those that capture ``tag_ready``. The lines give the
+  number of each kind and the range of their insertion delays, and a kind
+  with no registers found is a FAIL.
+
+``tag_port_insertion`` is the latest insertion delay of the east-port
+registers, with the constraints' 5% late derate. The session then removes the
+derates and times the same pins again, and the ratio of the two latest
+arrivals must be 1.05 to within 0.001. This proves that the derate is applied
+in the figure. For the speed grade at the slow corner the figure must be at
+most 2.4 ns (``PORT_INSERTION_LIMIT_focus_est_fast`` in
+``scripts/checks.mk``). An insertion near the 3.0 ns limit would leave the
+grade's tag outputs no time within their port budget for the clock-to-output
+delay of their registers. At the other levels and corners the same figures
+are printed in an INFO line and not judged.
 
 2.4 Pins
 --------
 
-The check reads the signal pins of both final DEFs. Supply pins are left out,
-because their straps follow the width of each outline. Every pin that lies on
-the west, north or south edge of the base must have the same layer, shape,
-position and orientation in the narrowed outline. Every base pin must also
-exist in the narrowed outline on the same edge, which puts the east pins on
-the new east edge.
+``make check-pins`` compares two levels with the base's final DEF, both by
+``scripts/pin_match.tcl``. Both DEFs must use the same database units.
+
+``check-pins-narrow`` reads the signal pins of the narrowed outline. Supply
+pins are left out, because their straps follow the width of each outline.
+Every pin that lies on the west, north or south edge of the base must have
+the same layer, shape, position and orientation in the narrowed outline.
+Every base pin must also exist in the narrowed outline on the same edge,
+which puts the east pins on the new east edge.
 
 The order of the east pins is judged by the ``pin_order`` entry of the
 sign-off command's ``[frozen]`` table, against the base's DEF after scan
@@ -102,16 +148,38 @@ the placed DEFs, together with checks of the placed design that do not carry
 over to the final one, so this check repeats the comparison of the kept pins
 on the final DEFs.
 
+``check-pins-fast`` runs the script in its ``same`` mode, because the speed
+grade keeps the base's die and every pin. The following table lists its
+items.
+
+============  ==========================================================================
+Item          Fails when
+============  ==========================================================================
+die           The die area differs from the base's
+signal_pins   A signal pin is missing or added, or differs from the base's in layer,
+              shape, position or orientation
+supply_pins   A supply pin is missing or added, or any of its shapes differs from the
+              base's
+============  ==========================================================================
+
 2.5 Workload
 ------------
 
 The final netlist runs the testbench's workload run (``+test=workload
-+seed=1`` of ``design.json``) with no delays, the cells and SRAMs taken from
-the kit's models, ``scan_en`` tied low and ``test_mode`` held low (the
-testbench raises it only in its configuration run).
-It must end with ``BENCH PASS``, and its figures ``pixels_per_cycle`` and
++seed=1``) with no delays, the cells and SRAMs taken from the kit's models,
+``scan_en`` tied low and ``test_mode`` held low (the testbench raises it only
+in its configuration run). The run and the core period are read from the
+level's design file. The released levels use ``design.json``, and the speed
+grade uses ``build/fast/design.json``, which runs ``core_clk`` at 6.666 ns.
+The period is passed to the testbench as ``+period_ns``, as sign-off does.
+The run must end with ``BENCH PASS``, and its figures ``pixels_per_cycle`` and
 ``patch_latency_cycles`` must meet the bounds of the ``[[goal]]`` tables in
 ``signoff/LEVEL.limits.toml``.
+
+The ``period`` item checks that the run was made at the level's period. The
+testbench prints its core period to three decimals in its first note line
+(``core_clk 6.666 ns`` for the grade). The log must hold exactly one such
+line, and its period must equal the design file's.
 
 2.6 TopMetal2
 -------------
@@ -180,6 +248,58 @@ the spares as a share of the measured cells. The clusters are sited on the
 global placement for a reach of 250 um, and the limit of 300 um allows for the
 40 um bins of the siting and for legalization.
 
+2.8 Release Digests
+-------------------
+
+The released layouts must stay exactly as released in release 1.2 (run 17),
+although the speed grade changed scripts that they share.
+``make check-release-digests`` holds their final DEFs and GDS files to
+committed references, in ``release/`` and, for the narrowed outline, in
+``eco/``, where they are also the references from which the metal-only change
+starts. It is one of the sign-off checks. The following table lists its
+items.
+
+===============================  ========================================  ===============================================
+Item                             Input                                     Reference
+===============================  ========================================  ===============================================
+``focus_est.placement``          ``build/focus_est/final.def``             ``release/focus_est_placement.sha256``
+``focus_est.wiring``             ``build/focus_est/final.def``             ``release/focus_est_wiring.sha256``
+``focus_est_narrow.placement``   ``build/focus_est_narrow/final.def``      ``eco/narrow_placement.sha256``
+``focus_est_narrow.wiring``      ``build/focus_est_narrow/final.def``      ``eco/narrow_wiring.sha256``
+``focus_est.layers``             ``build/focus_est/final.gds``             ``release/focus_est_gds_layers.txt``
+``focus_est_narrow.layers``      ``build/focus_est_narrow/final.gds``      ``eco/narrow_gds_layers.txt``
+``focus_est_narrow_eco.layers``  ``build/focus_est_narrow_eco/final.gds``  ``release/focus_est_narrow_eco_gds_layers.txt``
+===============================  ========================================  ===============================================
+
+The placement digest is the SHA-256 of one sorted line for each component of
+the DEF, with its name, master, position and orientation. The wiring digest is
+taken in the same way over one line for each wire, via and patch of every net
+in the SPECIALNETS and NETS sections, in absolute coordinates. Neither digest
+depends on the order in which the DEF writes its statements, and a component
+that is unplaced or a statement that cannot be read is a FAIL. The layer table
+gives, for each layer of the GDS flattened from the top cell, the number of
+shapes and texts, the area and a digest of the merged polygons and texts, and
+names the top cell and the database unit. Every row must equal the committed
+table's. The table's comment lines, among them the SHA-256 of the GDS file, are
+not compared, because the file holds the time of its writing.
+
+The items run side by side, and a miss does not stop the others.
+``build/checks/release_digests/summary.txt`` gets one PASS or FAIL line for
+each item and a count, and the check fails at the end if any item missed.
+
+2.9 Floorplan of the Speed Grade
+--------------------------------
+
+The floorplan and scan check holds each placed layout to sections 2 to 8 of
+the floorplan document. For the speed grade two of its items differ from the
+base's. ``outline`` requires the grade's die and core to equal the base's.
+``utilization`` is the cell area of the grade's scan netlist before repair
+(``build/focus_est_fast/scan.v``) over the free area of its core, the core
+less the SRAMs, and must be at most 56%, the limit of the narrowed outline.
+The base's scan netlist over the same free area is printed beside it. As for
+the narrowed outline, the grade's west, north and south pins must equal the
+base's, and its east pins must keep the base's order.
+
 3. Results
 ==========
 
@@ -228,56 +348,76 @@ Detailed placement adds them after the clusters are sited on the global
 placement, so the siting did not see them. The siting now counts every
 signal pin as a demand point.
 
+The results of the speed grade ``focus_est_fast`` are given in the run record
+of its release (run 20).
+
 4. Failure Demonstrations
 =========================
 
 Each check was run once on a bad input and failed. The following table gives
-the input and the lines that it printed. The reset, TopMetal2 and first two
-spare cases are kept as ``make demo-reset-cut``, ``make demo-tm2-added`` and
-``make demo-spares-fault``, which end in an error. The spare cases were run on
-the base of run 11, whose clusters held 448 cells.
+the input and the lines that it printed. The reset, TopMetal2, release digest
+and first two spare cases are kept as ``make demo-reset-cut``,
+``make demo-tm2-added``, ``make demo-moved-buffer`` and
+``make demo-spares-fault``, which end in an error. The other cases, among them
+those of the speed grade's new verdicts and of the net table, were run once by
+hand and are not kept as make targets. The spare cases were run on the base of
+run 11, whose clusters held 448 cells.
 
-==========  ==========================================================  =====================================================
-Check       Bad input                                                   Result
-==========  ==========================================================  =====================================================
-Scan shift  Base netlist with the scan input of flop 400 of chain 3     ``FAIL chain_3``, marker out nowhere, 30 of 65 bits
-            tied low                                                    wrong
-Reset       Base netlist with ``core_rst_n`` driving nothing            ``FAIL`` on all three outputs, unknown in every
-            (``make demo-reset-cut``)                                   sample, and no read response
-Clocks      Base DEF with a delay cell (``sg13g2_dlygate4sd3_1``) in    ``FAIL`` insertion 3.014 ns and skew 0.969 ns at the
-            place of the buffer at the clock pin of                     slow corner
-            ``u_plane_2.u_acc.u_sums``
-Pins        Narrowed DEF with ``scan_in[0]`` moved east by one Metal2   ``FAIL north_pins``, 1 of 22 moved
-            track (0.48 um)
-Pins        Narrowed DEF without the ``tag_ready`` pin                  ``FAIL same_edges``, 1 of 151 missing or on another
-                                                                        edge
-Pins        Narrowed DEF missing                                        ``FAIL read``
-Workload    Netlist of an earlier RTL, before unwritten tiles started   ``FAIL bench`` with 26 failure lines, ``FAIL``
-            from ``Z_BASE``                                             ``pixels_per_cycle`` 0.000
-TopMetal2   Base GDS with one 10 um box on 134/0 at the die centre      ``FAIL topmetal2``, 1 shape on 134/0
-            (``make demo-tm2-added``)
-TopMetal2   Base GDS with a box on 134/0 in ``sg13g2_inv_1`` and a      ``FAIL topmetal2``, 5607 shapes on 134/0 and 1 on
-            text on 134/25 in the top cell                              134/25
-TopMetal2   Base GDS cut off after its first 1,000,000 bytes            ``FAIL read``, unexpected end of file
-Spares      Base DEF without ``spare_c05_nand2`` and its net pins       ``FAIL inventory``, 1 of 448 missing, and
-            (``make demo-spares-fault``)                                ``FAIL clusters``, ``spare_c05`` lacks nand2
-Spares      Base DEF with the Y output of ``spare_c09_nor2`` on net     ``FAIL outputs``, 383 of 384 open
-            ``_00001_``, a flop output with two loads
-            (``make demo-spares-fault``)
-Spares      Base DEF with the SCE input of ``spare_c01_sdfrbp`` on      ``FAIL inputs``, 607 of 608 tied
-            ``_00001_``
-Spares      Base DEF with the A input of ``spare_c04_xor2`` on the net  ``FAIL inputs`` and ``FAIL tie_nets``, tie net
-            of ``spare_c02_tie3``                                       reaches ``spare_c04_xor2/A``
-Spares      Base DEF with the clock pin of ``spare_c03_sdfrbp`` open    ``FAIL flop_clock``, 31 of 32 reach ``core_clk``
-Spares      Base DEF with the clock pin of ``spare_c03_sdfrbp`` on      ``FAIL flop_clock``, net driven by a
-            ``_00001_``                                                 ``sg13g2_sdfrbpq_1``
-Spares      Base DEF cut off after its first 1,000,000 bytes            ``FAIL read``
-Spares      Base DEF after global placement, before the spares          ``FAIL read``, no spare cells
-Spares      Spare DEF of the base before legalization                   ``FAIL sites``, 0 of 448 on a row site
-Splice      Routed design of revision 1.2 from the first release try    Error: the routed design adds 4 cells that the
-            of run 17, with two antenna diodes in place of fillers      change may not, ``ANTENNA_2 ANTENNA_3
-                                                                        FILLER_ANT_1 FILLER_ANT_2``
-==========  ==========================================================  =====================================================
+===============  ==========================================================  =====================================================
+Check            Bad input                                                   Result
+===============  ==========================================================  =====================================================
+Scan shift       Base netlist with the scan input of flop 400 of chain 3     ``FAIL chain_3``, marker out nowhere, 30 of 65 bits
+                 tied low                                                    wrong
+Reset            Base netlist with ``core_rst_n`` driving nothing            ``FAIL`` on all three outputs, unknown in every
+                 (``make demo-reset-cut``)                                   sample, and no read response
+Clocks           Base DEF with a delay cell (``sg13g2_dlygate4sd3_1``) in    ``FAIL`` insertion 3.014 ns and skew 0.969 ns at the
+                 place of the buffer at the clock pin of                     slow corner
+                 ``u_plane_2.u_acc.u_sums``
+Clocks           Grade DEF at the slow corner with                           ``FAIL tag_port_insertion``
+                 ``PORT_INSERTION_LIMIT=1.0``
+Clocks           Grade DEF at the slow corner with constraints that lack     ``FAIL tag_port_insertion``, on the derate
+                 the late derate
+Pins             Narrowed DEF with ``scan_in[0]`` moved east by one Metal2   ``FAIL north_pins``, 1 of 22 moved
+                 track (0.48 um)
+Pins             Narrowed DEF without the ``tag_ready`` pin                  ``FAIL same_edges``, 1 of 151 missing or on another
+                                                                             edge
+Pins             Narrowed DEF missing                                        ``FAIL read``
+Pins             Grade DEF with ``tag_ready`` moved by 420 DEF units         ``FAIL signal_pins``
+                 (0.42 um)
+Pins             Grade DEF with one VSS shape shortened                      ``FAIL supply_pins``
+Workload         Netlist of an earlier RTL, before unwritten tiles started   ``FAIL bench`` with 26 failure lines, ``FAIL``
+                 from ``Z_BASE``                                             ``pixels_per_cycle`` 0.000
+Workload         Grade netlist with its workload run made at 7.299 ns        ``FAIL period``, 7.299 ns in the log and 6.666 ns in
+                                                                             the design file
+TopMetal2        Base GDS with one 10 um box on 134/0 at the die centre      ``FAIL topmetal2``, 1 shape on 134/0
+                 (``make demo-tm2-added``)
+TopMetal2        Base GDS with a box on 134/0 in ``sg13g2_inv_1`` and a      ``FAIL topmetal2``, 5607 shapes on 134/0 and 1 on
+                 text on 134/25 in the top cell                              134/25
+TopMetal2        Base GDS cut off after its first 1,000,000 bytes            ``FAIL read``, unexpected end of file
+Spares           Base DEF without ``spare_c05_nand2`` and its net pins       ``FAIL inventory``, 1 of 448 missing, and
+                 (``make demo-spares-fault``)                                ``FAIL clusters``, ``spare_c05`` lacks nand2
+Spares           Base DEF with the Y output of ``spare_c09_nor2`` on net     ``FAIL outputs``, 383 of 384 open
+                 ``_00001_``, a flop output with two loads
+                 (``make demo-spares-fault``)
+Spares           Base DEF with the SCE input of ``spare_c01_sdfrbp`` on      ``FAIL inputs``, 607 of 608 tied
+                 ``_00001_``
+Spares           Base DEF with the A input of ``spare_c04_xor2`` on the net  ``FAIL inputs`` and ``FAIL tie_nets``, tie net
+                 of ``spare_c02_tie3``                                       reaches ``spare_c04_xor2/A``
+Spares           Base DEF with the clock pin of ``spare_c03_sdfrbp`` open    ``FAIL flop_clock``, 31 of 32 reach ``core_clk``
+Spares           Base DEF with the clock pin of ``spare_c03_sdfrbp`` on      ``FAIL flop_clock``, net driven by a
+                 ``_00001_``                                                 ``sg13g2_sdfrbpq_1``
+Spares           Base DEF cut off after its first 1,000,000 bytes            ``FAIL read``
+Spares           Base DEF after global placement, before the spares          ``FAIL read``, no spare cells
+Spares           Spare DEF of the base before legalization                   ``FAIL sites``, 0 of 448 on a row site
+Release digests  Base DEF with the ``core_clk`` root buffer                  ``FAIL focus_est.placement``, while
+                 ``clkbuf_0_core_clk`` moved by one site (480 DEF units,     ``focus_est.wiring`` passes because no wire moved
+                 0.48 um) in x (``make demo-moved-buffer``)
+Splice           Routed design of revision 1.2 from the first release try    Error: the routed design adds 4 cells that the
+                 of run 17, with two antenna diodes in place of fillers      change may not, ``ANTENNA_2 ANTENNA_3
+                                                                             FILLER_ANT_1 FILLER_ANT_2``
+Net table        Net list of the change with a net name that the layout      ``FAIL`` line for the net, not found, and the run
+                 lacks                                                       ends in an error
+===============  ==========================================================  =====================================================
 
 On the base of run 11 every bad copy also failed ``spares/distance``, as that
 base did.
@@ -290,6 +430,15 @@ wires to its pins left open. The revision 1.2 checks (``make eco-checks``:
 scan shift, reset, clocks at each corner, workload, pins and the mask
 comparison) passed in run 17, with chains 0 and 1 at 762 flops and the same
 clock, workload and pin figures as the narrowed outline to within 0.01 ns.
+
+The net table of run 17 comes from ``make eco-net-table``
+(``scripts/net_table.tcl``). It gives the worst setup slack over the pins and
+the largest total capacitance of each net listed in
+``eco/net_table_nets.txt``, on the release 1.1 narrowed layout and on the
+changed layout. Each side is timed at the slow corner with the parasitics and
+the effective constraints that its sign-off wrote, so sign-off must run first,
+and a final DEF newer than those parasitics is refused. A net that is not
+found, or a figure that cannot be read, ends the run in an error.
 
 A copy of the narrowed DEF with ``tag_data[0]`` and ``tag_data[1]`` swapped
 passes the pin check, which reports the east pins in its ``INFO`` line and

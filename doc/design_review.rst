@@ -13,7 +13,8 @@ more after the decoupling and spare cells were added to the floorplan
 document (sections 9 and 10), and again after that budget and the clocking
 of the spare flip-flops were revised. The metal-only change of the narrowed
 revision was reviewed in the same way (rows E1 to E3 and R1 onwards), and
-so was its retimed read path (rows E4 to E7). Each fault was shown by a worked case. The following table keeps
+so was its retimed read path (rows E4 to E7), and the 150 MHz speed grade of
+the base outline (rows S1 to S5). Each fault was shown by a worked case. The following table keeps
 every fault, its severity, the fix now in the specification, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
@@ -27,7 +28,8 @@ the second (rows 11 to 15), of the review of the changed plan (rows 16 to
 the review of their revised budget and spare clocking (rows 34 to 42). Rows
 E1 to E3 were raised against the plan of the metal-only change, rows R1
 onwards by the review of its patched specification and floorplan section,
-and rows E4 to E7 against the plan's retimed selects.
+rows E4 to E7 against the plan's retimed selects, and rows S1 to S5 against
+the plan of the speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +534,55 @@ and rows E4 to E7 against the plan's retimed selects.
      - Section 10 now refers to section 12.2's rule and names no resized
        cell.
      - Document change only; no slew report of those nets was run.
+   * - S1
+     - A clock tree that uses the 3.0 ns insertion limit reaches the tag
+       registers at 3.0 x 1.05 = 3.15 ns, and a tag output at 6.666 ns leaves
+       6.666 - 3.3 - 0.22 = 3.15 ns, so nothing is left for the register's
+       clock-to-output and the pin's drive.
+     - medium
+     - The east-port registers are reached in 2.4 ns or less at the slow
+       corner with the late derate, and every sink, the SRAMs' earlier
+       leaves included, stays within the 0.6 ns skew limit.
+     - The grade's clock check (``make check-clocks``), which states the
+       port registers' insertion against 2.4 ns, and sign-off's port
+       budgets at every corner (run 20).
+   * - S2
+     - The testbench drives ``core_clk`` at 7.299 ns unless told, so the
+       grade's latency would be measured at the 137/50 ratio (12 crossing
+       cycles, not 14), a netlist run could not show a 6.666 ns fault, and
+       the activity for power and IR drop would be 9% low.
+     - medium
+     - Every testbench run of the grade passes ``period_ns=6.666``: sign-off
+       reads the grade's own design file, and the workload check reads the
+       same file. The released levels keep 7.299 ns.
+     - The grade's workload check, whose ``period`` item reads the period
+       that the testbench prints in the run's log, and sign-off's bench,
+       gatesim and power on the grade (run 20).
+   * - S3
+     - The base outline was sized for 49.0% of its free area; a grade
+       synthesized 9% faster that grows 2% starts at 50.0%.
+     - medium
+     - No change to the outline: the grade keeps the base's die, core and
+       SRAM column, states its utilization beside the base's, and must stay
+       at or under the narrowed revision's 56%.
+     - The floorplan check of ``focus_est_fast`` (``utilization`` item with
+       the base's figure beside it).
+   * - S4
+     - The grade's SRAM leaves and the period variable edit scripts that
+       the released levels share, so one moved buffer in a released build
+       would stop revision 1.2, whose change starts from the narrowed
+       layout's digests.
+     - medium
+     - The final placement and wiring of the base and narrowed layouts and
+       the layer tables of all three released GDS files are held to
+       committed digests.
+     - ``make check-release-digests``, a sign-off check, and
+       ``make demo-moved-buffer``, which fails on a base layout with the
+       core clock root buffer moved by one site.
+   * - S5
+     - The crossing takes 6.666 + 20 + 3 x 20 = 86.7 ns, which is 13.0
+       cycles and rounds up to 14, not 13.
+     - low
+     - The grade's latency table counts 14 crossing cycles, 56 in all.
+     - The grade's workload latency figure on the RTL (sign-off) and on the
+       final netlist (workload check).

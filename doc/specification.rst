@@ -255,3 +255,35 @@ The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 25 MHz and ``scan_en`` and ``test_mode`` are high. Every flip-flop is a scan
 flip-flop in one of eight chains, chains 0 to 6 on ``core_clk`` and chain 7 on
 ``motion_clk``.
+
+7. 150 MHz Speed Grade
+======================
+
+The speed grade ``focus_est_fast`` is the same RTL laid out in the base
+outline with ``core_clk`` at 6.666 ns (150 MHz) in function mode. The motion
+clock, the shift mode, the port budgets in ns, the drivers and loads, the
+latency bound of 96 core cycles and the outline, pins and SRAM places of the
+base are unchanged. Four pixels per plane in every cycle give 600 Mpixel/s a
+plane.
+
+The crossing's part of the latency is fixed in time: 6.666 ns of launch, up
+to 20 ns of phase and three motion edges take 86.7 ns, which rounds up to 14
+core cycles in place of 12. The following table gives the grade's planned
+allocation.
+
+======================================================  ===========
+Step                                                    Core cycles
+======================================================  ===========
+Input register, line buffer read, windows, energies     6
+Segment close, sum read-modify-write                    5
+Fit of segment 31 (metrics, vertex divide, confidence)  14
+Patch mean (accumulate, divide)                         11
+Predictor (tile read, tap products, sum, clamp, write)  6
+Crossing (launch, phase, two synchronizers, output)     14
+Total planned                                           56
+Bound                                                   96
+======================================================  ===========
+
+Every testbench run of the grade drives ``core_clk`` at 6.666 ns
+(``period_ns=6.666``), so its latency, throughput and switching activity are
+the grade's own.

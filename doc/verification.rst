@@ -22,7 +22,8 @@ Plusarg              Effect
 ``+test=NAME``       Run to perform (section 5)
 ``+seed=N``          Seed of the stimulus
 ``+phase_ns=T``      Time of the first ``motion_clk`` edge, 3.1 ns if not given
-``+period_ns=T``     Period of ``core_clk``, 7.299 ns in every sign-off run
+``+period_ns=T``     Period of ``core_clk``, 7.299 ns if not given (section 5
+                     gives the period of each sign-off level)
 ``+verbose``         Logs every read response and every z command with its error
 ===================  ============================================================
 
@@ -260,11 +261,40 @@ bench. The rule of row 1 that a segment never finds the divider busy is held by
 an RTL assertion and by the checks of the project's own bench build (section
 3), not by the sign-off runs.
 
+The 150 MHz speed grade ``focus_est_fast`` is judged by the released testbench
+unchanged, because ``tb/`` is locked as released. Every run of this testbench
+for the grade, on the RTL and on every netlist, passes ``+period_ns=6.666``.
+Sign-off reads the grade's design file ``build/fast/design.json``, which
+``scripts/grade_design.py`` makes from ``design.json`` with a core clock
+period of 6.666 ns, and adds the period of its first clock to every run. The
+runs of the released levels keep 7.299 ns. The following table lists the runs
+of the grade and where each takes its period.
+
+=========================================  ===============================  ==========================================
+Run                                        Simulated                        Period
+=========================================  ===============================  ==========================================
+Sign-off bench, coverage and mutants       RTL                              ``build/fast/design.json``
+Sign-off gate-level simulation             Synthesized and final netlists   ``build/fast/design.json``
+Sign-off power, workload run               Final netlist                    ``build/fast/design.json``
+Own workload check                         Final netlist                    ``build/fast/design.json``, and checked in
+                                                                            the run's log
+Own scan shift check                       Final netlist                    None, both clocks at 40 ns in its own
+                                                                            testbench
+Own reset check                            Final netlist                    None, fixed clocks in its own testbench
+=========================================  ===============================  ==========================================
+
+The scan shift and reset testbenches run on netlists without delays and judge
+only the shifted bits and unknown values, so they need no period. The
+released testbench prints its core period in every run's log, in its first
+note line (``core_clk 6.666 ns`` in a run of the grade), and the own workload
+check holds that line to the design file (Focus Estimator Own Checks, section
+2.5).
+
 6. Figures
 ==========
 
 The workload run prints the two figures that the limits hold. The following
-table gives their values on the RTL.
+table gives their values on the RTL at 7.299 ns.
 
 ============================  ==============  ===========================================================
 Figure                        RTL value       Definition
@@ -280,6 +310,12 @@ The latency depends on the phase of ``motion_clk`` and lay between 44.8 and
 45.1 cycles over fifteen phases of the workload. Over all runs it lay between
 35.6 cycles (patches of zero weight) and 45.2
 cycles, apart from the command held while ``motion_clk`` was stopped.
+
+The crossing into the motion domain takes a fixed time rather than a fixed
+number of core cycles. At the speed grade's 6.666 ns the launch (6.666 ns),
+up to 20 ns of phase and three motion edges take 86.7 ns, which rounds up to
+14 core cycles in place of 12. The planned latency of the grade is 56 cycles against
+the bound of 96 (Focus Estimator Design Specification, section 7).
 
 7. Simulation Files
 ===================
@@ -336,9 +372,9 @@ the config run. The checks of section 3 catch the other four in the project's
 own bench build. The following table lists the five by their number in the
 draw, with the test that sees each.
 
-=======  ======================  ==========================  ============================================
+=======  ======================  ==========================  ==============================================
 Mutant   Place                   Change                      Seen by
-=======  ======================  ==========================  ============================================
+=======  ======================  ==========================  ==============================================
 10       ``divider.sv:113``      ``busy`` of the divider     Divider free, within the first patch of every
                                  never falls once it has     run. The fit clock check fails too, once the
                                  been set                    first patch has left the fit.
@@ -356,7 +392,7 @@ Mutant   Place                   Change                      Seen by
 107      ``packet_unit.sv:159``  The taps load on every      The ports, in the test mode part of the config
                                  edge of the register clock  run. A tap reads back the data of the read or
                                  that finds a tap address    bad packet sent to its address.
-=======  ======================  ==========================  ============================================
+=======  ======================  ==========================  ==============================================
 
 Mutants 10, 11, 23 and 25 still survive sign-off, because no port shows them.
 Mutant 10 keeps the fit clock open and raises ``done`` every eight cycles, but
