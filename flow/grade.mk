@@ -46,7 +46,10 @@ $(GRADE_NETLIST): $(STAMPS)/synth-fast
 # of their margin, so the grade bounds them at the 40 ns shift period.
 GRADE_STRAP_BOUND := 40.0
 
-$(GRADE_SDC): sdc/flow.sdc sdc/common.sdc $(GRADE_NETLIST)
+$(STAMPS)/fast-sdc: FORCE
+	$(call content_stamp,sdc/flow.sdc sdc/common.sdc flow/grade.mk,)
+
+$(GRADE_SDC): $(STAMPS)/fast-sdc $(GRADE_NETLIST)
 	sed -e '/^source .*common\.sdc\]$$/r sdc/common.sdc' -e '/^source .*common\.sdc\]$$/d' \
 	  -e '/^# The core period is/,/^# sign-off give theirs/d' \
 	  -e '/^if {\[info exists ::env(CORE_PERIOD_NS)\]} {$$/,/^}$$/c set core_period $(GRADE_PERIOD)' \
@@ -56,9 +59,12 @@ $(GRADE_SDC): sdc/flow.sdc sdc/common.sdc $(GRADE_NETLIST)
 	grep -q '^set_max_delay $(GRADE_STRAP_BOUND) -ignore_clock_latency -from $$strap_inputs$$' $@
 
 # Sign-off runs the testbench at the grade's period through a design file of its own
-$(GRADE_DESIGN): design.json scripts/grade_design.py
+$(STAMPS)/fast-design: FORCE
+	$(call content_stamp,design.json scripts/grade_design.py,GRADE_PERIOD=$(GRADE_PERIOD))
+
+$(GRADE_DESIGN): $(STAMPS)/fast-design
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py $< $(GRADE_PERIOD) $@
+	python3 scripts/grade_design.py design.json $(GRADE_PERIOD) $@
 
 #------------------------------------------------------------------------------
 # Layout in the base outline
