@@ -104,10 +104,11 @@ foreach {iterm net} $held {
 puts "sram clock leaves: $count"
 
 # SRAM clock advance
-# With sram_leaf_advance above 0, each SRAM leaf buffer moves to the net of
-# its own tree, within sram_leaf_reach um, whose arrival clocks the SRAM that
-# much ahead of the leaf buffers beside it, so that the read data gains the
-# time. The read data's hold has a nanosecond and more in hand.
+# With sram_leaf_advance above 0, each SRAM read port's leaf buffer moves to
+# the net of its own tree, within sram_leaf_reach um, that clocks the SRAM
+# that much ahead of the mean of the registers that capture its read data,
+# and no more than sram_leaf_limit ahead of the latest of them, so that the
+# read data gains the time. Write-only ports keep their depth.
 proc tree_buffers {net} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -127,10 +128,35 @@ proc input_loads {net} {
   return [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
 }
 
-proc leaf_advance {leaf parent} {
-  set beside [lmap load [$parent getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $leaf ? [$load getInst] : [continue]}}]
-  set mean [expr {[tcl::mathop::+ {*}[lmap inst $beside {output_arrival $inst}]] / [llength $beside]}]
-  return [expr {$mean - [output_arrival $leaf]}]
+# Clock pin of the SRAM port that a leaf drives, and the clock pins of the
+# registers that capture that port's read data
+proc sram_port {leaf} {
+  global register_clocks
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set port [string index [[$iterm getMTerm] getName] 0]
+    set clock_pin [get_pins "[$inst getName]/${port}_CLK"]
+    set data_pins [get_pins -quiet "[$inst getName]/${port}_DOUT*"]
+    set captures {}
+    if {[llength $data_pins]} {
+      foreach pin [get_fanout -from $data_pins -endpoints_only -flat] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $register_clocks $cell]} {
+          dict set captures $cell [dict get $register_clocks $cell]
+        }
+      }
+    }
+    return [list $clock_pin [dict values $captures]]
+  }
+  error "[$leaf getName] drives no SRAM"
+}
+
+# Mean and largest lead of the capture registers' clock over the SRAM's
+proc sram_leads {clock_pin captures} {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set leads [lmap pin $captures {expr {[get_property $pin arrival_max_rise] - $arrival}}]
+  return [list [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] [tcl::mathfunc::max {*}$leads]]
 }
 
 proc hang_leaf {leaf net location} {
@@ -142,18 +168,28 @@ proc hang_leaf {leaf net location} {
 }
 
 # Candidates go by the arrival that they promise, and the first whose
-# measured advance comes within 50 ps of the aim stays. A leaf that moves up
-# the tree is tried beside its new driver, where it drives the long wire to
-# the SRAM itself, and then at the SRAM pin, since on the weaker upper nets
-# that wire slowed the whole branch.
+# measured leads meet the aim within 50 ps and the limit stays. A leaf that
+# moves up the tree is tried beside its new driver, where it drives the long
+# wire to the SRAM itself, and then at the SRAM pin, since on the weaker
+# upper nets that wire slowed the whole branch.
 if {$sram_leaf_advance > 0} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  set register_clocks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ni $sram_masters} {
+      dict set register_clocks [get_full_name $cell] $pin
+    }
+  }
   set starts [dict create]
   foreach {leaf parent root} $sram_leaves {
-    set start [leaf_advance $leaf $parent]
-    set own_delay [expr {[output_arrival $leaf] - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
-    set aim [expr {[output_arrival $leaf] + $start - $sram_leaf_advance}]
+    lassign [sram_port $leaf] clock_pin captures
+    if {![llength $captures]} continue
+    lassign [sram_leads $clock_pin $captures] mean_lead max_lead
+    dict set starts $leaf [list $mean_lead $max_lead]
+    set own_delay [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+    set aim [expr {[get_property $clock_pin arrival_max_rise] + $mean_lead - $sram_leaf_advance}]
     lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
     set candidates {}
     foreach buffer [tree_buffers $root] {
@@ -164,7 +200,7 @@ if {$sram_leaf_advance > 0} {
       if {abs($x - $leaf_x) + abs($y - $leaf_y) > [dbu $sram_leaf_reach]} continue
       lappend candidates [list [expr {abs([output_arrival $buffer] + $own_delay - $aim)}] $net $buffer]
     }
-    set best [list $parent [$leaf getLocation] $start]
+    set best [list $parent [$leaf getLocation] [expr {$max_lead <= $sram_leaf_limit ? abs($mean_lead - $sram_leaf_advance) : 1e9}]]
     set tries {}
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
       lassign $candidate -> net driver
@@ -172,18 +208,20 @@ if {$sram_leaf_advance > 0} {
     }
     foreach {net location} $tries {
       hang_leaf $leaf $net $location
-      set advance [leaf_advance $leaf $parent]
-      if {abs($advance - $sram_leaf_advance) < abs([lindex $best 2] - $sram_leaf_advance)} {
-        set best [list $net $location $advance]
+      lassign [sram_leads $clock_pin $captures] mean_lead max_lead
+      set miss [expr {$max_lead <= $sram_leaf_limit ? abs($mean_lead - $sram_leaf_advance) : 1e9}]
+      if {$miss < [lindex $best 2]} {
+        set best [list $net $location $miss]
       }
-      if {abs($advance - $sram_leaf_advance) <= 0.05} break
+      if {$miss <= 0.05} break
     }
     hang_leaf $leaf {*}[lrange $best 0 1]
-    dict set starts $leaf $start
   }
   foreach {leaf parent root} $sram_leaves {
-    puts [format "sram clock advance: %-22s %.3f ns ahead of the leaf buffers beside it, %.3f before" \
-      [$leaf getName] [leaf_advance $leaf $parent] [dict get $starts $leaf]]
+    if {![dict exists $starts $leaf]} continue
+    lassign [sram_port $leaf] clock_pin captures
+    puts [format "sram clock advance: %-22s %s ahead of its %d capture registers by %.3f ns, at most %.3f ns, from %.3f and %.3f ns" \
+      [$leaf getName] [get_full_name $clock_pin] [llength $captures] {*}[sram_leads $clock_pin $captures] {*}[dict get $starts $leaf]]
   }
 }
 

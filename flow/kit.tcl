@@ -298,6 +298,7 @@ proc report_densities {column_east} {
 # design and its constraints are read
 set sram_leaf_advance 0.0
 set sram_leaf_reach   150.0
+set sram_leaf_limit   0.3
 proc level_repair_settings {} {}
 if {[info exists ::env(LEVEL_SETTINGS)]} {
   source $::env(LEVEL_SETTINGS)
