@@ -159,6 +159,14 @@ $(VIEWS_WORK)/%_abstract_check.txt: $(VIEWS)/%.lef $(VIEWS)/%.v $(STAMPS)/views-
 	  status=$$?; grep -E '^(PASS|FAIL|check_)' $(basename $@).log; test $$status -eq 0
 	grep -E '^(PASS|FAIL|check_)' $(basename $@).log > $@
 
+# The speed grade's abstract keeps the base's outline, pins and layers
+$(VIEWS_WORK)/focus_est_fast_lef_check.txt: $(VIEWS)/focus_est.lef $(VIEWS)/focus_est_fast.lef scripts/lef_match.py
+	python3 scripts/lef_match.py $(VIEWS)/focus_est.lef $(VIEWS)/focus_est_fast.lef > $@.next; \
+	  status=$$?; cat $@.next; test $$status -eq 0
+	mv $@.next $@
+
+SIGNOFF_CHECKS += $(VIEWS_WORK)/focus_est_fast_lef_check.txt
+
 define model_check
 $(VIEWS_WORK)/%_$(1)_model_check.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/%$(call model_suffix,$(1))_$(corner).lib) \
   $(VIEWS)/%.v $(STAMPS)/views-%-model_check_$(1)
