@@ -778,3 +778,72 @@ other nets through the first route (a routing blockage released before the
 final route), so that a change finds its outputs reachable. Revision 1.2 uses three of
 the eight spare flip-flops on free-running ``core_clk`` leaves, which leaves
 none in the west strip.
+
+13. 150 MHz Speed Grade
+=======================
+
+The speed grade (level ``focus_est_fast``) lays out the RTL of release 1.1,
+synthesized at 6.666 ns, in the base floorplan. Die, core, SRAM column and
+orientations, channels, blockages, pins, power grid, decap and spare plan are
+those of the base, taken from the base floorplan's files (outline, macros and
+the pin list of each edge), and the grade's own floorplan check and pin check
+hold them to it. The grade places, stitches and repairs its own netlist. Its
+settings stand in ``flow/grade.tcl`` and ``flow/grade.mk``, which no released
+level reads.
+
+13.1 Utilization
+----------------
+
+The following table gives the grade's area beside the base's, over the same
+free area of 1,404,682 um2 (floorplan check and the placement report, run 19).
+
+==================================  ==========  ==========
+Figure                              Base        Grade
+==================================  ==========  ==========
+Synthesized cells                   41,700      41,938
+Utilization, scan netlist           48.98%      49.41%
+Utilization, placed after repair    52.09%      52.44%
+==================================  ==========  ==========
+
+Synthesis at the shorter period grew the cell area by 0.9%, so the grade
+stays near 49% and far under the 56% at which the narrowed outline routes,
+and the outline is not resized.
+
+13.2 SRAM Clocks
+----------------
+
+A line-buffer read spends the SRAM's clock-to-output of 5.15 to 5.4 ns at the
+slow corner with its derate, and had +0.71 ns at 7.299 ns, about +0.08 ns at
+6.666 ns. The capture registers stay at the SRAM pins with no logic before
+them, and each SRAM clock pin is clocked 0.2 ns ahead of the leaf buffers
+beside it (``sram_leaf_advance``). After the tree is built, each SRAM leaf
+buffer is tried on the nets of its own clock within 400 um whose arrival
+promises that advance, beside the new driver and then at the SRAM pin, and
+the first whose measured advance comes within 50 ps of the aim stays. The
+reach is wider than the base's 150 um because the SRAMs are 400 um wide. The
+SRAM input paths, which had over 3 ns of slack, pay for the advance. Hold of
+the read data loses the advance, and sign-off's hold slack at the fast corner
+covers it. The own clock check reports each SRAM clock pin's
+offset from the capture registers of its read data, and the 0.6 ns skew
+limit holds every sink, the SRAMs included.
+
+An earlier try hung each SRAM leaf one tree level higher at the SRAM pin. The
+long wire then loaded the weaker upper nets, so the SRAMs of plane 1 came
+0.37 ns after their registers, not before, and the skew reached 0.81 ns at
+the slow corner (run 19).
+
+13.3 Repair
+-----------
+
+The grade's repairs price 1% of period at 10% of area, against the default
+of 1.2%, because with the default every repair stopped with setup missed by
+0.1 ns and two thirds of the core free (run 18). The grade's flow SDC bounds
+``scan_en`` and ``test_mode`` at the 40 ns shift period in place of one core
+period. Sign-off holds both by case analysis in each mode, so the bound is
+the layout's own guard, and at one core period of the grade the path from
+``test_mode`` through the reset bypass to the clears was the worst end of
+every repair and stopped it with the data paths at +0.16 ns, short of the
+ECO's 0.3 ns margin. With the strap bound at 40 ns the same step reached
++0.29 ns (run 19). The east-port registers are reached in 2.4 ns or less at the slow
+corner with the late derate, which leaves the tag outputs time for the
+register's clock-to-output within their 3.3 ns budget.

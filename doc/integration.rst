@@ -10,7 +10,9 @@ delivered in two revisions with the same ports and function: the base outline
 (level ``focus_est``) and the narrowed outline (level ``focus_est_narrow``),
 whose east neighbor takes a full-height strip of the base's east edge.
 Revision 1.2 of the narrowed outline (level ``focus_est_narrow_eco``,
-section 9) adds a control register by a metal-only change. The
+section 9) adds a control register by a metal-only change, and the 150 MHz
+speed grade (level ``focus_est_fast``, section 10) lays out the same RTL in
+the base outline for a core clock of 6.666 ns. The
 block takes the pixel bus on its west edge, sends tags on its east edge and
 z commands on its south edge, and receives clocks, resets and scan on its
 north edge. It runs on ``core_clk`` (137 MHz) and ``motion_clk`` (50 MHz),
@@ -26,8 +28,9 @@ and 6 can be brought up to date from a later layout.
 
 ``make views`` builds the following views of each revision into
 ``build/views/``, with ``LEVEL`` standing for ``focus_est``,
-``focus_est_narrow`` or ``focus_est_narrow_eco`` (revision 1.2 of the
-narrowed outline, section 9).
+``focus_est_narrow``, ``focus_est_narrow_eco`` (revision 1.2 of the
+narrowed outline, section 9) or ``focus_est_fast`` (the 150 MHz speed grade,
+section 10).
 
 ==================  ======================================  ==================================================
 View                File                                    Content
@@ -500,3 +503,58 @@ flops each on revision 1.2; the chain ends are those of section 6.1, and
 the own scan check shifted a marker through every chain of the final
 netlist. Power at the workload is 101.19 mW (101.15 mW on revision 1.1)
 and the static drop 0.26%, as in section 5.4.
+
+10. 150 MHz Speed Grade
+=======================
+
+The speed grade (level ``focus_est_fast``, release 1.3) is the RTL of
+release 1.1 synthesized and laid out for ``core_clk`` at 6.666 ns in the
+function mode. It drops into the base's place on the chip: die, pins, pin
+layers, pin order and supply straps are those of the base outline, and the
+own pin check and the abstract check (``make check-pins``,
+``build/views/work/focus_est_fast_lef_check.txt``) found no difference. The
+motion clock, the shift mode, the port budgets of section 4.2 in ns, the
+drivers and loads are the base's. The latency bound stays at 96 core
+cycles, 640 ns at this period.
+
+Its views are those of section 2 with ``LEVEL`` set to ``focus_est_fast``,
+so that its function-mode models are ``focus_est_fast_slow.lib``,
+``focus_est_fast_typ.lib`` and ``focus_est_fast_fast.lib``. Note that
+``focus_est_fast.lib`` is the base's model at the fast corner, not the
+grade's. The grade's SDC files give ``core_clk`` its 6.666 ns period, and
+its timing models hold its own timing. The following table gives the
+figures of its models beside the base's (``make views``, run 19).
+
+=====================================  ==========  ==========  ==========  ==========
+Figure (ns)                            Base func   Base shift  Grade func  Grade shift
+=====================================  ==========  ==========  ==========  ==========
+Clock-to-output, late, slow            3.203       3.659       3.165       3.515
+Clock-to-output, early, fast           1.001       1.025       1.054       1.082
+Input setup, slow                      -0.244      -0.001      -0.466      -0.375
+=====================================  ==========  ==========  ==========  ==========
+
+The following table gives the grade's clock insertion delay, counted as in
+section 4.1 on 5,373 ``core_clk`` and 26 ``motion_clk`` pins
+(``make integration-figures``, run 19).
+
+==========  ======  =====================
+Clock       Corner  Grade (ns)
+                    earliest/latest/mean
+==========  ======  =====================
+core_clk    slow    1.628 / 1.916 / 1.777
+core_clk    typ     1.044 / 1.241 / 1.128
+core_clk    fast    0.694 / 0.837 / 0.749
+motion_clk  slow    0.464 / 0.495 / 0.489
+motion_clk  typ     0.312 / 0.338 / 0.334
+motion_clk  fast    0.214 / 0.237 / 0.234
+==========  ======  =====================
+
+The SRAM read ports are clocked up to 0.26 ns ahead of the registers that
+capture their read data, and the east-port registers are reached in 1.92 ns
+at the slow corner with the late derate, within the 2.4 ns that leaves the
+tag outputs room in their budget (own clock check, run 19). The grade's
+eight scan chains hold 760 or 761 flops on ``core_clk`` and 24 on
+``motion_clk``, with other chain ends than the base's, since its flops are
+placed and stitched anew; ``build/views/integration_figures.txt`` lists
+them.
+

@@ -14,6 +14,21 @@ focus_est,setup_slack_ns,0.429982
 focus_est,synth_cells,41700
 focus_est,timed_endpoints,24344
 focus_est,wire_length_um,2.93061e+06
+focus_est_fast,bench_patch_latency_cycles,45.64
+focus_est_fast,bench_pixels_per_cycle,4
+focus_est_fast,cell_area_um2,777632
+focus_est_fast,core_area_um2,2.3696e+06
+focus_est_fast,die_area_um2,2.43693e+06
+focus_est_fast,excepted_endpoints,1610
+focus_est_fast,exceptions,7
+focus_est_fast,hold_slack_ns,0.131471
+focus_est_fast,max_delays_ns,46.666
+focus_est_fast,period_ns,6.666
+focus_est_fast,power_mw,109.714
+focus_est_fast,setup_slack_ns,0.314595
+focus_est_fast,synth_cells,41938
+focus_est_fast,timed_endpoints,24344
+focus_est_fast,wire_length_um,2.81677e+06
 focus_est_narrow,bench_patch_latency_cycles,44.79
 focus_est_narrow,bench_pixels_per_cycle,4
 focus_est_narrow,cell_area_um2,790677
