@@ -48,6 +48,9 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 15      narrowed, metal-only change   change routing   ..        ..        ..        ..          8            ..
 16      narrowed, change rerouted     sign-off         -0.594    -1.484    +0.130    ..          0            ..
 17      narrowed, retimed selects     release          +0.201    0.000     +0.134    ..          0, deck 0    790,677
+18      grade, base settings          route, ECO       -0.106    ..        +0.130    ..          ..           ..
+19      grade, straps, SRAM lead      sign-off         +0.315    0.000     +0.131    ..          0, deck 0    777,632
+20      grade, clean rebuild 1.3      release          +0.315    0.000     +0.131    ..          0, deck 0    777,632
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -76,4 +79,9 @@ Record                                   Decision
                                          clean and misses setup
 ``17_metal_eco_third.rst``               CONTROL change on retimed selects, which closes
                                          setup; release 1.2 of the narrowed outline
+``18_fast_first_placement.rst``          Base paths at 6.666 ns; the speed grade's first
+                                         layout misses setup with the base's settings
+``19_fast_closure.rst``                  Repair price, strap bound and SRAM clock lead of
+                                         the speed grade, which close setup
+``20_release_1_3.rst``                   Clean rebuild by one command, release 1.3
 =======================================  ==================================================
