@@ -1,20 +1,9 @@
 #==============================================================================
 # net_table.tcl : worst setup slack and capacitance of listed nets
 #==============================================================================
-#
-# Reads a layout's DEF at the slow corner with the constraints and parasitics
-# given, and prints for each net of the list the worst slack_max over its pins
-# and the largest total capacitance that report_net gives, one line a net:
-#
-#   net LABEL NET SLACK_NS CAP_FF PINS WORST_PIN
-#
-# Run 17's net table (runs/17_metal_eco_third.rst, section 3) reads each level
-# with sign-off's slow-corner SPEF and the effective SDC that sign-off wrote.
-# The session ends in 1, after a FAIL line, when a net is not found or its
-# slack or capacitance cannot be read.
-#
-# Environment: DEF, SDC, SPEF, NETS (a file, one net a line, # for comments),
-# LABEL, and THREADS (1 if not given).
+
+# Words come from the environment: DEF, SDC, SPEF, NETS (one net a line), LABEL
+# and THREADS
 
 source [file join [file dirname [info script]] .. flow kit.tcl]
 set label $::env(LABEL)

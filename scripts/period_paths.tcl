@@ -1,14 +1,8 @@
 #==============================================================================
 # period_paths.tcl : endpoints of a routed layout below a slack bound, by class
 #==============================================================================
-#
-# Reads a layout's DEF and its slow extraction, times it in function mode at
-# the period that CORE_PERIOD_NS gives (sdc/func.sdc), and lists the setup
-# endpoints whose slack lies below BOUND ns, with a count for each class of
-# path. The speed grade's plan reads the base's final layout with it at the
-# grade's period.
-#
-# Environment: DEF, SPEF, BOUND, THREADS, and CORE_PERIOD_NS for the period.
+
+# Environment: DEF, SPEF, BOUND, THREADS, and CORE_PERIOD_NS for the period
 
 source [file join [file dirname [info script]] .. flow kit.tcl]
 set_thread_count $::env(THREADS)
