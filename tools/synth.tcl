@@ -49,7 +49,13 @@ link_design
 set clock_gates [get_cells -hierarchical *.u_cell]
 set_dont_touch $clock_gates
 
-read_sdc -read_dir /opt/signoff sdc/func.sdc
+read_sdc -read_dir /opt/signoff [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "sdc/func.sdc"}]
+
+# Register clock gates of the kit's cell on banks of at least CLOCK_GATE_BITS bits
+set gate_bits [expr {[info exists ::env(CLOCK_GATE_BITS)] ? $::env(CLOCK_GATE_BITS) : 0}]
+if {$gate_bits > 0} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_bits
+}
 
 #------------------------------------------------------------------------------
 # Synthesis
@@ -60,6 +66,9 @@ read_sdc -read_dir /opt/signoff sdc/func.sdc
 set_layout_estimate -figures {derate 0.05 aim 0.97}
 
 synthesize -effort high -stages $out/stages
+if {$gate_bits > 0} {
+  write_hints $out/hints
+}
 
 report_results                           > $out/results.txt
 report_estimate -path_count 4            > $out/estimate.txt
