@@ -2,10 +2,11 @@
 # release_digests.mk : final layouts of the released levels held to committed digests
 #==============================================================================
 
-# The placement and wiring of the base and narrowed final DEFs and the layer
-# digests of the three released GDS files must stay exactly as released
-# (release 1.2, run 17). The narrowed level's references are those that the
-# metal-only ECO starts from (eco/), the others are under release/.
+# The placement and wiring of the base, narrowed and speed grade final DEFs
+# and the layer digests of the four released GDS files must stay exactly as
+# released in release 1.3 (run 20, whose three earlier levels are those of
+# run 17). The narrowed level's references are those that the metal-only ECO
+# starts from (eco/), the others are under release/.
 
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 KIT_LAYER_PROPS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -22,7 +23,8 @@ RELEASE_DIGESTS ?= $(BUILD)/checks/release_digests
 # layers of its final.gds. RELEASE_INPUT_ITEM, when given, names another file
 # for an item (the demonstration below gives a copy).
 RELEASE_ITEMS ?= focus_est.placement focus_est.wiring focus_est_narrow.placement focus_est_narrow.wiring \
-                 focus_est.layers focus_est_narrow.layers focus_est_narrow_eco.layers
+                 focus_est_fast.placement focus_est_fast.wiring \
+                 focus_est.layers focus_est_narrow.layers focus_est_narrow_eco.layers focus_est_fast.layers
 
 RELEASE_REF_focus_est.placement         := release/focus_est_placement.sha256
 RELEASE_REF_focus_est.wiring            := release/focus_est_wiring.sha256
@@ -31,6 +33,9 @@ RELEASE_REF_focus_est_narrow.placement  := eco/narrow_placement.sha256
 RELEASE_REF_focus_est_narrow.wiring     := eco/narrow_wiring.sha256
 RELEASE_REF_focus_est_narrow.layers     := eco/narrow_gds_layers.txt
 RELEASE_REF_focus_est_narrow_eco.layers := release/focus_est_narrow_eco_gds_layers.txt
+RELEASE_REF_focus_est_fast.placement    := release/focus_est_fast_placement.sha256
+RELEASE_REF_focus_est_fast.wiring       := release/focus_est_fast_wiring.sha256
+RELEASE_REF_focus_est_fast.layers       := release/focus_est_fast_gds_layers.txt
 
 release_level = $(firstword $(subst ., ,$(1)))
 release_kind  = $(lastword $(subst ., ,$(1)))
@@ -80,24 +85,30 @@ check-release-digests: $(RELEASE_INPUTS) $(RELEASE_REFS) $(RELEASE_SCRIPTS)
 # Demonstration on a moved buffer
 #------------------------------------------------------------------------------
 
-# The check on a copy of the base DEF with one clock-tree buffer (the root
-# buffer of core_clk, sg13g2_buf_16) moved by one site (480 DEF units,
-# 0.48 um) in x, in place of the base DEF: make demo-moved-buffer ends in an
-# error when the base placement item fails.
-MOVED_BUFFER       := clkbuf_0_core_clk
-MOVED_BUFFER_STEP  := 480
-MOVED_BUFFER_DIR   := $(BUILD)/checks/moved_buffer
-MOVED_BUFFER_ITEMS := focus_est.placement focus_est.wiring
+# The check on a copy of each listed level's final DEF with the root buffer of
+# core_clk (sg13g2_buf_16) moved by one site (480 DEF units, 0.48 um) in x.
+# make demo-moved-buffer ends in an error when the placement digest of every
+# level reports the difference, and names the levels it missed otherwise. A
+# placement item that failed without comparing a digest (an unreadable DEF,
+# say) does not count as a catch.
+MOVED_BUFFER        := clkbuf_0_core_clk
+MOVED_BUFFER_STEP   := 480
+MOVED_BUFFER_DIR    := $(RELEASE_DIGESTS)_moved_buffer
+MOVED_BUFFER_LEVELS := focus_est focus_est_fast
+MOVED_BUFFER_ITEMS  := $(foreach level,$(MOVED_BUFFER_LEVELS),$(level).placement $(level).wiring)
+MOVED_BUFFER_COPIES := $(foreach level,$(MOVED_BUFFER_LEVELS),$(MOVED_BUFFER_DIR)/$(level)/final.def)
 
-demo-moved-buffer: RELEASE_INPUT_focus_est.placement = $(MOVED_BUFFER_DIR)/final.def
-demo-moved-buffer: RELEASE_INPUT_focus_est.wiring = $(MOVED_BUFFER_DIR)/final.def
-demo-moved-buffer: $(MOVED_BUFFER_DIR)/final.def $(foreach item,$(MOVED_BUFFER_ITEMS),$(RELEASE_REF_$(item))) $(RELEASE_SCRIPTS)
+$(foreach item,$(MOVED_BUFFER_ITEMS),$(eval demo-moved-buffer: RELEASE_INPUT_$(item) = $(MOVED_BUFFER_DIR)/$(call release_level,$(item))/final.def))
+
+demo-moved-buffer: $(MOVED_BUFFER_COPIES) $(foreach item,$(MOVED_BUFFER_ITEMS),$(RELEASE_REF_$(item))) $(RELEASE_SCRIPTS)
 	-@$(call release_check,$(MOVED_BUFFER_DIR),$(MOVED_BUFFER_ITEMS))
-	@if grep -Hs '^FAIL focus_est.placement ' $(MOVED_BUFFER_DIR)/summary.txt; then \
-	  echo "demo-moved-buffer: the copy with $(MOVED_BUFFER) moved one site in x fails the base placement digest"; exit 1; fi; \
-	  echo "demo-moved-buffer: the copy with $(MOVED_BUFFER) moved one site in x passed the base placement digest"
+	@missed=; for level in $(MOVED_BUFFER_LEVELS); do \
+	  grep -Hs "^FAIL $$level\.placement .* differs from " $(MOVED_BUFFER_DIR)/summary.txt || missed="$$missed $$level"; done; \
+	  if [ -z "$$missed" ]; then \
+	    echo "demo-moved-buffer: with $(MOVED_BUFFER) moved $(MOVED_BUFFER_STEP) DEF units in x the placement digest fails on $(MOVED_BUFFER_LEVELS)"; exit 1; fi; \
+	  echo "demo-moved-buffer: with $(MOVED_BUFFER) moved $(MOVED_BUFFER_STEP) DEF units in x the placement digest passes on$$missed"
 
-$(MOVED_BUFFER_DIR)/final.def: $(BUILD)/focus_est/final.def scripts/placement_move.py
+$(MOVED_BUFFER_COPIES): $(MOVED_BUFFER_DIR)/%/final.def: $(BUILD)/%/final.def scripts/placement_move.py
 	@mkdir -p $(@D)
 	@grep -qE '^ *- $(MOVED_BUFFER) sg13g2_buf_[0-9]+ ' $< || { echo "$(MOVED_BUFFER) is no sg13g2_buf_* instance of $<"; exit 1; }
 	python3 scripts/placement_move.py $< $@ $(MOVED_BUFFER) $(MOVED_BUFFER_STEP)
