@@ -1,0 +1,277 @@
+========================
+Focus Estimator Releases
+========================
+
+The focus estimator is released by level, and every release is built from
+the RTL frozen at commit ``8c9f38d``, revision 1.2 through a patch applied to
+a copy. Each release is one commit that a run built from a clean clone and
+signed off with ``signoff run signoff/NAME.toml --release`` on every level.
+The README (section 1) gives the targets and the figures of the released
+levels, and section 4 below gives those of release 1.0.
+
+The following table lists the releases.
+
+=======  ===========  ===  ==================================================
+Release  Commit       Run  Levels signed off
+=======  ===========  ===  ==================================================
+1.3      ``e8827d8``  20   ``focus_est_fast``, with the three released levels
+1.2      ``87009c1``  17   ``focus_est_narrow_eco``, with both 1.1 levels
+1.1      ``af9b0e5``  14   ``focus_est``, ``focus_est_narrow``
+1.0      ``98f2ba4``  10   ``focus_est``, ``focus_est_narrow``
+=======  ===========  ===  ==================================================
+
+1. Release 1.3
+==============
+
+Release 1.3 adds the 150 MHz speed grade of the base outline (level
+``focus_est_fast``), which runs ``core_clk`` at 6.666 ns. It is the frozen
+RTL of release 1.1 synthesized at 6.666 ns and laid out in the base's die,
+SRAM column and pins, which the own pin and abstract checks hold to the base
+exactly. Setup closes at +0.315 ns on a window unit fed from the row
+registers, with the line-buffer reads next, and hold at +0.131 ns. No RTL
+changed.
+
+The grade's settings are its own (``flow/grade.mk``, ``flow/grade.tcl``).
+The SRAM read ports are clocked up to 0.26 ns ahead of their capture
+registers, the repairs price period higher against area, and the grade's
+flow SDC bounds the static straps at the 40 ns shift period (floorplan
+document, section 13, and runs 18 and 19).
+
+Release 1.3 is commit ``e8827d8``. Run 20 built it from a clean clone with
+``make -j 4 signoff SIGNOFF_FLAGS=--release``, which runs
+``signoff run signoff/NAME.toml --release`` on the four levels and ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS focus_est: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every own check passed, the release digests among them. The three released
+levels' final DEFs are byte for byte those of release 1.2, their final
+layouts rebuild to their committed digests (``make check-release-digests``)
+and their figures repeated in run 20. The commits after ``e8827d8`` change
+only documents, run records and the setup report excerpt
+(``runs/20_setup_worst.txt``). ``make views`` builds the speed grade's
+hand-off views beside those of the three released levels, and their
+read-back checks and the abstract check against the base passed in run 20.
+The integration notes (section 10) give what the speed grade changes for the
+top.
+
+The following pictures show the routed speed grade and its cells (logic
+grey, decap cells green and spare clusters red).
+
+.. image:: layout_fast.png
+   :width: 300
+   :alt: Routed 150 MHz speed grade in the base outline
+
+.. image:: cells_fast.png
+   :width: 300
+   :alt: Logic (grey), decap (green) and spare cells (red) of the speed grade
+
+2. Release 1.2
+==============
+
+Release 1.2 adds revision 1.2 of the narrowed outline (level
+``focus_est_narrow_eco``), which adds the ``CONTROL`` register (``HOLD_Z``)
+and ID revision 2 by a metal-only change on the release 1.1 spares. One
+``make signoff`` with ``--release`` from a clean clone gave ``SIGNOFF PASS``
+on it and on both 1.1 levels, with every own check passed (run 17). Setup
+closes at +0.201 ns, through the response register's read load, and hold at
++0.134 ns.
+
+The change is a patch (``eco/hold_z.patch``) of the frozen RTL,
+specifications, model and testbench that the make flow applies to a copy
+under ``build/eco``. In the patched RTL the selects of ``CONTROL`` and ``ID``
+are retimed into two select registers, loaded with the packet's address
+compare, so that nothing joins the read decode of ``u_packet``. The read
+terms act only where the response register loads (floorplan document,
+section 12, and design review, rows E4 to E7). The ECO starts only from a
+database whose placement and wiring match the committed digests of the
+released layout, places 30 gates and 3 flip-flops on named spares, routes
+the changed nets with every released wire held, and adds no cell. The
+changed netlist is proved equal to the patched RTL, and each of the three
+new bench cases fails on a variant without its qualifier
+(``make eco-variants``).
+
+The following table gives the changed masks, against the committed layer
+digests of the released narrowed GDS
+(``make build/checks/focus_est_narrow_eco/masks.txt``, run 17).
+
+====================  =========  =================  =================
+Mask                  GDS layer  Area before (um2)  Area after (um2)
+====================  =========  =================  =================
+Metal2.drawing        10/0       516,296.788        517,400.573
+Via1.drawing          19/0       40,847.186         40,848.269
+Via2.drawing          29/0       28,136.773         28,148.217
+Metal3.drawing        30/0       639,144.446        640,150.747
+Via3.drawing          49/0       18,907.700         18,912.429
+Metal4.drawing        50/0       628,398.533        629,158.270
+Via4.drawing          66/0       9,035.433          9,036.877
+Metal5.drawing        67/0       359,777.364        360,236.539
+====================  =========  =================  =================
+
+The following picture shows the change on the narrowed layout.
+
+.. image:: eco_narrow.png
+   :width: 320
+   :alt: Revision 1.2: used spares in red, new and changed wires in blue
+
+Both 1.1 levels stay buildable and unchanged. The release run repeated their
+figures, and their layouts rebuild byte for byte from a clean clone (run
+15). Revision 1.1 of the narrowed outline and revision 1.2 have the same
+ports, pins and outline.
+
+Release 1.2 is commit ``87009c1``. Run 17 built it from a clean clone with
+``make -j 4 signoff SIGNOFF_FLAGS=--release``, which runs
+``signoff run signoff/NAME.toml --release`` on the three levels and ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS focus_est: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable in a clone outside the project's
+workspace, where the locked limits have no reference to be compared with.
+In the working tree ``signoff lock`` passes (0 of 3 locked files missing or
+changed). The commits after ``87009c1`` change only documents, run records
+and pictures. ``make views`` builds the hand-off views of
+``focus_est_narrow_eco`` beside those of the two outlines, and their
+read-back checks passed in run 17. The integration notes (section 9) give
+what revision 1.2 changes for the top.
+
+3. Release 1.1
+==============
+
+Release 1.1 signs off both outlines. One ``make signoff`` from a clean clone
+gave ``SIGNOFF PASS`` on ``focus_est`` and ``focus_est_narrow`` with
+``--release`` and every own check passed (run 14). Release 1.1 changed only
+the layout and the sign-off configuration, and the RTL stayed frozen at
+commit ``8c9f38d``.
+
+Release 1.1 is commit ``af9b0e5``. Run 14 built it from a clean clone and ran
+``signoff run signoff/NAME.toml --release`` on both levels, which ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS focus_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow: 31 passed; not applicable: rebuilt, levels, faults
+
+Its layouts are byte for byte those of run 13, which passed the kit's extra
+DRC rules without ``--release`` and wrote ``runs/signoff.csv``. The commits
+after it change only documents, run records and pictures. Release 1.0
+(commit ``98f2ba4``) stays buildable from its commit. ``make views`` builds
+the same kinds of view as for release 1.0 from the 1.1 layouts, and their
+read-back checks passed in run 14, with a picture of the cells added
+(``build/views/LEVEL_cells.png``).
+
+Release 1.1 closed the following points (``runs/11_decap_spares.rst``). The
+README (section 2) lists those that stay open.
+
+* Sign-off times with the kit's standard-cell and SRAM Liberty, the files
+  that the flow reads, and the flow's ECO report times one corner a session.
+  Flow and sign-off agree within 12 ps of setup and 20 ps of hold. The 20 ps
+  was traced to the register that the port budgets count from.
+* Decap cells fill the rows before the detailed route, clean under the kit's
+  whole DRC deck, with a hole of at least nine sites kept in every gap for
+  the ECO (floorplan document, section 9, and integration notes, section
+  5.2).
+* 32 and 30 clusters of spare cells (``spare_cNN_KIND``), tied and open,
+  within 300 um of every cell, each with two buffers, a delay cell and a
+  flip-flop clocked from the nearest register leaf, and two more flip-flops
+  on ``motion_clk`` (floorplan document, section 10). ``make check-spares``
+  checks them and ``make demo-spares-fault`` shows it failing.
+* The cells on each SRAM output up to the first register stand at the pin,
+  which took the read of plane 2's sum SRAM, the narrowed outline's worst
+  path, from +0.243 ns (run 11) to +0.822 ns (run 13).
+
+The following pictures show the cells of the base outline (logic grey, decap
+cells green and spare clusters red) and the routed narrowed outline, both of
+release 1.1.
+
+.. image:: cells_base.png
+   :width: 300
+   :alt: Logic (grey), decap (green) and spare cells (red) of the base outline
+
+.. image:: layout_narrow.png
+   :width: 280
+   :alt: Routed narrowed outline
+
+4. Release 1.0
+==============
+
+Release 1.0 is commit ``98f2ba4``. Run 10 built it from a clean clone and ran
+``signoff run signoff/NAME.toml --release`` on both levels, which ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS focus_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow: 31 passed; not applicable: rebuilt, levels, faults
+
+The commits after it change only documents and run records. The release runs
+leave out the kit's extra DRC rules, which passed on the same layouts in run
+09, and metal density, which is left to the top level.
+
+The following table gives the figures of release 1.0 against the targets,
+from run 10 (commit ``98f2ba4``). Targets, sources and the definitions of
+utilization are those of the README (section 1), and the die and core are
+those of release 1.1. Release 1.0 has no spare or decap cells, which came
+with release 1.1, so the rows that count them are left out.
+
+=====================================  ==================  =========  ==========  ==========
+Target                                 Limit               Source     Base 1.0    Narr. 1.0
+=====================================  ==================  =========  ==========  ==========
+Sign-off verdict, release              SIGNOFF PASS        sign-off   PASS        PASS
+Setup slack, every mode and corner     0 ns or more        sign-off   +0.302 ns   +0.294 ns
+Hold slack, every mode and corner      0 ns or more        sign-off   +0.131 ns   +0.113 ns
+Flow against sign-off, setup / hold    ..                  both       34 / 6 ps   76 / 12 ps
+Core clock period                      7.299 ns            sign-off   7.299 ns    7.299 ns
+Core clock insertion, slow corner      3.0 ns or less      checks     2.48 ns     2.19 ns
+Core clock skew, slow corner           0.6 ns or less      checks     0.46 ns     0.26 ns
+Patch-to-command latency, RTL          96 cycles or less   sign-off   44.79       44.79
+Latency on the final netlist           96 cycles or less   checks     44.79       44.79
+Throughput, pixels per plane a cycle   4.0 or more         sign-off   4.000       4.000
+Die area (um2)                         goal of each level  sign-off   2,436,932   2,260,770
+Utilization, scan netlist              49% base, 56% max   floorplan  48.98%      55.92%
+Utilization, placed after repair       ..                  floorplan  51.6%       59.3%
+Cell area, final, without decap (um2)  ..                  sign-off   777,759     773,874
+Static IR drop per rail                3% or less          sign-off   0.12%       0.16%
+DRC (kit deck, extra rules), LVS       clean               sign-off   clean       clean
+TopMetal2 shapes in the GDS            none                checks     0           0
+Kept pins and pin order                identical, kept     both       ..          kept
+Power at the workload                  ..                  sign-off   98.6 mW     99.5 mW
+Leakage at the workload                ..                  sign-off   11.5 uW     11.4 uW
+Synthesized cells (plan 32,000)        96,000 or less      sign-off   41,700      41,700
+=====================================  ==================  =========  ==========  ==========
+
+``make views`` builds the following views of each revision into
+``build/views/``, each read back and checked as the integration notes
+describe (section 2):
+
+* GDS, final netlist and LEF abstract;
+* SPEF at the slow, typical and fast corners;
+* SDC of the ``func`` and ``shift`` modes, standing alone;
+* Liberty timing models of both modes at the slow, typical and fast corners;
+* pin order files of the four edges, and a picture.
+
+Closed in this release are the sign-off of both outlines from one clean
+rebuild, the ECO on the layout's own extraction, the narrowed revision's pin
+order under sign-off's frozen check, the TopMetal2 count and the timing
+models of the shift mode. Nothing was listed in ``signoff/pending`` at
+release 1.0. The other open points of the time stayed open. Section 3 lists
+those that release 1.1 closed, and the README (section 2) lists those still
+open. The following were estimated or not run:
+
+* The IR drop assumes every TopMetal1 pin fed, and the strap drop for other
+  feeds is a hand estimate (floorplan document, section 6.2).
+* The fast-corner SRAM views are the kit's at -55 C against -40 C for the
+  cells.
+* Capture mode is not signed off, antennas across the block's edge and
+  metal density are left to the top level, and the timing models' hold arcs
+  at input ports are not compared with the layout.
