@@ -12,7 +12,7 @@ PREDICTOR_TAPS ?= 4
 VERILATOR ?= verilator
 SIGNOFF   ?= signoff
 
-LEVELS := focus_est focus_est_narrow focus_est_fast
+LEVELS := focus_est focus_est_narrow focus_est_fast focus_est_lp
 
 # Only the speed grade's own commands get a core period (flow/grade.mk)
 unexport CORE_PERIOD_NS
@@ -46,6 +46,9 @@ endef
 
 include tools/tools.mk
 -include flow/grade.mk
+-include flow/lp.mk
+-include flow/lp_checks.mk
+-include flow/lp_capture.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include scripts/checks.mk
