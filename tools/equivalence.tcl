@@ -75,6 +75,19 @@ puts $channel "clock: \['core_clk', 'motion_clk'\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
 puts $channel "hints: \['in/stages'\]"
+
+# Hints of inferred clock gates name the keys that the job needs
+if {[file exists $stages/hints.lec]} {
+  set hints [open $stages/hints.lec]
+  foreach line [split [read $hints] \n] {
+    if {![string match "# the job needs *" $line]} continue
+    if {![regexp {^# the job needs (\w+): (\S+)$} $line -> key value]} {
+      error "eqcheck: a line of $stages/hints.lec is not read: $line"
+    }
+    puts $channel "$key: $value"
+  }
+  close $hints
+}
 puts $channel "threads: 4"
 puts $channel "budget_wall_s: 1800"
 puts $channel "report_json: report.json"
