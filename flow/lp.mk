@@ -123,3 +123,18 @@ LEVEL_FILES_$(LP)      := flow/lp.tcl
 DESIGN_FILE_$(LP)      := $(LP_DESIGN)
 
 EARLY_INPUT_$(LP) := $(BUILD)/$(LP)/place_detail.def
+
+#------------------------------------------------------------------------------
+# Equivalence with the patched RTL
+#------------------------------------------------------------------------------
+
+# The proof takes the inferred gates' hints and holds scan_en low
+.PHONY: lp-equiv
+lp-equiv: $(LP_DIR)/equiv/verdict
+equiv: $(LP_DIR)/equiv/verdict
+
+$(STAMPS)/lp-equiv: $(LP_GATED) FORCE
+	$(call content_stamp,$(LP_RTL_FILES) $(LP_GATED) $(LP_SYNTH_DIR)/hints/hints.lec tools/equivalence.tcl,PREDICTOR_TAPS=$(PREDICTOR_TAPS))
+
+$(LP_DIR)/equiv/verdict: $(STAMPS)/lp-equiv
+	$(EQUIV_RUN) $(LP_GATED) $(@D) $(PREDICTOR_TAPS) $(LP_SYNTH_DIR)/hints $(LP_RTL_FILES)

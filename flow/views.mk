@@ -5,7 +5,7 @@
 VIEWS      := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 
-VIEW_LEVELS  := focus_est focus_est_narrow focus_est_narrow_eco focus_est_fast
+VIEW_LEVELS  := focus_est focus_est_narrow focus_est_narrow_eco focus_est_fast focus_est_lp
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_EDGES   := west north east south
@@ -159,13 +159,15 @@ $(VIEWS_WORK)/%_abstract_check.txt: $(VIEWS)/%.lef $(VIEWS)/%.v $(STAMPS)/views-
 	  status=$$?; grep -E '^(PASS|FAIL|check_)' $(basename $@).log; test $$status -eq 0
 	grep -E '^(PASS|FAIL|check_)' $(basename $@).log > $@
 
-# The speed grade's abstract keeps the base's outline, pins and layers
-$(VIEWS_WORK)/focus_est_fast_lef_check.txt: $(VIEWS)/focus_est.lef $(VIEWS)/focus_est_fast.lef scripts/lef_match.py
-	python3 scripts/lef_match.py $(VIEWS)/focus_est.lef $(VIEWS)/focus_est_fast.lef > $@.next; \
+# The abstracts of the speed grade and the low-power revision keep the
+# base's outline, pins and layers
+$(VIEWS_WORK)/focus_est_fast_lef_check.txt $(VIEWS_WORK)/focus_est_lp_lef_check.txt: \
+  $(VIEWS_WORK)/%_lef_check.txt: $(VIEWS)/focus_est.lef $(VIEWS)/%.lef scripts/lef_match.py
+	python3 scripts/lef_match.py $(VIEWS)/focus_est.lef $(VIEWS)/$*.lef > $@.next; \
 	  status=$$?; cat $@.next; test $$status -eq 0
 	mv $@.next $@
 
-SIGNOFF_CHECKS += $(VIEWS_WORK)/focus_est_fast_lef_check.txt
+SIGNOFF_CHECKS += $(VIEWS_WORK)/focus_est_fast_lef_check.txt $(VIEWS_WORK)/focus_est_lp_lef_check.txt
 
 define model_check
 $(VIEWS_WORK)/%_$(1)_model_check.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/%$(call model_suffix,$(1))_$(corner).lib) \
