@@ -17,7 +17,7 @@ WORKLOAD_CHECKS := $(addprefix check-workload-,$(LEVELS))
 TM2_CHECKS      := $(addprefix check-tm2-,$(LEVELS))
 SPARE_CHECKS    := $(addprefix check-spares-,$(LEVELS))
 
-.PHONY: checks check-scan check-reset check-clocks check-pins check-pins-narrow check-pins-fast check-workload check-tm2 check-spares
+.PHONY: checks check-scan check-reset check-clocks check-pins check-pins-narrow check-pins-fast check-pins-lp check-workload check-tm2 check-spares
 .PHONY: demo-reset-cut demo-tm2-added demo-spares-fault
 .PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS) $(TM2_CHECKS) $(SPARE_CHECKS)
 .SECONDEXPANSION:
@@ -75,13 +75,23 @@ check-clocks: $(CLOCK_CHECKS)
 # The speed grade holds its east-port registers' insertion delay, with the late
 # derate, to 2.4 ns at the slow corner. The other levels and corners report it.
 PORT_INSERTION_LIMIT_focus_est_fast := 2.4
+PORT_INSERTION_LIMIT_focus_est_lp   := 2.4
 port_insertion = $(if $(and $(PORT_INSERTION_LIMIT_$(1)),$(filter slow,$(2))),PORT_INSERTION_LIMIT=$(PORT_INSERTION_LIMIT_$(1)))
+
+# The low-power revision's west-port registers are clocked no later than the
+# base's at every corner, whose latest arrival its clock check reads from the
+# base's report of the same corner
+WEST_PORT_REFERENCE_focus_est_lp := focus_est
+west_port_limit = $(if $(WEST_PORT_REFERENCE_$(1)),WEST_PORT_LIMIT=$$(awk '$$1 == "INFO" && $$2 == "west_port_insertion" && $$3 == "$(2)" {print $$4}' \
+  $(CHECK_DIR)/$(WEST_PORT_REFERENCE_$(1))/clocks_$(2).log))
+west_port_reference = $(if $(WEST_PORT_REFERENCE_$(1)),check-clocks-$(WEST_PORT_REFERENCE_$(1))-$(2))
 
 $(CLOCK_CHECKS): level = $(word 1,$(subst -, ,$*))
 $(CLOCK_CHECKS): corner = $(word 2,$(subst -, ,$*))
-$(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl flow/extract.tcl
+$(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl flow/extract.tcl \
+  $$(call west_port_reference,$$(word 1,$$(subst -, ,$$*)),$$(word 2,$$(subst -, ,$$*)))
 	@mkdir -p $(CHECK_DIR)/$(level)
-	$(LEVEL_ENV_$(level)) $(call port_insertion,$(level),$(corner)) \
+	$(LEVEL_ENV_$(level)) $(call port_insertion,$(level),$(corner)) $(call west_port_limit,$(level),$(corner)) \
 	  CORNER=$(corner) DEF=$< SPEF=$(CHECK_DIR)/$(level)/$(corner).spef MODE_SDC=sdc/func.sdc \
 	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl \
 	  > $(CHECK_DIR)/$(level)/clocks_$(corner).log 2>&1; status=$$?; \
@@ -93,7 +103,7 @@ $(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def
 # Pins against the base
 #------------------------------------------------------------------------------
 
-check-pins: check-pins-narrow check-pins-fast
+check-pins: check-pins-narrow check-pins-fast check-pins-lp
 
 check-pins-narrow: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def
 	@mkdir -p $(CHECK_DIR)
@@ -104,6 +114,12 @@ check-pins-fast: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_fast/final.def
 	@mkdir -p $(CHECK_DIR)
 	tclsh scripts/pin_match.tcl $(BUILD)/focus_est/final.def $(BUILD)/focus_est_fast/final.def same \
 	  | tee $(CHECK_DIR)/pin_match_fast.txt; exit $${PIPESTATUS[0]}
+
+# So does the low-power revision
+check-pins-lp: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_lp/final.def
+	@mkdir -p $(CHECK_DIR)
+	tclsh scripts/pin_match.tcl $(BUILD)/focus_est/final.def $(BUILD)/focus_est_lp/final.def same \
+	  | tee $(CHECK_DIR)/pin_match_lp.txt; exit $${PIPESTATUS[0]}
 
 #------------------------------------------------------------------------------
 # Throughput and patch latency of the final netlists

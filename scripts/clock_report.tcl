@@ -169,6 +169,25 @@ foreach {name pins} [list tag_launch $launch_pins tag_ready_capture $capture_pin
     [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] [lindex $arrivals end 1]]
 }
 
+# Hold of the pixel inputs at the 0 ns minimum input delay was repaired
+# against the released tree, so a later clock at these registers eats into
+# it. WEST_PORT_LIMIT, when given, is the latest arrival of the level that
+# the tree must not pass.
+set west_pins [register_clock_pins [get_fanout -from [get_ports {pixel_*}] -endpoints_only -flat]]
+set west [sorted_arrivals $west_pins]
+if {[llength $west] == 0} {
+  verdict 0 west_port_insertion "no registers found"
+} else {
+  lassign [lindex $west end] latest latest_pin
+  set registers [format "%d registers, %.3f to %.3f ns, latest %s" [llength $west] [lindex $west 0 0] $latest $latest_pin]
+  if {[info exists ::env(WEST_PORT_LIMIT)]} {
+    verdict [expr {$latest <= $::env(WEST_PORT_LIMIT) + 1e-4}] west_port_insertion \
+      [format "%.3f ns at most %.3f, %s" $latest $::env(WEST_PORT_LIMIT) $registers]
+  } else {
+    puts [format "INFO %-28s %.3f ns, %s" "west_port_insertion $corner" $latest $registers]
+  }
+}
+
 # The arrivals hold the constraints' late derate. Timing the same pins again
 # without it shows that it was applied, to avoid judging a plain arrival.
 set late_derate 1.05
