@@ -524,10 +524,19 @@ set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*
 verdict [expr {[llength $chain_faults] == 0 && $seen == [llength $scan_flops] && [llength $plain_flops] == 0 && $spread <= 2}] chains \
   "lengths $lengths, $seen of [llength $scan_flops] scan flops, [llength $plain_flops] plain flops, $spare_flops spare flops apart[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 2]" : ""}]"
 
-# scan_en reaches every scan enable through buffers and inverter pairs of fanout eight or less
+# scan_en reaches every scan enable, and the test enable of every clock gate
+# that synthesis inferred, through buffers and inverter pairs of fanout eight
+# or less. The wrappers' gates take test_mode.
+set inferred_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match *.u_cell [$inst getName]]} {
+    incr inferred_gates
+  }
+}
 set level_nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 set depth 0
 set enables 0
+set gate_enables 0
 set worst_fanout 0
 while {[llength $level_nets] > 0} {
   set next {}
@@ -538,7 +547,9 @@ while {[llength $level_nets] > 0} {
       if {![$iterm isInputSignal]} continue
       incr loads
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCE"} {
+      if {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        incr gate_enables [expr {!$inverted}]
+      } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
         incr enables [expr {!$inverted}]
       } elseif {[buffer $inst] || [inverter $inst]} {
         lappend next [list [stage_output $inst] [expr {$inverted ^ [inverter $inst]}]]
@@ -549,8 +560,8 @@ while {[llength $level_nets] > 0} {
   set level_nets $next
   incr depth
 }
-verdict [expr {$enables == [llength $scan_flops] && $worst_fanout <= $scan_fanout}] scan_enable \
-  "$enables scan enables through $depth levels, largest fanout $worst_fanout"
+verdict [expr {$enables == [llength $scan_flops] && $gate_enables == $inferred_gates && $worst_fanout <= $scan_fanout}] scan_enable \
+  "$enables scan enables and $gate_enables of $inferred_gates inferred clock gates through $depth levels, largest fanout $worst_fanout"
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]
