@@ -46,10 +46,86 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Inferred gates by place
+# Synthesis groups register bits by enable, and the bits of one bank can lie
+# a millimetre apart, so the tree behind each gate added up to two levels to
+# every branch. With gate_bank_reach above 0, each inferred gate is copied for
+# every group of its flip-flops that fits in that half-perimeter, and the
+# copy is placed among them.
+proc sink_groups {iterms reach} {
+  set groups [lmap iterm $iterms {
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    list $x $y $x $y [list $iterm]
+  }]
+  while {[llength $groups] > 1} {
+    set best {}
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        lassign [lindex $groups $i] ax0 ay0 ax1 ay1
+        lassign [lindex $groups $j] bx0 by0 bx1 by1
+        set size [expr {max($ax1, $bx1) - min($ax0, $bx0) + max($ay1, $by1) - min($ay0, $by0)}]
+        if {$size <= [dbu $reach] && ($best eq {} || $size < [lindex $best 0])} {
+          set best [list $size $i $j]
+        }
+      }
+    }
+    if {$best eq {}} break
+    lassign $best size i j
+    lassign [lindex $groups $i] ax0 ay0 ax1 ay1 a
+    lassign [lindex $groups $j] bx0 by0 bx1 by1 b
+    set groups [lreplace $groups $j $j]
+    lset groups $i [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] \
+      [expr {max($ay1, $by1)}] [concat $a $b]]
+  }
+  return $groups
+}
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {$gate_bank_reach > 0} {
+  set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+  set copies 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master} continue
+    if {[string match *.u_cell [$inst getName]]} continue
+    incr gates
+    set bank [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$bank getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set count 0
+    foreach group [sink_groups $sinks $gate_bank_reach] {
+      lassign $group x0 y0 x1 y1 members
+      set gate $inst
+      if {[incr count] > 1} {
+        set name "[$inst getName]_copy[expr {$count - 1}]"
+        set gate [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK GATE SCE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $gate setSourceType TIMING
+        incr copies
+      }
+      $gate setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $gate setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  puts "inferred clock gates: $gates, copies by place: $copies"
+}
+
 # Register trees
 # Leaves and every level above them drive at most eight pins, the kit's
 # fanout limit, which binds clock nets too.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -balance_levels
 
 # SRAM clock leaves
@@ -66,10 +142,6 @@ proc tree_leaves {net} {
     }
   }
   return $leaves
-}
-
-proc centre_of {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -222,6 +294,213 @@ if {$sram_leaf_advance > 0} {
     lassign [sram_port $leaf] clock_pin captures
     puts [format "sram clock advance: %-22s %s ahead of its %d capture registers by %.3f ns, at most %.3f ns, from %.3f and %.3f ns" \
       [$leaf getName] [get_full_name $clock_pin] [llength $captures] {*}[sram_leads $clock_pin $captures] {*}[dict get $starts $leaf]]
+  }
+}
+
+proc latest_clock {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# Late gated branches
+# The builder put a buffer behind nearly every inferred gate, and behind the
+# wrappers' gates those branches were the latest of the tree. Where the
+# flip-flops behind a gate are clocked later than gate_branch_latest and
+# number eight or fewer, the gate drives them itself and the buffers go.
+if {$gate_bank_reach > 0 && $gate_branch_latest > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set removed 0
+  set gates [lmap inst [$block getInsts] {
+    expr {[$inst getMaster] eq $gate_master && ![string match *.u_cell [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach gate $gates {
+    set bank [[$gate findITerm GCLK] getNet]
+    set buffers {}
+    set flops {}
+    foreach iterm [$bank getITerms] {
+      if {[$iterm getInst] eq $gate} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+          if {[$load getInst] ne $inst} {
+            lappend flops $load
+          }
+        }
+      } else {
+        lappend flops $iterm
+      }
+    }
+    if {![llength $buffers] || [llength $flops] > 8} continue
+    set kinds [lsort -unique [lmap load $flops {[[$load getInst] getMaster] isSequential}]]
+    if {$kinds ne "1"} continue
+    set pins [lmap load $flops {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+    if {[latest_clock $pins] <= $gate_branch_latest} continue
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] eq $buffer} continue
+        $load disconnect
+        $load connect $bank
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  puts "buffers removed behind late inferred gates: $removed"
+}
+
+# Port register leaves
+# A deeper tree clocks the registers behind the ports of port_leaf_ports
+# later than the released tree did, which their neighbour's hold was
+# repaired against. Each leaf buffer that clocks one of them, or the buffer
+# above several such leaves, moves to the net of its clock, within
+# port_leaf_reach, that brings its registers to at most port_leaf_latest and
+# no more than port_leaf_spread earlier, to spare the skew, and stays where it
+# is. Buffers that share a net slow each other, so a second pass takes the
+# single leaves that ended late.
+
+# Buffers that clock port registers: each leaf that clocks one, or the
+# buffer above such leaves when it drives nothing else, with the clock pins
+# of the port registers below it
+proc port_leaves {climb} {
+  global block port_registers
+  set found [dict create]
+  foreach leaf [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set output [[$leaf findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set clock_pins {}
+    foreach load [$output getITerms] {
+      set name [string map {\\ {}} [[$load getInst] getName]]
+      if {[dict exists $port_registers $name]} {
+        lappend clock_pins [dict get $port_registers $name]
+      }
+    }
+    if {[llength $clock_pins]} {
+      dict set found $leaf $clock_pins
+    }
+  }
+  set climbing $climb
+  while {$climbing} {
+    set climbing 0
+    foreach leaf [dict keys $found] {
+      if {![dict exists $found $leaf]} continue
+      set input [[$leaf findITerm A] getNet]
+      set parent [lindex [lmap pin [$input getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+      if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+      set loads [lmap load [$input getITerms] {expr {[$load getInst] ne $parent ? [$load getInst] : [continue]}}]
+      if {[llength [lmap load $loads {expr {[dict exists $found $load] ? [continue] : $load}}]]} continue
+      set clock_pins {}
+      foreach load $loads {
+        lappend clock_pins {*}[dict get $found $load]
+        dict unset found $load
+      }
+      dict set found $parent $clock_pins
+      set climbing 1
+    }
+  }
+  return $found
+}
+
+if {[llength $port_leaf_ports]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set port_registers [dict create]
+  foreach pin [get_fanout -from [get_ports $port_leaf_ports] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    dict set port_registers [string map {\\ {}} [get_full_name $cell]] [get_pins -of_objects $cell -filter "name == CLK"]
+  }
+  set earliest [expr {$port_leaf_latest - $port_leaf_spread}]
+  set port_buffers 0
+  foreach pass {1 2} {
+    foreach {leaf clock_pins} [port_leaves [expr {$pass == 1}]] {
+      set latest [latest_clock $clock_pins]
+      if {$latest <= $port_leaf_latest} continue
+
+      set own_delay [expr {$latest - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+      set below [tree_buffers [[$leaf findITerm X] getNet]]
+      set middle [expr {$port_leaf_latest - $port_leaf_spread / 2}]
+      lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+      set direct {}
+      set buffered {}
+      foreach buffer [tree_buffers [$block findNet core_clk]] {
+        if {$buffer eq $leaf || $buffer in $below} continue
+        set net [[$buffer findITerm X] getNet]
+        if {[input_loads $net] >= 8} continue
+        lassign [centre_of [$buffer getBBox]] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance > [dbu $port_leaf_reach]} continue
+        set promise [expr {[output_arrival $buffer] + $own_delay}]
+        if {abs($promise - $middle) <= $port_leaf_spread} {
+          lappend direct [list $distance $net]
+        }
+        if {abs($promise + $port_leaf_buffer_delay - $middle) <= $port_leaf_spread} {
+          lappend buffered [list $distance $net]
+        }
+      }
+
+      # The promise leaves out the new wire, so each candidate is measured,
+      # nearest first, since a long new wire ran later than its estimate once
+      # routed, and more so at the fast corner. Where no net is near enough in
+      # time, a new leaf buffer beside the leaf takes it from an earlier net.
+      set parent [[$leaf findITerm A] getNet]
+      set best [list $parent $latest [expr {$latest - $port_leaf_latest}] {}]
+      set tries {}
+      foreach candidate [lrange [lsort -real -index 0 $direct] 0 7] {
+        lappend tries [lindex $candidate 1] direct
+      }
+      foreach candidate [lrange [lsort -real -index 0 $buffered] 0 7] {
+        lappend tries [lindex $candidate 1] buffered
+      }
+      foreach {net kind} $tries {
+        set extra {}
+        if {$kind eq "buffered"} {
+          set name port_clock_[incr port_buffers]
+          set extra [odb::dbInst_create $block $leaf_master ${name}_buffer]
+          set extra_net [odb::dbNet_create $block $name]
+          $extra_net setSigType CLOCK
+          [$extra findITerm A] connect $net
+          [$extra findITerm X] connect $extra_net
+          $extra setLocation {*}[$leaf getLocation]
+          $extra setPlacementStatus PLACED
+          $extra setSourceType TIMING
+          set net $extra_net
+        }
+        hang_leaf $leaf $net [$leaf getLocation]
+        set now [latest_clock $clock_pins]
+        set miss [expr {$now > $port_leaf_latest ? $now - $port_leaf_latest : ($now < $earliest ? $earliest - $now : 0.0)}]
+        if {$miss < [lindex $best 2]} {
+          if {[llength [lindex $best 3]]} {
+            lassign [lindex $best 3] old_buffer old_net
+            odb::dbInst_destroy $old_buffer
+            odb::dbNet_destroy $old_net
+          }
+          set best [list $net $now $miss [expr {$kind eq "buffered" ? [list $extra $net] : {}}]]
+        } elseif {$kind eq "buffered"} {
+          hang_leaf $leaf [lindex $best 0] [$leaf getLocation]
+          odb::dbInst_destroy $extra
+          odb::dbNet_destroy $net
+        }
+        if {$miss == 0.0} break
+      }
+      hang_leaf $leaf [lindex $best 0] [$leaf getLocation]
+      puts [format "port register leaf, pass %d: %-26s %d registers from %.3f to %.3f ns" $pass [$leaf getName] \
+        [llength $clock_pins] $latest [latest_clock $clock_pins]]
+    }
+  }
+  if {$port_leaf_master ne ""} {
+    set master [[ord::get_db] findMaster $port_leaf_master]
+    foreach {leaf clock_pins} [port_leaves 0] {
+      $leaf swapMaster $master
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  foreach {leaf clock_pins} [port_leaves 0] {
+    puts [format "port register leaf: %-26s %d registers at %.3f ns" [$leaf getName] [llength $clock_pins] [latest_clock $clock_pins]]
   }
 }
 

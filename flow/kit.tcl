@@ -296,9 +296,19 @@ proc report_densities {column_east} {
 # A level's own settings file (LEVEL_SETTINGS) may change these, and may
 # redefine level_repair_settings, which each repair stage calls once the
 # design and its constraints are read
-set sram_leaf_advance 0.0
-set sram_leaf_reach   150.0
-set sram_leaf_limit   0.3
+set sram_leaf_advance      0.0
+set sram_leaf_reach        150.0
+set sram_leaf_limit        0.3
+set tree_root_buffer       sg13g2_buf_16
+set tree_buffers           {sg13g2_buf_4 sg13g2_buf_8}
+set gate_bank_reach        0.0
+set gate_branch_latest     0.0
+set port_leaf_ports        {}
+set port_leaf_latest       0.0
+set port_leaf_spread       0.1
+set port_leaf_reach        300.0
+set port_leaf_buffer_delay 0.15
+set port_leaf_master       ""
 proc level_repair_settings {} {}
 if {[info exists ::env(LEVEL_SETTINGS)]} {
   source $::env(LEVEL_SETTINGS)

@@ -94,8 +94,11 @@ $(LP_NETLIST): $(STAMPS)/lp-synth
 # their enables. The wrappers' gates keep test_mode.
 LP_GATED := $(LP_DIR)/gated.v
 
-$(LP_GATED): $(LP_NETLIST) scripts/gate_test_enable.py
-	python3 scripts/gate_test_enable.py $< $@ | tee $(LP_DIR)/gate_test_enable.txt
+$(STAMPS)/lp-gated: $(LP_NETLIST) FORCE
+	$(call content_stamp,$(LP_NETLIST) scripts/gate_test_enable.py,)
+
+$(LP_GATED): $(STAMPS)/lp-gated
+	python3 scripts/gate_test_enable.py $(LP_NETLIST) $@ | tee $(LP_DIR)/gate_test_enable.txt
 
 # The layout's constraints add the gates' placement margin
 $(STAMPS)/lp-sdc: FORCE
