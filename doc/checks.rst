@@ -300,6 +300,31 @@ The base's scan netlist over the same free area is printed beside it. As for
 the narrowed outline, the grade's west, north and south pins must equal the
 base's, and its east pins must keep the base's order.
 
+2.10 Low-Power Revision
+-----------------------
+
+The low-power revision ``focus_est_lp`` runs every check above as a level of
+its own, at the base's 7.299 ns. Its clock check adds two items.
+``tag_port_insertion`` is held to 2.4 ns at the slow corner as for the speed
+grade. ``west_port_insertion`` is the latest arrival, with the late derate,
+at the registers that capture the ``pixel_*`` ports, and it must be at most
+the base's figure at the same corner, which the check reads from the base's
+report (``WEST_PORT_REFERENCE_focus_est_lp`` in ``scripts/checks.mk``); the
+other levels print it as INFO. ``check-pins-lp`` holds its die and every pin
+to the base's as for the speed grade, and its abstract is held to the base's
+(``build/views/work/focus_est_lp_lef_check.txt``). The floorplan check's
+``scan_enable`` item also counts the test enables of the inferred clock
+gates, which must all be on ``scan_en``.
+
+``make check-capture-lp`` shifts a pattern into the chains of the final
+netlist, pulses one capture edge with ``scan_en`` low and ``test_mode`` high,
+and shifts out. It chooses at least four gated banks in different units,
+each behind an inferred gate whose enable traces to one flip-flop, and
+requires that each bank hold its value with its enable low and load its data
+with it high. ``scripts/gate_setup.tcl`` reports the setup slack of every
+inferred gate's enable, with the placement margin on the placed layout and
+on the extracted final layout, and fails on a negative slack.
+
 3. Results
 ==========
 
@@ -417,6 +442,16 @@ Splice           Routed design of revision 1.2 from the first release try    Err
                                                                              FILLER_ANT_1 FILLER_ANT_2``
 Net table        Net list of the change with a net name that the layout      ``FAIL`` line for the net, not found, and the run
                  lacks                                                       ends in an error
+Clocks           The revision's first layout (run 21), with the released     ``FAIL west_port_insertion``, 2.207 ns against the
+                 tree settings                                               base's 1.832 ns at the slow corner
+Floorplan        The revision's placed DEF with the test enable of           ``FAIL scan_enable``, 402 of 403 inferred clock gates
+                 ``clockgate$_310`` taken off ``scan_en``
+Gate enables     The revision's netlist with the wrappers' gates on          ``gate_test_enable``: wrapper gate not on
+                 ``scan_en`` in place of ``test_mode``                       ``test_mode``, six lines, and an error
+Capture          The revision's placed netlist with the 13 chosen gates'     ``FAIL`` on all 13 banks, held 0
+                 test enables on ``test_mode`` (``make demo-capture-open``)
+Release digests  Grade DEF with the ``core_clk`` root buffer moved by one    ``FAIL focus_est_fast.placement``
+                 site in x (``make demo-moved-buffer``)
 ===============  ==========================================================  =====================================================
 
 On the base of run 11 every bad copy also failed ``spares/distance``, as that

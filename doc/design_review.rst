@@ -13,8 +13,9 @@ more after the decoupling and spare cells were added to the floorplan
 document (sections 9 and 10), and again after that budget and the clocking
 of the spare flip-flops were revised. The metal-only change of the narrowed
 revision was reviewed in the same way (rows E1 to E3 and R1 onwards), and
-so was its retimed read path (rows E4 to E7), and the 150 MHz speed grade of
-the base outline (rows S1 to S5). Each fault was shown by a worked case. The following table keeps
+so was its retimed read path (rows E4 to E7), the 150 MHz speed grade of
+the base outline (rows S1 to S5) and the low-power revision (rows L1 to
+L5). Each fault was shown by a worked case. The following table keeps
 every fault, its severity, the fix now in the specification, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
@@ -28,8 +29,9 @@ the second (rows 11 to 15), of the review of the changed plan (rows 16 to
 the review of their revised budget and spare clocking (rows 34 to 42). Rows
 E1 to E3 were raised against the plan of the metal-only change, rows R1
 onwards by the review of its patched specification and floorplan section,
-rows E4 to E7 against the plan's retimed selects, and rows S1 to S5 against
-the plan of the speed grade.
+rows E4 to E7 against the plan's retimed selects, rows S1 to S5 against
+the plan of the speed grade and rows L1 to L5 against the plan of the
+low-power revision.
 
 .. list-table::
    :header-rows: 1
@@ -586,3 +588,61 @@ the plan of the speed grade.
      - The grade's latency table counts 14 crossing cycles, 56 in all.
      - The grade's workload latency figure on the RTL (sign-off) and on the
        final netlist (workload check).
+   * - L1
+     - A tree built for power up to the 3.0 ns limit reaches the tag
+       registers at 3.15 ns with the derate, which leaves -0.12 ns for a tag
+       output, and a later tree at the west port loses the input hold that
+       the neighbour repaired against release 1.1's tree.
+     - medium
+     - The east-port registers are reached in 2.4 ns or less at the slow
+       corner with the late derate, and the west-port registers no later
+       than the base's at each corner.
+     - The revision's clock check at three corners (``make check-clocks``),
+       with the base's west-port figures as limits (runs 21 and 22). The
+       east-port bound holds (2.133 ns). The west-port bound holds at slow
+       and typical and is missed by 5 ps at fast (0.748 against 0.743 ns),
+       which leaves the revision open.
+   * - L2
+     - Inferred gates with their test enable on ``test_mode`` run open in
+       capture, so a stuck enable is no longer observable in any converted
+       bank.
+     - medium
+     - The inferred gates take ``scan_en``; the wrappers keep ``test_mode``.
+     - ``scripts/gate_test_enable.py`` (fails on a wrapper gate off
+       ``test_mode``), the floorplan check's count of gate test enables on
+       ``scan_en``, scan shift through every chain (``make check-scan``) and
+       the capture check (``make check-capture-lp``), in which 13 gated banks
+       hold with their enable low and load with it high, and which fails on
+       a copy with those gates open in capture.
+   * - L3
+     - With ideal clocks an enable has its whole period, but on the built
+       tree the gate leads its bank, so an enable that passes at placement
+       can fail at sign-off.
+     - medium
+     - Synthesis gates no bank whose enable has less than a 0.4 ns margin,
+       placement holds the gates' enables to the same margin, and the gates'
+       setup is checked again on the built tree.
+     - ``scripts/gate_setup.tcl``: at placement 403 gates, worst +2.091 ns
+       with the margin; on the final layout 601 gates with their copies,
+       worst +1.490 ns, none under 0.4 ns (run 22); sign-off's slack check
+       times the gates too.
+   * - L4
+     - The read and write qualifiers change only power, so their mutants
+       survive the locked testbench and the row comparison.
+     - medium
+     - An own check of the macro enables counts 15 x 256 writes and
+       2 x 14 x 256 reads per plane and complete patch.
+     - ``make lp-enables`` under the locked workload, and ``make
+       lp-variants``, in which each of five qualifier variants fails the
+       check that must catch it (run 21).
+   * - L5
+     - A select on the SRAM output would break the rule that every read word
+       is registered at the pins, and an added stage would move every tag
+       and z command by a cycle.
+     - low to medium
+     - The select stands after the row registers as the window unit's first
+       logic, with no added stage.
+     - The locked testbench on the revision's RTL (11 of 11) and its final
+       netlist (workload check, 44.79 cycles), and the window paths from the
+       row registers at +0.604 ns on the final layout's slow extraction
+       (``scripts/period_paths.tcl``, run 22).

@@ -847,3 +847,45 @@ ECO's 0.3 ns margin. With the strap bound at 40 ns the same step reached
 +0.29 ns (run 19). The east-port registers are reached in 2.4 ns or less at the slow
 corner with the late derate, which leaves the tag outputs time for the
 register's clock-to-output within their 3.3 ns budget.
+
+14. Low-Power Revision
+======================
+
+The low-power revision (level ``focus_est_lp``) lays out its own netlist,
+the patched RTL synthesized with register clock gates, in the base
+floorplan as the speed grade does. Its settings stand in ``flow/lp.tcl`` and
+``flow/lp.mk``, which no released level reads.
+
+14.1 Utilization
+----------------
+
+The following table gives the revision's area beside the base's, over the
+same free area of 1,404,682 um2 (floorplan check, run 22).
+
+==================================  ==========  ==========
+Figure                              Base        Revision
+==================================  ==========  ==========
+Synthesized cells                   41,700      35,660
+Utilization, scan netlist           48.98%      46.30%
+==================================  ==========  ==========
+
+The gated banks drop their feedback multiplexers, so the revision takes
+less area than the base in the same outline.
+
+14.2 Clock Tree
+---------------
+
+Synthesis groups register bits by enable, and the bits of one bank can lie
+far apart, so each inferred gate is copied for every group of its
+flip-flops within 80 um of half-perimeter and the copy is placed among them
+(``gate_bank_reach``). Where the flip-flops behind a gate are clocked after
+2.1 ns by the tree stage's estimate, the gate drives them itself and the
+builder's buffers behind it go (``gate_branch_latest``). The west-port
+registers have no gate, and the builder balanced them to the gated
+branches. Their leaf buffers therefore move to the tree nets that bring them
+to 1.65 to 1.70 ns by the estimate, each candidate measured, nearest first,
+with a new leaf buffer where no net fits, and are then sized up
+(``port_leaf_ports`` and the settings beside it). Run 22 gives the attempts
+and the figures. The tree meets its insertion, skew and east-port bounds,
+but the west-port registers end 5 ps later than the base's at the fast
+corner.

@@ -328,3 +328,18 @@ Tag buffer, response against        The response goes next after the record in p
 segment records
 Two read packets                    The second is ignored and counted while the first is outstanding.
 ==================================  ========================================================================
+
+10. Low-Power Revision
+======================
+
+The low-power revision of the base outline (level ``focus_est_lp``) has the
+ports, registers, cycle timing and ``ID`` word (revision 01) of release 1.1,
+so every section above holds for it unchanged. Inside each plane its line
+buffer writes line r of a patch into memory r mod 2 only, reads both
+memories on lines 2 to 15 and writes lines 0 to 14, with the memory select
+taken from each beat's own line number. On lines 0 and 1 of a patch the
+line buffer's top and middle row outputs hold whatever the memories last
+gave, a word of an earlier line or patch, and no window uses them. The
+bottom row, the row valid, index and line outputs are those of release 1.1
+on every line. A write that meets a read on one address (section 9) is
+dropped as before.

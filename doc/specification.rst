@@ -287,3 +287,33 @@ Bound                                                   96
 Every testbench run of the grade drives ``core_clk`` at 6.666 ns
 (``period_ns=6.666``), so its latency, throughput and switching activity are
 the grade's own.
+
+8. Low-Power Revision
+=====================
+
+The low-power revision ``focus_est_lp`` is the base outline at the released
+period (``core_clk`` 7.299 ns) with workload power of 86.0 mW or less at the
+typical corner, from sign-off's power check on the final netlist with the
+locked testbench's workload. Every other target of the base holds, in the
+base's die, SRAM column and pins, and every port keeps release 1.1's cycle
+timing, so the latency allocation of section 4 is unchanged.
+
+Its one RTL change is to the line buffer. Line r of a patch is written into
+memory r mod 2 only, over line r-2, and both memories are read on lines 2 to
+15, the lines whose windows a patch uses. The two read words are registered
+at the macro pins as before and go to the top and middle rows through a
+select on the parity of r, the first logic after the row registers. The
+following table gives the macro accesses of one plane for a complete patch.
+
+=====================  ==================  ==================
+Access                 Release 1.1         Revision
+=====================  ==================  ==================
+Writes                 2 x 16 x 256        15 x 256
+Reads                  2 x 16 x 256        2 x 14 x 256
+=====================  ==================  ==================
+
+Synthesis replaces the enable multiplexer of every bank of eight or more
+register bits that share an enable with a clock gate of the kit
+(``sg13g2_slgcp_1``). The inferred gates take ``scan_en`` as their test
+enable, so that scan shift clocks every flip-flop and capture keeps each
+bank's enable, and the wrappers' gates keep ``test_mode``.

@@ -409,3 +409,40 @@ the cut has already abandoned. The beat closes no segment. It restarts the
 running sum of segment 0, writes address 0 of the line buffers and may load
 the bank and the noise thresholds at line 2, and the next patch sets all of
 these again before it uses them.
+
+11. Low-Power Revision
+======================
+
+The low-power revision changes the line buffer alone, so the locked
+testbench runs unchanged on its RTL (``make lp-bench``, 11 of 11 in run 21)
+and on its final netlist (the workload check). Because the read and write
+qualifiers change only power, three benches of the revision's own, written
+from its specification against the released line buffer, stand beside it.
+The following table lists them (``make lp-checks``).
+
+=====================  ==========================================  ==========================================
+Bench                  Measures                                    Result (run 21)
+=====================  ==========================================  ==========================================
+``lp-compare``         The released and revised line buffers side  Passed on 3 seeds of 300 episodes, 791,826
+                       by side behind the frozen pixel front,      to 861,947 used rows each, every case
+                       with aborted patches, lines cut short,      class reached
+                       seventeenth lines, early patch starts,
+                       write conflicts and resets in mid-line.
+                       Every output must match, top and middle
+                       rows only where a window uses them.
+``lp-enables``         Macro enables of each plane under the       3,840 writes and 7,168 reads per plane and
+                       locked workload, by the line that caused    complete patch, none on lines 0 and 1 or
+                       them, from the bench's own line tracking,   on line 15, none in the wrong memory
+                       and under the comparison's framing errors
+``lp-variants``        Five variants of the qualifiers, each       Each caught: reads on lines 0 and 1 and
+                       applied to a copy of the revised RTL        writes on line 15 by the enable count
+                                                                   alone, writes into both memories and reads
+                                                                   from line 3 by both, the inverted select
+                                                                   by the comparison
+=====================  ==========================================  ==========================================
+
+The two benches share one line tracker, which follows the framing rules of
+the pixel front and is compared with the frozen pixel front on every cycle.
+The workload holds 6 complete patches and no aborts or resets, so the
+irregular cases are counted only in the comparison bench, which drives one
+pair of line buffers with plane 0's data.
