@@ -84,4 +84,11 @@ Record                                   Decision
 ``19_fast_closure.rst``                  Repair price, strap bound and SRAM clock lead of
                                          the speed grade, which close setup
 ``20_release_1_3.rst``                   Clean rebuild by one command, release 1.3
+``21_lp_first_layout.rst``               Line buffers, clock gates in synthesis and the
+                                         low-power revision's first layout, which meets
+                                         the power goal and misses the tree's bounds
+``22_lp_clock_tree.rst``                 Clock tree of the low-power revision; the
+                                         west-port bound missed by 5 ps at fast
+``23_released_rebuild.rst``              Clean rebuild and sign-off of the four released
+                                         levels beside the revision's scripts
 =======================================  ==================================================

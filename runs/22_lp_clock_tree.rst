@@ -1,0 +1,96 @@
+==============================================
+Run 22: Low-Power Revision, Clock Tree Closure
+==============================================
+
+1. Cause
+========
+
+The first layout (run 21) met the power goal but not the tree's bounds. The
+tree builder put a ``sg13g2_buf_16`` root and one or two more buffers behind
+nearly every inferred gate and balanced every other branch to that depth.
+Synthesis had grouped register bits by enable, and the bits of one bank lay
+up to 2.1 mm apart (144 of the 403 gates spanned more than 100 um), so those
+trees were real trees. The branches behind a wrapper's gate and an inferred
+gate set the insertion delay, and the west-port registers, which have no
+gate, were balanced to them.
+
+2. Attempts
+===========
+
+Every attempt ran the revision's flow from the same placement to GDS, and
+the own clock check at three corners (``scripts/clock_report.tcl``, the
+base's west-port figures 1.832, 1.143 and 0.743 ns as limits). The following
+table gives the slow-corner figures, the west-port latest at the fast corner
+and the workload power where sign-off's power check was run.
+
+==================================================  =========  =====  ==============  =====  =====
+Tree                                                Insertion  Skew   West-port       East   Power
+                                                    ns         ns     slow / fast ns  ns     mW
+==================================================  =========  =====  ==============  =====  =====
+Released settings (run 21)                          2.481      0.647  2.207 / 0.904   2.224  69.95
+Root buffer buf_4                                   2.727      0.781  2.402 / ..      2.363  68.06
+Trees only from the ports and the wrappers' gates   3.5 [1]    ..     ..              ..     ..
+Gate copies by place within 80 um                   2.296      0.550  2.071 / 0.868   2.104  69.79
+Copies, west leaves moved to the nearest early net  2.287      0.635  1.845 / 0.769   2.117  69.88
+Copies, every buffer behind the gates removed       2.346      0.643  2.046 / ..      2.117  ..
+Copies, west leaves and parents moved, measured     2.371      0.679  1.797 / 0.756   2.133  ..
+Same, buffers out behind gates later than 2.1 ns    2.304      0.619  1.801 / 0.761   2.146  ..
+Same, candidates nearest first                      2.269      0.563  1.801 / 0.760   2.109  ..
+Same, new leaf buffers where no net fits            2.284      0.566  1.783 / 0.752   2.122  ..
+Same, west leaves sized up to buf_8 (adopted)       2.290      0.599  1.757 / 0.748   2.133  __P__
+Same, upper three levels sized up to buf_16         2.294      0.591  1.796 / 0.787   2.051  ..
+Gates moved out from behind the wrappers' gates     2.300      0.545  1.842 / 0.781   2.125  ..
+==================================================  =========  =====  ==============  =====  =====
+
+[1] By the tree stage's estimate; the attempt was stopped there.
+
+Each row keeps the settings of the row above unless it says otherwise.
+Trees that only the ports and the wrappers' gates grew left the gated
+branches unbalanced and were stopped at the tree stage. The smaller root
+buffer cut the clock power to 9.84 mW but added a level to every branch.
+Moving the gates from behind the wrappers' gates (one gate with both
+enables, ahead of the wrapper) made no branch shorter, and its netlist
+could not be proved equal to the gated one (the proof ended inconclusive),
+so it was dropped.
+
+3. Adopted Tree
+===============
+
+The adopted settings (``flow/lp.tcl``) copy each inferred gate for every
+group of its flip-flops within 80 um, take the builder's buffers out from
+behind a gate whose flip-flops are clocked after 2.1 ns, and move the leaf
+buffers of the west-port registers, or the buffer above several of them, to
+the net that brings them to 1.65 to 1.70 ns by the tree stage's estimate,
+with a new leaf buffer where no net fits, then size those leaves up to
+``sg13g2_buf_8``. The following table gives the own clock check of the
+final layout.
+
+====================================  =========  =========  =========  ===========
+Figure (ns)                           Slow       Typical    Fast       Bound
+====================================  =========  =========  =========  ===========
+Core clock insertion                  2.290      1.483      0.992      3.0
+Core clock skew                       0.599      0.410      0.278      0.6
+West-port registers, latest           1.757      1.122      0.748      base's
+Base's west-port registers, latest    1.832      1.143      0.743
+East-port registers, with derate      2.133      1.349      0.896      2.4 at slow
+====================================  =========  =========  =========  ===========
+
+The gates' enables had at least +2.091 ns at placement with the 0.4 ns
+margin, and at least +1.490 ns on the final layout (601 gates with their
+copies, ``scripts/gate_setup.tcl``). The window paths from the row
+registers had at least +0.604 ns on the final layout's slow extraction.
+
+4. Not Met
+==========
+
+The west-port registers are 5 ps later than the base's at the fast corner.
+The moved leaves' long new wires run later than the tree stage's estimate
+once routed, by 0.04 to 0.12 ns at slow and in a larger share at fast, so
+each setting that brought the fast corner under 0.743 ns either moved other
+leaves late or took the earliest register so far ahead of the latest that
+the skew passed 0.6 ns. The spread of the tree (2.29 ns latest against
+1.69 ns earliest) leaves the west-port registers a window of about 55 ps at
+slow, which the tree stage cannot place within its estimate's error. The
+revision is therefore not signed off. A next attempt should place these
+leaves on the routed layout, where the arrivals are extracted, or shorten
+the gated branches so that the whole tree is earlier.
