@@ -634,7 +634,10 @@ low-power revision.
        2 x 14 x 256 reads per plane and complete patch.
      - ``make lp-enables`` under the locked workload, and ``make
        lp-variants``, in which each of five qualifier variants fails the
-       check that must catch it (run 21).
+       check that must catch it (run 21). Sign-off's mutants on the revision
+       left the base's four survivors and none in the qualifiers; it set
+       aside 12 mutants that change only unused reads, idle RAM pins, word
+       order or scan mode, without naming them (run 22).
    * - L5
      - A select on the SRAM output would break the rule that every read word
        is registered at the pins, and an added stage would move every tag

@@ -865,7 +865,7 @@ same free area of 1,404,682 um2 (floorplan check, run 22).
 ==================================  ==========  ==========
 Figure                              Base        Revision
 ==================================  ==========  ==========
-Synthesized cells                   41,700      35,660
+Synthesized cells                   41,700      36,063
 Utilization, scan netlist           48.98%      46.30%
 ==================================  ==========  ==========
 

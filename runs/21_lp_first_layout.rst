@@ -44,7 +44,8 @@ Smallest bank       Gates       Bits gated   Bits left in  Area (um2)
 Eight bits gates the most bits with the least area. Four bits adds 120
 gates for fewer bits, since the extra small gates split sets that the
 eight-bit build gated whole, and sixteen bits leaves 336 bits on their
-multiplexers. The netlist has 35,660 cells against the base's 41,700, since
+multiplexers. The netlist has 36,063 cells with its gates (sign-off's count) against the
+base's 41,700, since
 the gated banks drop their feedback multiplexers. The equivalence proof of
 the gated netlist against the patched RTL, with the gates' hints and
 ``scan_en`` held low, returned ``EQUIVALENT`` (``make lp-equiv``).

@@ -37,7 +37,7 @@ Copies, west leaves and parents moved, measured     2.371      0.679  1.797 / 0.
 Same, buffers out behind gates later than 2.1 ns    2.304      0.619  1.801 / 0.761   2.146  ..
 Same, candidates nearest first                      2.269      0.563  1.801 / 0.760   2.109  ..
 Same, new leaf buffers where no net fits            2.284      0.566  1.783 / 0.752   2.122  ..
-Same, west leaves sized up to buf_8 (adopted)       2.290      0.599  1.757 / 0.748   2.133  __P__
+Same, west leaves sized up to buf_8 (adopted)       2.290      0.599  1.757 / 0.748   2.133  69.95
 Same, upper three levels sized up to buf_16         2.294      0.591  1.796 / 0.787   2.051  ..
 Gates moved out from behind the wrappers' gates     2.300      0.545  1.842 / 0.781   2.125  ..
 ==================================================  =========  =====  ==============  =====  =====
@@ -80,7 +80,45 @@ margin, and at least +1.490 ns on the final layout (601 gates with their
 copies, ``scripts/gate_setup.tcl``). The window paths from the row
 registers had at least +0.604 ns on the final layout's slow extraction.
 
-4. Not Met
+4. Sign-off and Power
+=====================
+
+Sign-off of the adopted layout (``signoff run signoff/focus_est_lp.toml``)
+ended ``SIGNOFF FAIL focus_est_lp (not signed off): 28 passed; failed:
+clocks, record``. Setup slack was +0.516 ns and hold +0.134 ns over both
+modes and all corners, DRC with the extra rules and LVS were clean, the
+static drop 0.31%, and the mutant figures those of the base (86.7% of all,
+100% of control mutants; the survivors are the base's 10, 11, 23 and 25, and
+no survivor lies in the line buffer's qualifiers). As on the base, sign-off
+set aside 12 mutants of its draw by rule, each changing only a RAM's idle
+pins, unused reads, word order or scan mode, and drew others in their place.
+Its log does not name them, so whether any lay in the line buffer's
+qualifiers, which change only unused reads and writes, was not read; the
+enable count of run 21 covers those qualifiers. The clock check failed on
+the slew of 16 flip-flops at the typical corner, 170.75 ps against 150 ps,
+each group of eight behind an inferred gate that drives them without a
+buffer, and the record check has no row, since the revision is not signed
+off. The following table gives sign-off's power breakdown beside the
+base's, both from the locked testbench's workload at 7.299 ns, with the six
+line buffers' share from the instance table (``power/instances.tsv``).
+
+==========================  =============  =============
+Part (mW)                   Base (run 20)  Revision
+==========================  =============  =============
+Macros                      46.87          22.70
+Six line buffers            45.88          21.71
+Registers                   30.50          24.20
+Combinational logic         12.36          11.33
+Clock network               10.18          11.72
+Leakage                     0.030          0.032
+Total                       99.91          69.95
+==========================  =============  =============
+
+The line buffers saved 24.2 mW, more than the plan's 16 mW, and the gated
+banks 6.3 mW of register power. The clock network grew by 1.5 mW: the 601
+gates and copies take 1.94 mW themselves (607 cells with the wrappers').
+
+5. Not Met
 ==========
 
 The west-port registers are 5 ps later than the base's at the fast corner.
