@@ -28,7 +28,9 @@ Tree                                                Insertion  Skew   West-port 
                                                     ns         ns     slow / fast ns  ns     mW
 ==================================================  =========  =====  ==============  =====  =====
 Released settings (run 21)                          2.481      0.647  2.207 / 0.904   2.224  69.95
+Root buffer buf_8, buffers buf_2 to buf_8           ..         ..     ..              ..     68.72
 Root buffer buf_4                                   2.727      0.781  2.402 / ..      2.363  68.06
+Root buffer buf_4, buffers buf_2 and buf_4          ..         ..     ..              ..     68.15
 Trees only from the ports and the wrappers' gates   3.5 [1]    ..     ..              ..     ..
 Gate copies by place within 80 um                   2.296      0.550  2.071 / 0.868   2.104  69.79
 Copies, west leaves moved to the nearest early net  2.287      0.635  1.845 / 0.769   2.117  69.88
@@ -44,14 +46,28 @@ Gates moved out from behind the wrappers' gates     2.300      0.545  1.842 / 0.
 
 [1] By the tree stage's estimate; the attempt was stopped there.
 
-Each row keeps the settings of the row above unless it says otherwise.
-Trees that only the ports and the wrappers' gates grew left the gated
-branches unbalanced and were stopped at the tree stage. The smaller root
-buffer cut the clock power to 9.84 mW but added a level to every branch.
-Moving the gates from behind the wrappers' gates (one gate with both
-enables, ahead of the wrapper) made no branch shorter, and its netlist
-could not be proved equal to the gated one (the proof ended inconclusive),
-so it was dropped.
+Each row keeps the settings of the row above unless it says otherwise. The
+attempts fall into three families.
+
+* Smaller tree buffers. The first three rows after the released settings
+  cut the clock power to 9.27 to 10.29 mW from 11.52 mW, but a weaker root
+  added a level to every branch (2.727 ns, skew 0.781 ns), and buffers of
+  buf_2 and buf_4 alone left +0.014 ns of setup at the ECO. None was kept.
+* Gates by place. Trees grown only from the ports and the wrappers' gates
+  left the gated branches unbalanced (3.5 ns by the estimate) and were
+  stopped at the tree stage. Copies of each gate for each group of its
+  flip-flops within 80 um closed the insertion and the skew (2.296 and
+  0.550 ns). Taking out every buffer behind the gates made the gates drive
+  their flip-flops slowly and the tree later (2.346 ns), so only late
+  branches lose them. Moving each gate ahead of its wrapper's gate, with both
+  enables, made no branch shorter, and its netlist could not be proved equal
+  to the gated one (the proof ended inconclusive), so it was dropped.
+* West-port leaves. Moving the leaves of the west-port registers to earlier
+  tree nets brought the slow and typical corners under the base's figures,
+  but the estimate at the tree stage misses the routed arrival by 0.04 to
+  0.12 ns, and each aim that brought the fast corner under 0.743 ns pushed
+  other leaves late or took the earliest register too far ahead of the
+  latest. Sizing the moved leaves up came nearest, 5 ps late at fast.
 
 3. Adopted Tree
 ===============
@@ -74,6 +90,12 @@ West-port registers, latest           1.757      1.122      0.748      base's
 Base's west-port registers, latest    1.832      1.143      0.743
 East-port registers, with derate      2.133      1.349      0.896      2.4 at slow
 ====================================  =========  =========  =========  ===========
+
+The following picture shows the adopted layout (``make views``).
+
+.. image:: ../doc/layout_lp.png
+   :width: 300
+   :alt: Routed low-power revision
 
 The gates' enables had at least +2.091 ns at placement with the 0.4 ns
 margin, and at least +1.490 ns on the final layout (601 gates with their
