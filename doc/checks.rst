@@ -251,8 +251,9 @@ global placement for a reach of 250 um, and the limit of 300 um allows for the
 2.8 Release Digests
 -------------------
 
-The released layouts must stay exactly as released in release 1.2 (run 17),
-although the speed grade changed scripts that they share.
+The released layouts must stay exactly as released in release 1.3 (run 20),
+although the speed grade and the low-power revision changed scripts that
+they share.
 ``make check-release-digests`` holds their final DEFs and GDS files to
 committed references, in ``release/`` and, for the narrowed outline, in
 ``eco/``, where they are also the references from which the metal-only change
@@ -269,6 +270,9 @@ Item                             Input                                     Refer
 ``focus_est.layers``             ``build/focus_est/final.gds``             ``release/focus_est_gds_layers.txt``
 ``focus_est_narrow.layers``      ``build/focus_est_narrow/final.gds``      ``eco/narrow_gds_layers.txt``
 ``focus_est_narrow_eco.layers``  ``build/focus_est_narrow_eco/final.gds``  ``release/focus_est_narrow_eco_gds_layers.txt``
+``focus_est_fast.placement``     ``build/focus_est_fast/final.def``        ``release/focus_est_fast_placement.sha256``
+``focus_est_fast.wiring``        ``build/focus_est_fast/final.def``        ``release/focus_est_fast_wiring.sha256``
+``focus_est_fast.layers``        ``build/focus_est_fast/final.gds``        ``release/focus_est_fast_gds_layers.txt``
 ===============================  ========================================  ===============================================
 
 The placement digest is the SHA-256 of one sorted line for each component of
