@@ -43,8 +43,9 @@ TopMetal2         ``check-tm2``              Shapes on the TopMetal2 layer of ea
 Spares            ``check-spares``           Spare cells of each final DEF against their          None missing or connected,
                                              insertion, and the distance of every standard cell   300 um
                                              to a cluster
-Release digests   ``check-release-digests``  Placement and wiring of the base and narrowed        Equal to the committed
-                                             final DEFs, layers of the three released GDS files   references
+Release digests   ``check-release-digests``  Placement and wiring of the base, narrowed and       Equal to the committed
+                                             grade final DEFs, layers of the four released GDS    references
+                                             files
 ================  =========================  ===================================================  ==============================
 
 ``make check-pins`` runs both pin comparisons. Each of the other checks, the
