@@ -141,3 +141,6 @@ $(STAMPS)/lp-equiv: $(LP_GATED) FORCE
 
 $(LP_DIR)/equiv/verdict: $(STAMPS)/lp-equiv
 	$(EQUIV_RUN) $(LP_GATED) $(@D) $(PREDICTOR_TAPS) $(LP_SYNTH_DIR)/hints $(LP_RTL_FILES)
+
+# make signoff runs the revision's own line buffer and capture checks too
+SIGNOFF_CHECKS += lp-checks check-capture-lp
