@@ -17,9 +17,10 @@ caught.
 2. Clock Gates in Synthesis
 ===========================
 
-With the function mode's constraints, synthesis inferred no gate at all. Its
-report gave ``0 clock gates for 0 bits ... 625 with a late or untimed
-enable`` at 7.299 ns and again at 9 ns, so the cause was not timing. The
+With the function mode's constraints, synthesis inferred no gate at all and
+counted the enables of 625 bits as late or untimed, at 7.299 ns and again at
+9 ns, so the cause was not timing (the message is quoted in the tool notes,
+``tools/README.rst``, section 4). The
 constraints were cut down one part at a time. Gates appeared only once the
 core reset was timed as an input and its ``set_max_delay`` exception was
 gone: synthesis keeps the enable multiplexer of every register whose clear
