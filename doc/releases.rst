@@ -170,8 +170,9 @@ the same kinds of view as for release 1.0 from the 1.1 layouts, and their
 read-back checks passed in run 14, with a picture of the cells added
 (``build/views/LEVEL_cells.png``).
 
-Release 1.1 closed the following points (``runs/11_decap_spares.rst``). The
-README (section 2) lists those that stay open.
+Release 1.1 closed the following points (``runs/11_decap_spares.rst``).
+Section 2 of the Focus Estimator Status and Open Points lists those that
+stay open.
 
 * Sign-off times with the kit's standard-cell and SRAM Liberty, the files
   that the flow reads, and the flow's ECO report times one corner a session.
@@ -219,10 +220,11 @@ leave out the kit's extra DRC rules, which passed on the same layouts in run
 09, and metal density, which is left to the top level.
 
 The following table gives the figures of release 1.0 against the targets,
-from run 10 (commit ``98f2ba4``). Targets, sources and the definitions of
-utilization are those of the README (section 1), and the die and core are
-those of release 1.1. Release 1.0 has no spare or decap cells, which came
-with release 1.1, so the rows that count them are left out.
+from run 10 (commit ``98f2ba4``). Targets and sources are those of the
+README (section 1), the definitions of utilization are those of section 5,
+and the die and core are those of release 1.1. Release 1.0 has no spare or
+decap cells, which came with release 1.1, so the rows that count them are
+left out.
 
 =====================================  ==================  =========  ==========  ==========
 Target                                 Limit               Source     Base 1.0    Narr. 1.0
@@ -265,8 +267,9 @@ rebuild, the ECO on the layout's own extraction, the narrowed revision's pin
 order under sign-off's frozen check, the TopMetal2 count and the timing
 models of the shift mode. Nothing was listed in ``signoff/pending`` at
 release 1.0. The other open points of the time stayed open. Section 3 lists
-those that release 1.1 closed, and the README (section 2) lists those still
-open. The following were estimated or not run:
+those that release 1.1 closed, and section 2 of the Focus Estimator Status
+and Open Points lists those still open. The following were estimated or not
+run:
 
 * The IR drop assumes every TopMetal1 pin fed, and the strap drop for other
   feeds is a hand estimate (floorplan document, section 6.2).
@@ -275,3 +278,54 @@ open. The following were estimated or not run:
 * Capture mode is not signed off, antennas across the block's edge and
   metal density are left to the top level, and the timing models' hold arcs
   at input ports are not compared with the layout.
+
+5. Figures of the Targets Table
+===============================
+
+The targets table of the README (section 1) takes the figures of each
+column from one run. The following table gives the run of each column.
+
+=========  ===  ===========  =================================
+Column     Run  Commit       Record
+=========  ===  ===========  =================================
+Base 1.1   14   ``af9b0e5``  ``runs/14_release_1_1.rst``
+Narr. 1.1  14   ``af9b0e5``  ``runs/14_release_1_1.rst``
+Narr. 1.2  17   ``87009c1``  ``runs/17_metal_eco_third.rst``
+Fast 1.3   20   ``e8827d8``  ``runs/20_release_1_3.rst``
+LP, open   22   ..           ``runs/22_lp_clock_tree.rst``
+=========  ===  ===========  =================================
+
+Each release run was one ``make signoff`` with ``--release`` from a clean
+clone into an empty build folder. Run 14 gave ``SIGNOFF PASS`` on both
+outlines and passed every own check. Run 17 gave ``SIGNOFF PASS`` on all
+three levels, repeated the 1.1 figures of both outlines and passed every own
+check. Run 20 gave ``SIGNOFF PASS`` on all four levels and repeated the
+figures of the three released levels. The low-power revision's figures come
+from its sign-off run and own checks on the layout of run 22, and it is not
+signed off.
+
+Every utilization figure divides by the same area, the core less the SRAMs
+and their keep-outs (1,404,682 um2 on the base, 1,230,544 um2 narrowed). The
+first divides the cell area of the scan-inserted netlist before any repair.
+This is the floorplan's definition, which sized both outlines, and the
+narrowed revision's limit of 56% applies to it. The next two add the spare
+cells, and the spare and decap cells. The placed figure divides the cell
+area after the setup repair of detailed placement, spare cells included.
+Die and core are 1235.04 x 1973.16 um (base) and 1145.76 x 1973.16 um
+(narrowed) in every release. The leakage of release 1.1 includes the decap
+cells (19.2 and 9.2 uW at the typical corner). The latency bound is measured
+from the core clock edge that samples a patch's last pixel to the motion
+clock edge that asserts ``z_valid``. The kept pins are judged by sign-off's
+frozen check (order on every edge) and by the own pin check (exact places on
+the west, north and south edges).
+
+Revision 1.2 moves no cell (sign-off counts 0 cells added, removed, resized
+or moved against release 1.1), so its placement, utilization, spare and
+decap figures are those of release 1.1. Of its spare cells, 33 are in use.
+Its synthesized cell count is that of the patched RTL synthesized afresh,
+which sign-off's RTL check reads. The layout keeps the release 1.1 netlist
+with the spares connected. The release run leaves out the kit's extra DRC
+rules, which passed on the same layout (the same DEF) in run 17's sign-off
+of routing, DRC, LVS, antenna, electrical and slack without ``--release``.
+The flow has no timing report of its own after the change, so its entry in
+the row of flow against sign-off is empty.

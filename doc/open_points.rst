@@ -1,0 +1,165 @@
+======================================
+Focus Estimator Status and Open Points
+======================================
+
+Every level of the focus estimator starts from the RTL frozen at commit
+``8c9f38d``, the last change to ``rtl/``. After it, an RTL change needs a
+reason from a report, a review or a failing test. Revision 1.2 and the
+low-power revision each apply a patch to a copy of the frozen tree. Run 20
+signed off the four released levels together from a clean clone with every
+own check passed, and the released final layouts rebuild to their committed
+digests (``make check-release-digests``).
+
+1. Levels
+=========
+
+1.1 Base Outline
+----------------
+
+The base outline (``focus_est``) is at release 1.1. That release changed
+only the layout and the sign-off configuration of release 1.0 and added the
+decap and spare cells. The base was signed off with ``--release`` in run 14
+and again in runs 17 and 20.
+
+1.2 Narrowed Outline
+--------------------
+
+The narrowed outline for the next stepping (``focus_est_narrow``) is at
+release 1.1 as well. It keeps the base's pins and pin order and was signed
+off in the same runs as the base.
+
+1.3 Revision 1.2 of the Narrowed Outline
+----------------------------------------
+
+Revision 1.2 of the narrowed outline (``focus_est_narrow_eco``) is release
+1.2. It adds the ``CONTROL`` register (``HOLD_Z``) and ID revision 2 by a
+metal-only change on the release 1.1 spares, and it keeps the ports, pins
+and outline of revision 1.1. The make flow applies the change as a patch
+(``eco/hold_z.patch``) to a copy of the frozen tree under ``build/eco``.
+Revision 1.2 was signed off in runs 17 and 20.
+
+1.4 Speed Grade
+---------------
+
+The 150 MHz speed grade of the base outline (``focus_est_fast``) is release
+1.3. It is the frozen RTL synthesized at 6.666 ns and laid out in the base's
+die, SRAM column and pins, with settings of its own (``flow/grade.mk``,
+``flow/grade.tcl``). It was signed off in run 20.
+
+1.5 Low-Power Revision
+----------------------
+
+The low-power revision of the base outline (``focus_est_lp``) is not signed
+off. It applies one RTL change to the line buffer (``lp/line_buffer.patch``),
+which the make flow applies to a copy of the frozen tree under ``build/lp``.
+Synthesis infers register clock gates, and the revision is laid out in the
+base's die, SRAM column and pins (``flow/lp.mk``, ``flow/lp.tcl``). Its
+workload power is 69.95 mW against the goal of 86.0 mW and the base's
+99.9 mW.
+
+Its sign-off passed 28 checks and failed on the clock slew of 16 flip-flops
+and on the record row, which stand on the pending list (``tb/pending``). Its
+clock tree meets the insertion, skew and east-port bounds, but its west-port
+registers are clocked 5 ps later than the base's at the fast corner (0.748
+against 0.743 ns). The plan does not allow this, so ``make signoff`` fails
+on its clock check (runs 21 and 22). The four released levels rebuild beside
+it with the figures of run 20 and their committed digests (run 23).
+
+2. Open Points and Differences from the Plan
+============================================
+
+The following points are open or differ from the plan, grouped by the
+levels that they concern.
+
+2.1 Design
+----------
+
+* The block holds 41,700 cells with ``PREDICTOR_TAPS`` at 4, the value
+  nearest the planned 32,000. The window units, which the throughput needs,
+  hold most of the area (``runs/01_cell_count.rst``).
+* The clock tree is grown by the tree builder from the north pin, not as the
+  planned spine, which gave 3.3 ns of skew behind the clock gates
+  (``runs/03_clock_tree.rst``). Metal5 carries supply only over the SRAMs.
+  Both changes went through the review of the changed plan.
+* Four mutants of sign-off's draw survive it (10, 11, 23 and 25). Each is
+  caught by a bench check of RTL internals that ``make bench`` runs and
+  sign-off cannot run, because its design check refuses a bench that reaches
+  inside the design and its mutant and netlist builds have no RTL names
+  (``runs/08_mutant_tests.rst``). Sign-off's mutant figures are 86.7% of all
+  mutants and 100% of control mutants.
+* Capture mode (``scan_en`` low, ``test_mode`` high) is timed by the flow's
+  constraints during layout but not signed off, since sign-off has the
+  function and shift modes.
+
+2.2 Both Outlines
+-----------------
+
+* The droop figures are estimates from the sign-off's static drop and an
+  assumed 2 ns burst. The setup slack allows 2.20% (base) and 1.88%
+  (narrowed) of VDD below the slow corner. The block's own grid is
+  estimated to take 1.61% and 1.53% of it, which leaves 0.59% and 0.35% to
+  the chip's network. No transient analysis of the grid was run (floorplan
+  document, section 9.1). The budget holds only for TopMetal2 straps across
+  the block at 200 um or less (integration notes, section 5.4).
+* Most spare flip-flops sit on leaves behind a unit's clock gate (28 of 34
+  and 22 of 32). A fix that needs another clock moves the clock pin in
+  metal.
+
+2.3 Revision 1.2
+----------------
+
+* Revision 1.2 uses three of the eight spare flip-flops on free-running
+  ``core_clk`` leaves, which leaves none in the west strip. Its worst path
+  (+0.201 ns) is the response register's read load through two spares. The
+  floorplan document (section 12.5) gives the spare plan of the next
+  stepping.
+* The equivalence proof of revision 1.2 lets registers pair freely. With
+  strict one-to-one pairing it ends inconclusive, on release 1.1's own
+  netlist too (``runs/17_metal_eco_third.rst``, section 4).
+
+2.4 Speed Grade
+---------------
+
+* The speed grade's setup slack allows 1.76% of VDD below the slow corner.
+  Its grid is estimated to take 1.33% of it, which leaves 0.43% to the
+  chip's network, against 0.59% on the base (decap budget, run 20).
+* The speed grade's six write-only SRAM clock pins (``A_CLK`` of the line
+  buffers) keep the depth of the registers beside them, since no read data
+  gains from clocking them early. The twelve read ports are clocked ahead.
+* The speed grade's flow SDC bounds ``scan_en`` and ``test_mode`` at 40 ns
+  in place of one core period. Sign-off holds both by case analysis in each
+  mode, so no sign-off path changes, but the layout's own guard on them is
+  looser than on the released levels.
+* The speed grade's spare cells follow the base's plan, and its placement
+  gave 31 clusters (499 cells) against the base's 32.
+* The speed grade's function-mode model at the fast corner is
+  ``focus_est_fast_fast.lib``. The file ``focus_est_fast.lib`` is the base's
+  (integration notes, section 10).
+
+2.5 Low-Power Revision
+----------------------
+
+* The revision's west-port registers are 5 ps later than the base's at the
+  fast corner (row L1 of the design review). Its tree spreads from 1.69 to
+  2.29 ns at slow, which leaves the west-port registers about 55 ps between
+  the base's figure and the 0.6 ns skew limit. The tree stage places them
+  only within its estimate's error of about 60 ps
+  (``runs/22_lp_clock_tree.rst``).
+* The revision's sign-off fails on the clock slew of 16 flip-flops,
+  170.75 ps against 150 ps at the typical corner. Each group of eight is
+  driven by an inferred gate (``sg13g2_slgcp_1``) without a buffer. Whether
+  the tree builder left them so or the flow took the builder's buffers out
+  from behind a late gate (``gate_branch_latest``) was not traced.
+* The revision's tree copies 198 of the 403 inferred gates to reach their
+  spread banks, so its clock network takes 11.72 mW against the base's
+  10.18 mW.
+
+2.6 Landing Checks
+------------------
+
+CI does not lay out revision 1.2, since its stage needs the full narrowed
+layout, and ``make signoff`` does. CI lays out the speed grade and the
+low-power revision through detailed placement and runs
+``signoff run --early`` on both, and ``make signoff`` runs the rest of their
+flows. A clean-clone CI run took 22 min 42 s, a little over the 20 minutes
+aimed at.
