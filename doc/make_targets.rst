@@ -49,7 +49,7 @@ The following table lists the make targets.
 Command                           Result
 ================================  ==========================================================
 ``make synth``                    Synthesized netlist and its cell report (``build/synth/``)
-``make layout``                   Both outlines, the speed grade and the low-power     
+``make layout``                   Both outlines, the speed grade and the low-power
                                   revision from floorplan to GDS, with the ECO report
 ``make views``                    Hand-off views of every level (``build/views/``)
 ``make integration-figures``      Clock and scan figures of the integration notes
