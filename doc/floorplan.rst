@@ -262,6 +262,36 @@ was built and measured first. Most registers sit behind clock gates, whose
 trees the builder then grows separately and does not balance against the
 taps, and the skew came out at 3.3 ns. The spine was therefore not kept.
 
+The own clock check reads the slew at every pin of both trees, from the
+buffers and clock gates down to the register and SRAM clock pins, at each
+corner and in both modes (``make check-clocks``). The low-power revision
+must hold every pin within a bound. The released levels were signed off with
+their clock pins within it and keep their trees, so the check holds their
+clock pins and reports the inner pins. The base's worst inner pin reads
+181.6 ps at typical, at the far end of an upper tree net of about 300 um on
+one ``sg13g2_buf_8``, and its clock pins reach 76.4 ps. At typical the bound is
+sign-off's clock pin limit of 150 ps. At slow and fast it is 150 ps scaled by
+the ratio of the kit's output slew tables to those of typical, read for the
+tree's cells at an input slew of 150 ps and a leaf load of 33.5 fF (eight
+``sg13g2_sdfrbpq_1`` clock pins and 10 fF of wire, the median of the base's
+leaves of eight loads). The least ratio of the cells is taken and the bound
+is rounded down, so that it is never looser than 150 ps at typical for any of
+them. The tree stage must meet the slow bound. Wire loads from 0 to 50 fF and
+input slews from 100 to 200 ps move the bounds by less than 10 ps. The
+following table gives the output slews in ps (``scripts/clock_slew_bound.py``)
+and the bounds.
+
+================  =======  ========  =======
+Cell              Slow     Typical   Fast
+================  =======  ========  =======
+sg13g2_buf_4      81.3     54.9      38.5
+sg13g2_buf_8      51.8     35.9      26.1
+sg13g2_buf_16     40.0     28.6      21.5
+sg13g2_slgcp_1    225.3    146.0     94.9
+Least ratio       1.403    1         0.650
+Bound (ps)        210      150       97
+================  =======  ========  =======
+
 8. Scan
 =======
 

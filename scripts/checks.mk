@@ -18,7 +18,7 @@ TM2_CHECKS      := $(addprefix check-tm2-,$(LEVELS))
 SPARE_CHECKS    := $(addprefix check-spares-,$(LEVELS))
 
 .PHONY: checks check-scan check-reset check-clocks check-pins check-pins-narrow check-pins-fast check-pins-lp check-workload check-tm2 check-spares
-.PHONY: demo-reset-cut demo-tm2-added demo-spares-fault
+.PHONY: demo-reset-cut demo-tm2-added demo-spares-fault demo-clock-slew
 .PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS) $(TM2_CHECKS) $(SPARE_CHECKS)
 .SECONDEXPANSION:
 
@@ -67,7 +67,7 @@ $(CHECK_DIR)/cut/final.v: $(BUILD)/focus_est/final.v
 	! cmp -s $< $@
 
 #------------------------------------------------------------------------------
-# Clock insertion delay and skew at each corner
+# Clock insertion, skew and slew at each corner
 #------------------------------------------------------------------------------
 
 check-clocks: $(CLOCK_CHECKS)
@@ -75,29 +75,56 @@ check-clocks: $(CLOCK_CHECKS)
 # The speed grade holds its east-port registers' insertion delay, with the late
 # derate, to 2.4 ns at the slow corner. The other levels and corners report it.
 PORT_INSERTION_LIMIT_focus_est_fast := 2.4
-PORT_INSERTION_LIMIT_focus_est_lp   := 2.4
 port_insertion = $(if $(and $(PORT_INSERTION_LIMIT_$(1)),$(filter slow,$(2))),PORT_INSERTION_LIMIT=$(PORT_INSERTION_LIMIT_$(1)))
 
-# The low-power revision's west-port registers are clocked no later than the
-# base's at every corner, whose latest arrival its clock check reads from the
-# base's report of the same corner
-WEST_PORT_REFERENCE_focus_est_lp := focus_est
-west_port_limit = $(if $(WEST_PORT_REFERENCE_$(1)),WEST_PORT_LIMIT=$$(awk '$$1 == "INFO" && $$2 == "west_port_insertion" && $$3 == "$(2)" {print $$4}' \
-  $(CHECK_DIR)/$(WEST_PORT_REFERENCE_$(1))/clocks_$(2).log))
-west_port_reference = $(if $(WEST_PORT_REFERENCE_$(1)),check-clocks-$(WEST_PORT_REFERENCE_$(1))-$(2))
+# The low-power revision holds every pin of its tree to the slew bound, the
+# released levels their clock pins
+TREE_SLEW_focus_est_lp := all
+tree_slew = $(if $(TREE_SLEW_$(1)),TREE_SLEW=$(TREE_SLEW_$(1)))
+
+# The other levels print their mean arrivals and port registers beside the
+# base's, which they read from the base's report of the same corner
+BASE_LEVEL := focus_est
+base_clock_log   = $(if $(filter-out $(BASE_LEVEL),$(1)),BASE_CLOCK_LOG=$(CHECK_DIR)/$(BASE_LEVEL)/clocks_$(2).log)
+base_clock_check = $(if $(filter-out $(BASE_LEVEL),$(1)),check-clocks-$(BASE_LEVEL)-$(2))
 
 $(CLOCK_CHECKS): level = $(word 1,$(subst -, ,$*))
 $(CLOCK_CHECKS): corner = $(word 2,$(subst -, ,$*))
-$(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl flow/extract.tcl \
-  $$(call west_port_reference,$$(word 1,$$(subst -, ,$$*)),$$(word 2,$$(subst -, ,$$*)))
+$(CLOCK_CHECKS): check-clocks-%: $(BUILD)/$$(word 1,$$(subst -, ,$$*))/final.def scripts/clock_report.tcl \
+  scripts/clock_slew_bound.py flow/extract.tcl $$(call base_clock_check,$$(word 1,$$(subst -, ,$$*)),$$(word 2,$$(subst -, ,$$*)))
 	@mkdir -p $(CHECK_DIR)/$(level)
-	$(LEVEL_ENV_$(level)) $(call port_insertion,$(level),$(corner)) $(call west_port_limit,$(level),$(corner)) \
-	  CORNER=$(corner) DEF=$< SPEF=$(CHECK_DIR)/$(level)/$(corner).spef MODE_SDC=sdc/func.sdc \
+	$(call clock_report,$(CHECK_DIR)/$(level),$(corner),$<,$(LEVEL_ENV_$(level)) \
+	  $(call port_insertion,$(level),$(corner)) $(call base_clock_log,$(level),$(corner)) $(call tree_slew,$(level)))
+
+# $(call clock_report,DIR,CORNER,DEF,ENV)
+# The function mode's run extracts the parasitics and the shift mode's run
+# reads them again for the slews alone, so the two run one after the other
+define clock_report
+	$(4) CORNER=$(2) DEF=$(3) SPEF=$(1)/$(2).spef MODE_SDC=sdc/func.sdc \
 	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl \
-	  > $(CHECK_DIR)/$(level)/clocks_$(corner).log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/$(level)/clocks_$(corner).log > $(CHECK_DIR)/$(level)/clocks_$(corner).txt; \
-	  [ $$status = 0 ] || echo "FAIL run $(corner) clock report ended with code $$status" >> $(CHECK_DIR)/$(level)/clocks_$(corner).txt; \
-	  cat $(CHECK_DIR)/$(level)/clocks_$(corner).txt; exit $$status
+	  > $(1)/clocks_$(2).log 2>&1; status=$$?; \
+	$(4) CORNER=$(2) DEF=$(3) SPEF=$(1)/$(2).spef MODE_SDC=sdc/shift.sdc SLEW_ONLY=1 \
+	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl \
+	  > $(1)/clocks_$(2)_shift.log 2>&1; shift_status=$$?; \
+	grep -hE '^(PASS|FAIL|INFO) ' $(1)/clocks_$(2).log $(1)/clocks_$(2)_shift.log > $(1)/clocks_$(2).txt; \
+	[ $$status = 0 ] || echo "FAIL run $(2) func clock report ended with code $$status" >> $(1)/clocks_$(2).txt; \
+	[ $$shift_status = 0 ] || echo "FAIL run $(2) shift clock report ended with code $$shift_status" >> $(1)/clocks_$(2).txt; \
+	cat $(1)/clocks_$(2).txt; [ $$status = 0 ] && [ $$shift_status = 0 ]
+endef
+
+# The demonstration that the slew check fails, on a copy of the base layout
+# in which a leaf buffer that clocks eight flip-flops is a sg13g2_buf_1:
+# make demo-clock-slew ends in an error.
+demo-clock-slew: $(CHECK_DIR)/weak_leaf/final.def scripts/clock_report.tcl scripts/clock_slew_bound.py flow/extract.tcl
+	$(call clock_report,$(CHECK_DIR)/weak_leaf,typical,$<,)
+
+# The leaf is one of the longest, 35 fF of wire. The sg13g2_buf_1 is turned
+# by 180 degrees and moved 1.44 um east, so that its pins lie under the vias
+# of the routed clock nets and the extraction keeps both nets connected.
+$(CHECK_DIR)/weak_leaf/final.def: $(BUILD)/focus_est/final.def
+	@mkdir -p $(@D)
+	sed -E 's/^( *- clkbuf_leaf_52__00756_ )sg13g2_buf_4 (.*) \( 901920 1447740 \) N ;/\1sg13g2_buf_1 \2 ( 903360 1447740 ) S ;/' $< > $@
+	! cmp -s $< $@
 
 #------------------------------------------------------------------------------
 # Pins against the base

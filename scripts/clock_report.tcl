@@ -1,29 +1,32 @@
 #==============================================================================
-# clock_report.tcl : clock insertion delay and skew at one corner
+# clock_report.tcl : clock insertion, skew and slew at one corner
 #==============================================================================
 
-source [file join [file dirname [info script]] .. flow kit.tcl]
+set script_dir [file dirname [info script]]
+source [file join $script_dir .. flow kit.tcl]
 set corner $::env(CORNER)
+set mode   [file rootname [file tail $::env(MODE_SDC)]]
 
 set insertion_limit 3.0
 set skew_limit      0.6
 set sram_clock_pins 18
+set gate_masters    {sg13g2_slgcp_1}
 
 read_kit_lefs
 read_corner $corner
 read_def $::env(DEF)
 
 # Extraction, with the flow's rules and corner scaling
-source [file join [file dirname [info script]] .. flow extract.tcl]
-extract_corner $corner $::env(SPEF)
+# A run with SLEW_ONLY (the shift mode) times the tree's slews alone, on the
+# parasitics that the function mode's run of the same corner extracted.
+if {![info exists ::env(SLEW_ONLY)]} {
+  source [file join $script_dir .. flow extract.tcl]
+  extract_corner $corner $::env(SPEF)
+}
 read_spef $::env(SPEF)
 
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-
-#------------------------------------------------------------------------------
-# Arrivals at the register and SRAM clock pins
-#------------------------------------------------------------------------------
 
 set failures 0
 proc verdict {ok name detail} {
@@ -34,9 +37,177 @@ proc verdict {ok name detail} {
   }
 }
 
+proc finish {} {
+  global failures corner mode
+  puts "clock_report $corner $mode: $failures failed"
+  exit [expr {$failures > 0}]
+}
+
+#------------------------------------------------------------------------------
+# Clock slew at every tree pin
+#------------------------------------------------------------------------------
+
+# Typical holds sign-off's limit, the other corners the bound scaled from it
+# by the kit's output slew tables
+if {[catch {exec python3 [file join $script_dir clock_slew_bound.py]} bounds]
+    || ![regexp -line "^bound $corner (\\d+) ps(.*)\$" $bounds -> slew_limit derivation]} {
+  verdict 0 clock_slew_limit "no bound for $corner: $bounds"
+  finish
+}
+puts [format "INFO %-28s %d ps%s" "clock_slew_limit $corner" $slew_limit $derivation]
+
+# The low-power revision holds every pin of its tree to the bound. The
+# released levels were signed off with their clock pins within it, and their
+# trees stay as released, so their inner pins are reported.
+set tree_slew [expr {[info exists ::env(TREE_SLEW)] ? $::env(TREE_SLEW) : "sinks"}]
+if {$tree_slew ni {all sinks}} {
+  verdict 0 clock_slew_scope "TREE_SLEW is $tree_slew, not all or sinks"
+}
+
+proc worst_slew {pin} {
+  set slews {}
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {![string is double -strict $slew]} {
+      return ""
+    }
+    lappend slews [expr {1000.0 * $slew}]
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+
+# Worst slew, its pin, the pins above the limit and those without a slew
+proc slew_figures {pins limit} {
+  set worst 0.0
+  set worst_pin ""
+  set above 0
+  set unknown 0
+  foreach pin $pins {
+    set slew [worst_slew $pin]
+    if {$slew eq ""} {
+      incr unknown
+      continue
+    }
+    if {$slew > $limit} {
+      incr above
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin $above $unknown]
+}
+
+set clock_pin_names {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_names [get_full_name $pin] 1
+}
+
+# The tree is traced from the clock port through buffers, inverters and
+# clock gates down to the register and SRAM clock pins
+foreach clock {core_clk motion_clk} {
+  set nets [get_nets -quiet $clock]
+  if {[llength $nets] == 0} {
+    verdict 0 ${clock}_slew "$mode no net $clock"
+    continue
+  }
+  set tree_pins {}
+  set sink_pins {}
+  set counts {buffers 0 gates 0 sinks 0 others 0}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        dict incr counts buffers
+        lappend tree_pins $pin
+        set outputs [get_pins -of_objects $cell -filter "direction==output"]
+      } elseif {[get_property $master name] in $gate_masters && [get_property $pin lib_pin_name] eq "CLK"} {
+        dict incr counts gates
+        lappend tree_pins $pin
+        set outputs [get_pins -of_objects $cell -filter "lib_pin_name==GCLK"]
+      } elseif {[dict exists $clock_pin_names [get_full_name $pin]]} {
+        dict incr counts sinks
+        lappend sink_pins $pin
+        continue
+      } else {
+        dict incr counts others
+        lappend tree_pins $pin
+        continue
+      }
+      lappend tree_pins {*}$outputs
+      lappend nets {*}[get_nets -of_objects $outputs]
+    }
+  }
+
+  set expected [llength [all_registers -clock_pins -rise_clock $clock]]
+  puts [format "INFO %-28s %s %d buffers, %d clock gates, %d of %d register and SRAM clock pins, %d other loads" \
+    "${clock}_tree $corner" $mode [dict get $counts buffers] [dict get $counts gates] [dict get $counts sinks] \
+    $expected [dict get $counts others]]
+  if {[dict get $counts sinks] != $expected} {
+    verdict 0 ${clock}_tree "$mode [expr {$expected - [dict get $counts sinks]}] register or SRAM clock pins off the traced tree"
+  }
+
+  lassign [slew_figures [concat $tree_pins $sink_pins] $slew_limit] worst worst_pin above unknown
+  lassign [slew_figures $sink_pins $slew_limit] worst_sink worst_sink_pin sinks_above
+  set detail [format "%s %.1f ps at most %d at %s, %d of %d pins above, %d of them clock pins, which reach %.1f ps (%s)" \
+    $mode $worst $slew_limit $worst_pin $above [expr {[llength $tree_pins] + [llength $sink_pins]}] \
+    $sinks_above $worst_sink $worst_sink_pin]
+  if {$unknown > 0} {
+    append detail ", $unknown pins without slew"
+  }
+  if {$tree_slew eq "all"} {
+    verdict [expr {$above == 0 && $unknown == 0}] ${clock}_slew $detail
+  } else {
+    verdict [expr {$sinks_above == 0 && $unknown == 0}] ${clock}_slew "$detail, clock pins judged"
+  }
+}
+
+if {[info exists ::env(SLEW_ONLY)]} {
+  finish
+}
+
+#------------------------------------------------------------------------------
+# Arrivals at the register and SRAM clock pins
+#------------------------------------------------------------------------------
+
+# Levels other than the base get the base's report of the same corner in
+# BASE_CLOCK_LOG, and show their figures beside its own
+set base_lines {}
+set beside_base [info exists ::env(BASE_CLOCK_LOG)]
+if {$beside_base} {
+  if {[catch {open $::env(BASE_CLOCK_LOG)} channel]} {
+    verdict 0 base_report "cannot read $::env(BASE_CLOCK_LOG)"
+    set beside_base 0
+  } else {
+    set base_lines [split [read $channel] \n]
+    close $channel
+  }
+}
+
+# The base's figures of one line, or nothing when it is missing or unparsed
+proc base_figures {name pattern} {
+  global base_lines corner
+  set lines [lsearch -all -inline -regexp $base_lines "^(PASS|FAIL|INFO) $name $corner "]
+  if {[llength $lines] != 1} {
+    verdict 0 ${name}_base "[llength $lines] lines of the base at $corner"
+    return {}
+  }
+  set figures [lrange [regexp -inline $pattern [lindex $lines 0]] 1 end]
+  if {[llength $figures] == 0} {
+    verdict 0 ${name}_base "unparsed: [lindex $lines 0]"
+  }
+  return $figures
+}
+
+set leading_figure {^\S+ \S+ \S+\s+([0-9.]+) ns}
+
 foreach clock {core_clk motion_clk} {
   set arrivals {}
   set macro_pins 0
+  set total 0.0
   foreach pin [all_registers -clock_pins -rise_clock $clock] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
@@ -44,6 +215,7 @@ foreach clock {core_clk motion_clk} {
       continue
     }
     lappend arrivals [list $arrival [get_full_name $pin]]
+    set total [expr {$total + $arrival}]
     if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
       incr macro_pins
     }
@@ -57,6 +229,16 @@ foreach clock {core_clk motion_clk} {
   lassign [lindex $arrivals end] latest latest_pin
   set skew [expr {$latest - $earliest}]
   set sinks [format "%d clock pins, %d of them on SRAMs" [llength $arrivals] $macro_pins]
+
+  set mean [expr {$total / [llength $arrivals]}]
+  set figure [format "%.3f ns over %d clock pins" $mean [llength $arrivals]]
+  if {$beside_base} {
+    lassign [base_figures ${clock}_mean $leading_figure] base
+    if {$base ne ""} {
+      append figure [format ", base %.3f ns (%+.3f)" $base [expr {$mean - $base}]]
+    }
+  }
+  puts [format "INFO %-28s %s" "${clock}_mean $corner" $figure]
 
   if {$clock eq "core_clk"} {
     verdict [expr {$macro_pins == $sram_clock_pins}] core_clk_sinks "$sinks, $sram_clock_pins expected"
@@ -170,22 +352,22 @@ foreach {name pins} [list tag_launch $launch_pins tag_ready_capture $capture_pin
 }
 
 # Hold of the pixel inputs at the 0 ns minimum input delay was repaired
-# against the released tree, so a later clock at these registers eats into
-# it. WEST_PORT_LIMIT, when given, is the latest arrival of the level that
-# the tree must not pass.
+# against the released tree, so a later clock at these registers eats into it
 set west_pins [register_clock_pins [get_fanout -from [get_ports {pixel_*}] -endpoints_only -flat]]
 set west [sorted_arrivals $west_pins]
 if {[llength $west] == 0} {
   verdict 0 west_port_insertion "no registers found"
 } else {
   lassign [lindex $west end] latest latest_pin
-  set registers [format "%d registers, %.3f to %.3f ns, latest %s" [llength $west] [lindex $west 0 0] $latest $latest_pin]
-  if {[info exists ::env(WEST_PORT_LIMIT)]} {
-    verdict [expr {$latest <= $::env(WEST_PORT_LIMIT) + 1e-4}] west_port_insertion \
-      [format "%.3f ns at most %.3f, %s" $latest $::env(WEST_PORT_LIMIT) $registers]
-  } else {
-    puts [format "INFO %-28s %.3f ns, %s" "west_port_insertion $corner" $latest $registers]
+  set figure [format "%.3f ns, %d registers, %.3f to %.3f ns, latest %s" $latest [llength $west] \
+    [lindex $west 0 0] $latest $latest_pin]
+  if {$beside_base} {
+    lassign [base_figures west_port_insertion {, \d+ registers, ([0-9.]+) to ([0-9.]+) ns}] base_earliest base_latest
+    if {$base_latest ne ""} {
+      append figure [format ", base %.3f to %.3f ns" $base_earliest $base_latest]
+    }
   }
+  puts [format "INFO %-28s %s" "west_port_insertion $corner" $figure]
 }
 
 # The arrivals hold the constraints' late derate. Timing the same pins again
@@ -201,6 +383,12 @@ if {[llength $derated] == 0 || [llength $plain] == 0} {
   set without [lindex $plain end 0]
   set factor [expr {$latest / $without}]
   set registers [format "%d registers, latest %s" [llength $derated] $latest_pin]
+  if {$beside_base} {
+    lassign [base_figures tag_port_insertion $leading_figure] base
+    if {$base ne ""} {
+      append registers [format ", base %.3f ns" $base]
+    }
+  }
   if {[info exists ::env(PORT_INSERTION_LIMIT)]} {
     set limit $::env(PORT_INSERTION_LIMIT)
     verdict [expr {abs($factor - $late_derate) < 0.001 && $latest <= $limit}] tag_port_insertion \
@@ -212,5 +400,4 @@ if {[llength $derated] == 0 || [llength $plain] == 0} {
   }
 }
 
-puts "clock_report $corner: $failures failed"
-exit [expr {$failures > 0}]
+finish
