@@ -51,6 +51,7 @@ include tools/tools.mk
 -include flow/lp_capture.mk
 -include flow/layout.mk
 -include flow/views.mk
+-include flow/port_check.mk
 -include scripts/checks.mk
 -include flow/metal_eco_checks.mk
 -include flow/metal_eco.mk
