@@ -9,16 +9,16 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second set of cases was later raised against
 the same plan. The plan was reviewed again in the same way after the clock
 tree, the power grid, the z crossing and the divider had changed, and once
-more after the decoupling and spare cells were added to the floorplan
-document (sections 9 and 10), and again after that budget and the clocking
-of the spare flip-flops were revised. The metal-only change of the narrowed
-revision was reviewed in the same way (rows E1 to E3 and R1 onwards), and
-so was its retimed read path (rows E4 to E7), the 150 MHz speed grade of
-the base outline (rows S1 to S5) and the low-power revision (rows L1 to
-L5). Each fault was shown by a worked case. The following table keeps
-every fault, its severity, the fix now in the specification, and the bench run
-or flow run that covers it. Bench runs are named by their plusargs
-(``test=NAME``).
+more after the decoupling and spare cells were added to the floorplan document
+(sections 9 and 10), and again after that budget and the clocking of the spare
+flip-flops were revised. The metal-only change of the narrowed revision was
+reviewed in the same way (rows E1 to E3 and R1 onwards), and so was its
+retimed read path (rows E4 to E7), the 150 MHz speed grade of the base outline
+(rows S1 to S5) and the low-power revision (rows L1 to L5, and rows T1 and T2
+after its first layouts). Each fault was shown by a worked case. The following
+table keeps every fault, its severity, the fix now in the specification, and
+the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``test=NAME``).
 
 2. Faults
 =========
@@ -30,8 +30,9 @@ the review of their revised budget and spare clocking (rows 34 to 42). Rows
 E1 to E3 were raised against the plan of the metal-only change, rows R1
 onwards by the review of its patched specification and floorplan section,
 rows E4 to E7 against the plan's retimed selects, rows S1 to S5 against
-the plan of the speed grade and rows L1 to L5 against the plan of the
-low-power revision.
+the plan of the speed grade, rows L1 to L5 against the plan of the
+low-power revision and rows T1 and T2 against its tree bounds after the
+first layouts.
 
 .. list-table::
    :header-rows: 1
@@ -594,14 +595,13 @@ low-power revision.
        output, and a later tree at the west port loses the input hold that
        the neighbour repaired against release 1.1's tree.
      - medium
-     - The east-port registers are reached in 2.4 ns or less at the slow
-       corner with the late derate, and the west-port registers no later
-       than the base's at each corner.
-     - The revision's clock check at three corners (``make check-clocks``),
-       with the base's west-port figures as limits (runs 21 and 22). The
-       east-port bound holds (2.133 ns). The west-port bound holds at slow
-       and typical and is missed by 5 ps at fast (0.748 against 0.743 ns),
-       which leaves the revision open.
+     - First fixed by two bounds on the port registers (the east-port
+       registers within 2.4 ns at slow with the derate, the west-port
+       registers no later than the base's), which rows T1 and T2 replace by
+       the port check from the base's mean arrival.
+     - Rows T1 and T2. The two bounds were withdrawn after runs 21 and 22,
+       in which the west-port bound was missed by 5 ps at fast (0.748
+       against 0.743 ns).
    * - L2
      - Inferred gates with their test enable on ``test_mode`` run open in
        capture, so a stuck enable is no longer observable in any converted
@@ -649,3 +649,29 @@ low-power revision.
        netlist (workload check, 44.79 cycles), and the window paths from the
        row registers at +0.604 ns on the final layout's slow extraction
        (``scripts/period_paths.tcl``, run 22).
+   * - T1
+     - Sign-off counts the port budgets from the layout's own mean arrival,
+       while the neighbours stay balanced to the base's (1.659, 1.048 and
+       0.692 ns at slow, typical and fast). A tree that clocks the west-port
+       registers at 0.868 ns at fast moves the revision's mean later too, so
+       sign-off still reads the base's +0.110 ns of pixel hold while the chip
+       sees about -0.015 ns. ``tag_ready`` and ``scan_in`` have the same 0 ns
+       minimum delay.
+     - high
+     - Every port meets its budget counted from the base's mean at every
+       corner and mode, besides sign-off's own. The revision's flow
+       constraints count the port delays from the base's mean, so that its
+       hold repair sees the chip's case.
+     - The own port check (``make check-ports-focus_est_lp``), which fails
+       on the revision with the base's means moved 0.3 ns earlier (``make
+       demo-ports-shifted``). The revision's mean stands beside the base's
+       in the clock check and the integration notes.
+   * - T2
+     - The east-port bound of 2.4 ns rests on 0.75 ns of clock-to-output and
+       drive, while the base's timing model gives about 1.5 ns, so a tree at
+       2.40 ns passes the bound and leaves about -0.16 ns on a tag output.
+     - low
+     - Both port-register bounds are replaced by the port check from the
+       base's mean. The port register arrivals stay reported.
+     - As row T1.
+
