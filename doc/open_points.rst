@@ -161,5 +161,9 @@ CI does not lay out revision 1.2, since its stage needs the full narrowed
 layout, and ``make signoff`` does. CI lays out the speed grade and the
 low-power revision through detailed placement and runs
 ``signoff run --early`` on both, and ``make signoff`` runs the rest of their
-flows. A clean-clone CI run took 22 min 42 s, a little over the 20 minutes
-aimed at.
+flows. CI runs its eight check groups side by side in four lanes, each
+with its own log, and prints them in order at the end. A clean-clone run
+took 6 min 44 s on a lightly loaded machine (23 min 31 s with the groups one
+after the other, with other jobs running). The function group, with the
+sign-off command's bench, mutant and coverage checks, is the longest lane
+(403 s).
