@@ -53,7 +53,11 @@ read_sdc -read_dir /opt/signoff [expr {[info exists ::env(SYNTH_SDC)] ? $::env(S
 
 # Register clock gates of the kit's cell on banks of at least CLOCK_GATE_BITS bits
 set gate_bits [expr {[info exists ::env(CLOCK_GATE_BITS)] ? $::env(CLOCK_GATE_BITS) : 0}]
-if {$gate_bits > 0} {
+# Registers named in CLOCK_GATE_EXCEPT, such as those behind a unit's own gate, keep their multiplexers
+set gate_except [expr {[info exists ::env(CLOCK_GATE_EXCEPT)] ? $::env(CLOCK_GATE_EXCEPT) : ""}]
+if {$gate_bits > 0 && [llength $gate_except]} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_bits -except $gate_except
+} elseif {$gate_bits > 0} {
   set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_bits
 }
 
