@@ -183,9 +183,12 @@ for cell_name, (output, related) in CLOCK_CELLS.items():
     print(f"{cell_name:16s} {slews['slow']:8.1f} {slews['typical']:11.1f} {slews['fast']:8.1f} "
           f"{slews['slow'] / slews['typical']:9.3f} {slews['fast'] / slews['typical']:9.3f}")
 
-# The least ratio of the cells gives the bound, rounded down, so that a pin
-# within it stays within the typical limit whichever cell drives it.
+# The tree is built at the slow corner, so the slow bound takes the least
+# ratio of the cells: a pin within it stays within the typical limit
+# whichever cell drives it. The fast bound takes the largest, so that a pin
+# within the typical limit is within it too. The least ratio at fast comes
+# from the gate cell, and wire-bound pins of the tree scale by about 0.75.
 print(f"bound typical {TYPICAL_LIMIT_PS:.0f} ps, sign-off's limit")
-for corner in ("slow", "fast"):
-    ratio, cell_name = min(ratios[corner])
+for corner, pick in (("slow", min), ("fast", max)):
+    ratio, cell_name = pick(ratios[corner])
     print(f"bound {corner} {math.floor(TYPICAL_LIMIT_PS * ratio)} ps, ratio {ratio:.3f} to typical ({cell_name})")
