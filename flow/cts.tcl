@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # every branch. With gate_bank_reach above 0, each inferred gate is copied for
 # every group of its flip-flops that fits in that half-perimeter, and the
 # copy is placed among them.
-proc sink_groups {iterms reach} {
+proc sink_groups {iterms reach {limit 0}} {
   set groups [lmap iterm $iterms {
     lassign [centre_of [[$iterm getInst] getBBox]] x y
     list $x $y $x $y [list $iterm]
@@ -63,6 +63,7 @@ proc sink_groups {iterms reach} {
       for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
         lassign [lindex $groups $i] ax0 ay0 ax1 ay1
         lassign [lindex $groups $j] bx0 by0 bx1 by1
+        if {$limit > 0 && [llength [lindex $groups $i 4]] + [llength [lindex $groups $j 4]] > $limit} continue
         set size [expr {max($ax1, $bx1) - min($ax0, $bx0) + max($ay1, $by1) - min($ay0, $by0)}]
         if {$size <= [dbu $reach] && ($best eq {} || $size < [lindex $best 0])} {
           set best [list $size $i $j]
@@ -95,7 +96,7 @@ if {$gate_bank_reach > 0} {
     set bank [[$inst findITerm GCLK] getNet]
     set sinks [lmap iterm [$bank getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set count 0
-    foreach group [sink_groups $sinks $gate_bank_reach] {
+    foreach group [sink_groups $sinks $gate_bank_reach $gate_group_limit] {
       lassign $group x0 y0 x1 y1 members
       set gate $inst
       if {[incr count] > 1} {
@@ -297,213 +298,6 @@ if {$sram_leaf_advance > 0} {
   }
 }
 
-proc latest_clock {pins} {
-  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-}
-
-# Late gated branches
-# The builder put a buffer behind nearly every inferred gate, and behind the
-# wrappers' gates those branches were the latest of the tree. Where the
-# flip-flops behind a gate are clocked later than gate_branch_latest and
-# number eight or fewer, the gate drives them itself and the buffers go.
-if {$gate_bank_reach > 0 && $gate_branch_latest > 0} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set removed 0
-  set gates [lmap inst [$block getInsts] {
-    expr {[$inst getMaster] eq $gate_master && ![string match *.u_cell [$inst getName]] ? $inst : [continue]}
-  }]
-  foreach gate $gates {
-    set bank [[$gate findITerm GCLK] getNet]
-    set buffers {}
-    set flops {}
-    foreach iterm [$bank getITerms] {
-      if {[$iterm getInst] eq $gate} continue
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        foreach load [[[$inst findITerm X] getNet] getITerms] {
-          if {[$load getInst] ne $inst} {
-            lappend flops $load
-          }
-        }
-      } else {
-        lappend flops $iterm
-      }
-    }
-    if {![llength $buffers] || [llength $flops] > 8} continue
-    set kinds [lsort -unique [lmap load $flops {[[$load getInst] getMaster] isSequential}]]
-    if {$kinds ne "1"} continue
-    set pins [lmap load $flops {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
-    if {[latest_clock $pins] <= $gate_branch_latest} continue
-    foreach buffer $buffers {
-      set output [[$buffer findITerm X] getNet]
-      foreach load [$output getITerms] {
-        if {[$load getInst] eq $buffer} continue
-        $load disconnect
-        $load connect $bank
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      incr removed
-    }
-  }
-  estimate_parasitics -placement
-  puts "buffers removed behind late inferred gates: $removed"
-}
-
-# Port register leaves
-# A deeper tree clocks the registers behind the ports of port_leaf_ports
-# later than the released tree did, which their neighbour's hold was
-# repaired against. Each leaf buffer that clocks one of them, or the buffer
-# above several such leaves, moves to the net of its clock, within
-# port_leaf_reach, that brings its registers to at most port_leaf_latest and
-# no more than port_leaf_spread earlier, to spare the skew, and stays where it
-# is. Buffers that share a net slow each other, so a second pass takes the
-# single leaves that ended late.
-
-# Buffers that clock port registers: each leaf that clocks one, or the
-# buffer above such leaves when it drives nothing else, with the clock pins
-# of the port registers below it
-proc port_leaves {climb} {
-  global block port_registers
-  set found [dict create]
-  foreach leaf [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
-    set output [[$leaf findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set clock_pins {}
-    foreach load [$output getITerms] {
-      set name [string map {\\ {}} [[$load getInst] getName]]
-      if {[dict exists $port_registers $name]} {
-        lappend clock_pins [dict get $port_registers $name]
-      }
-    }
-    if {[llength $clock_pins]} {
-      dict set found $leaf $clock_pins
-    }
-  }
-  set climbing $climb
-  while {$climbing} {
-    set climbing 0
-    foreach leaf [dict keys $found] {
-      if {![dict exists $found $leaf]} continue
-      set input [[$leaf findITerm A] getNet]
-      set parent [lindex [lmap pin [$input getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
-      if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
-      set loads [lmap load [$input getITerms] {expr {[$load getInst] ne $parent ? [$load getInst] : [continue]}}]
-      if {[llength [lmap load $loads {expr {[dict exists $found $load] ? [continue] : $load}}]]} continue
-      set clock_pins {}
-      foreach load $loads {
-        lappend clock_pins {*}[dict get $found $load]
-        dict unset found $load
-      }
-      dict set found $parent $clock_pins
-      set climbing 1
-    }
-  }
-  return $found
-}
-
-if {[llength $port_leaf_ports]} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set port_registers [dict create]
-  foreach pin [get_fanout -from [get_ports $port_leaf_ports] -endpoints_only -flat] {
-    set cell [get_cells -of_objects $pin]
-    dict set port_registers [string map {\\ {}} [get_full_name $cell]] [get_pins -of_objects $cell -filter "name == CLK"]
-  }
-  set earliest [expr {$port_leaf_latest - $port_leaf_spread}]
-  set port_buffers 0
-  foreach pass {1 2} {
-    foreach {leaf clock_pins} [port_leaves [expr {$pass == 1}]] {
-      set latest [latest_clock $clock_pins]
-      if {$latest <= $port_leaf_latest} continue
-
-      set own_delay [expr {$latest - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
-      set below [tree_buffers [[$leaf findITerm X] getNet]]
-      set middle [expr {$port_leaf_latest - $port_leaf_spread / 2}]
-      lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
-      set direct {}
-      set buffered {}
-      foreach buffer [tree_buffers [$block findNet core_clk]] {
-        if {$buffer eq $leaf || $buffer in $below} continue
-        set net [[$buffer findITerm X] getNet]
-        if {[input_loads $net] >= 8} continue
-        lassign [centre_of [$buffer getBBox]] x y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$distance > [dbu $port_leaf_reach]} continue
-        set promise [expr {[output_arrival $buffer] + $own_delay}]
-        if {abs($promise - $middle) <= $port_leaf_spread} {
-          lappend direct [list $distance $net]
-        }
-        if {abs($promise + $port_leaf_buffer_delay - $middle) <= $port_leaf_spread} {
-          lappend buffered [list $distance $net]
-        }
-      }
-
-      # The promise leaves out the new wire, so each candidate is measured,
-      # nearest first, since a long new wire ran later than its estimate once
-      # routed, and more so at the fast corner. Where no net is near enough in
-      # time, a new leaf buffer beside the leaf takes it from an earlier net.
-      set parent [[$leaf findITerm A] getNet]
-      set best [list $parent $latest [expr {$latest - $port_leaf_latest}] {}]
-      set tries {}
-      foreach candidate [lrange [lsort -real -index 0 $direct] 0 7] {
-        lappend tries [lindex $candidate 1] direct
-      }
-      foreach candidate [lrange [lsort -real -index 0 $buffered] 0 7] {
-        lappend tries [lindex $candidate 1] buffered
-      }
-      foreach {net kind} $tries {
-        set extra {}
-        if {$kind eq "buffered"} {
-          set name port_clock_[incr port_buffers]
-          set extra [odb::dbInst_create $block $leaf_master ${name}_buffer]
-          set extra_net [odb::dbNet_create $block $name]
-          $extra_net setSigType CLOCK
-          [$extra findITerm A] connect $net
-          [$extra findITerm X] connect $extra_net
-          $extra setLocation {*}[$leaf getLocation]
-          $extra setPlacementStatus PLACED
-          $extra setSourceType TIMING
-          set net $extra_net
-        }
-        hang_leaf $leaf $net [$leaf getLocation]
-        set now [latest_clock $clock_pins]
-        set miss [expr {$now > $port_leaf_latest ? $now - $port_leaf_latest : ($now < $earliest ? $earliest - $now : 0.0)}]
-        if {$miss < [lindex $best 2]} {
-          if {[llength [lindex $best 3]]} {
-            lassign [lindex $best 3] old_buffer old_net
-            odb::dbInst_destroy $old_buffer
-            odb::dbNet_destroy $old_net
-          }
-          set best [list $net $now $miss [expr {$kind eq "buffered" ? [list $extra $net] : {}}]]
-        } elseif {$kind eq "buffered"} {
-          hang_leaf $leaf [lindex $best 0] [$leaf getLocation]
-          odb::dbInst_destroy $extra
-          odb::dbNet_destroy $net
-        }
-        if {$miss == 0.0} break
-      }
-      hang_leaf $leaf [lindex $best 0] [$leaf getLocation]
-      puts [format "port register leaf, pass %d: %-26s %d registers from %.3f to %.3f ns" $pass [$leaf getName] \
-        [llength $clock_pins] $latest [latest_clock $clock_pins]]
-    }
-  }
-  if {$port_leaf_master ne ""} {
-    set master [[ord::get_db] findMaster $port_leaf_master]
-    foreach {leaf clock_pins} [port_leaves 0] {
-      $leaf swapMaster $master
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  foreach {leaf clock_pins} [port_leaves 0] {
-    puts [format "port register leaf: %-26s %d registers at %.3f ns" [$leaf getName] [llength $clock_pins] [latest_clock $clock_pins]]
-  }
-}
-
 # Spare flip-flop clocks
 # Each goes on the nearest leaf net of its clock, gated or not, that has
 # fewer than eight loads and drives registers only, at their depth. Ungated
@@ -564,6 +358,147 @@ puts "spare flip-flops on clock leaves: $hung"
 detailed_placement
 hold_spares
 
+# Far gate leaves
+# The builder clusters the inferred gates' clock pins with the flip-flops,
+# and left some gates 250 um and more from their leaf buffer. Routed, such
+# a wire ran to three times its length and 190 ps of slew at the typical
+# corner. With gate_leaf_distance above 0, each inferred gate that far from
+# its driver moves to the nearest buffer of its own gated or free tree
+# within that distance whose output is within 50 ps of its driver's and has
+# room under the fanout limit.
+# The net at the head of a net's own gated or free tree
+proc domain_root {net} {
+  while 1 {
+    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+if {$gate_leaf_distance > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set moved 0
+  set stayed 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match *.u_cell [$gate getName]]} continue
+    set input [[$gate findITerm CLK] getNet]
+    set driver [lindex [lmap pin [$input getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lassign [centre_of [$gate getBBox]] gate_x gate_y
+    lassign [centre_of [$driver getBBox]] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= [dbu $gate_leaf_distance]} continue
+    set arrival [output_arrival $driver]
+    set best {}
+    foreach buffer [tree_buffers [domain_root $input]] {
+      set net [[$buffer findITerm X] getNet]
+      if {$net eq $input || [input_loads $net] >= 8} continue
+      if {abs([output_arrival $buffer] - $arrival) > 0.05} continue
+      lassign [centre_of [$buffer getBBox]] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance <= [dbu $gate_leaf_distance] && ($best eq {} || $distance < [lindex $best 0])} {
+        set best [list $distance $net]
+      }
+    }
+    if {$best eq {}} {
+      incr stayed
+      continue
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $best 1]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "far gate leaves: $moved moved, $stayed without a nearer net"
+}
+
+# Tree slews
+# The builder left upper tree nets of 300 um and more on one buffer, whose
+# far loads saw up to 280 ps of slew at the typical corner, and the SRAM and
+# spare leaves lengthen some more. They are mended once every leaf hangs. With
+# tree_slew_aim above 0, each clock buffer whose loads see more than that
+# at the slow corner is sized up, twice at most, and a clock gate whose
+# loads see more gets a buffer.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+if {$tree_slew_aim > 0} {
+  set_propagated_clock [all_clocks]
+
+  set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set sized 0
+  foreach round {1 2} {
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $larger $master]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      if {[worst_load_slew $output] > $tree_slew_aim} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        incr sized
+      }
+    }
+  }
+
+  # A gate, of drive 1, whose loads are still too slow gets a buffer of the
+  # largest size at its output
+  set gate_buffers 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL" || [worst_load_slew $output] <= $tree_slew_aim} continue
+    set name [string map {$ _} [$gate getName]]_clock_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    incr gate_buffers
+  }
+  if {$gate_buffers} {
+    detailed_placement
+  }
+
+  estimate_parasitics -placement
+  set above 0
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set slew [worst_load_slew $net]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $tree_slew_aim} {
+      incr above
+      set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+      puts [format "tree slew: %-28s %.3f ns, driven by %s" [$net getName] $slew \
+        [expr {$driver eq "" ? "a port" : [[$driver getMaster] getName]}]]
+    }
+  }
+  puts [format "tree slews: %d buffers sized up, %d gates buffered, worst %.3f ns, %d nets above %.3f ns" \
+    $sized $gate_buffers $worst $above $tree_slew_aim]
+}
+
 # Repair against the built tree
 # Port budgets count from the mean arrival at the registers, which the
 # constraints find only once the tree exists, so they are read again.
@@ -571,6 +506,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+level_parasitics_ready
 repair_design
 repair_timing -setup -setup_margin 0.05 {*}$setup_repair_options
 repair_timing -hold -hold_margin 0.1

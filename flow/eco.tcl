@@ -57,6 +57,7 @@ if {[llength $corners] > 1} {
 } else {
   read_spef $results/${source_db}_$corners.spef
 }
+level_parasitics_ready
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -139,6 +139,7 @@ proc corner_files {corner} {
 }
 
 proc read_corner {corner} {
+  set ::flow_corners [list $corner]
   foreach file [corner_files $corner] {
     read_liberty $file
   }
@@ -146,6 +147,7 @@ proc read_corner {corner} {
 
 # Slow and fast corners in one session, for repairs after the clock tree
 proc read_corners {} {
+  set ::flow_corners {slow fast}
   define_corners slow fast
   foreach corner {slow fast} {
     foreach file [corner_files $corner] {
@@ -295,21 +297,19 @@ proc report_densities {column_east} {
 
 # A level's own settings file (LEVEL_SETTINGS) may change these, and may
 # redefine level_repair_settings, which each repair stage calls once the
-# design and its constraints are read
+# design and its constraints are read, and level_parasitics_ready, which it
+# calls once the stage's parasitics are estimated or read
 set sram_leaf_advance      0.0
 set sram_leaf_reach        150.0
 set sram_leaf_limit        0.3
 set tree_root_buffer       sg13g2_buf_16
 set tree_buffers           {sg13g2_buf_4 sg13g2_buf_8}
 set gate_bank_reach        0.0
-set gate_branch_latest     0.0
-set port_leaf_ports        {}
-set port_leaf_latest       0.0
-set port_leaf_spread       0.1
-set port_leaf_reach        300.0
-set port_leaf_buffer_delay 0.15
-set port_leaf_master       ""
+set gate_group_limit       0
+set tree_slew_aim          0.0
+set gate_leaf_distance     0.0
 proc level_repair_settings {} {}
+proc level_parasitics_ready {} {}
 if {[info exists ::env(LEVEL_SETTINGS)]} {
   source $::env(LEVEL_SETTINGS)
 }

@@ -18,6 +18,9 @@ LP_RTL_FILES := $(addprefix $(LP_TREE)/,$(RTL_FILES))
 # Register banks of at least this many bits behind one enable get a clock gate
 LP_GATE_BITS := 8
 
+# Registers behind a unit's own gate get none, so that no clock passes two gates
+LP_GATE_EXCEPT ?= u_plane_0 u_plane_1 u_plane_2 u_fit u_pred u_packet.shadow_* u_packet.tile_index*
+
 .PHONY: lp lp-tree lp-lint lp-bench lp-synth lp-placed
 
 lp: $(BUILD)/$(LP)/final.odb $(BUILD)/$(LP)/eco_slack.txt
@@ -73,13 +76,13 @@ $(LP_SYNTH_SDC): $(STAMPS)/lp-synth-sdc
 	mv $@.next $@
 
 $(STAMPS)/lp-synth: $(LP_TREE)/design.json $(LP_SYNTH_SDC) FORCE
-	$(call content_stamp,$(LP_RTL_FILES) tools/synth.tcl $(LP_SYNTH_SDC),PREDICTOR_TAPS=$(PREDICTOR_TAPS) CLOCK_GATE_BITS=$(LP_GATE_BITS))
+	$(call content_stamp,$(LP_RTL_FILES) tools/synth.tcl $(LP_SYNTH_SDC),PREDICTOR_TAPS=$(PREDICTOR_TAPS) CLOCK_GATE_BITS=$(LP_GATE_BITS) CLOCK_GATE_EXCEPT=$(LP_GATE_EXCEPT))
 
 $(LP_NETLIST): SYNTH_DIR := $(LP_SYNTH_DIR)
 $(LP_NETLIST): $(STAMPS)/lp-synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	CLOCK_GATE_BITS=$(LP_GATE_BITS) SYNTH_SDC=$(LP_SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) PREDICTOR_TAPS=$(PREDICTOR_TAPS) RTL_FILES="$(LP_RTL_FILES)" \
+	CLOCK_GATE_BITS=$(LP_GATE_BITS) CLOCK_GATE_EXCEPT='$(LP_GATE_EXCEPT)' SYNTH_SDC=$(LP_SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) PREDICTOR_TAPS=$(PREDICTOR_TAPS) RTL_FILES="$(LP_RTL_FILES)" \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_EXCERPT) $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/messages.txt
 	tclsh scripts/cell_report.tcl $@ $(SLOW_CELLS) > $(SYNTH_DIR)/cells.txt
@@ -100,12 +103,14 @@ $(STAMPS)/lp-gated: $(LP_NETLIST) FORCE
 $(LP_GATED): $(STAMPS)/lp-gated
 	python3 scripts/gate_test_enable.py $(LP_NETLIST) $@ | tee $(LP_DIR)/gate_test_enable.txt
 
-# The layout's constraints add the gates' placement margin
+# The layout's constraints count the port delays from the base's clock
+# arrival and add the gates' placement margin
 $(STAMPS)/lp-sdc: FORCE
-	$(call content_stamp,sdc/flow.sdc sdc/common.sdc sdc/gate_setup.sdc,)
+	$(call content_stamp,sdc/base_mean.sdc sdc/flow.sdc sdc/common.sdc sdc/gate_setup.sdc,)
 
 $(LP_SDC): $(STAMPS)/lp-sdc $(LP_NETLIST)
-	sed -e '/^source .*common\.sdc\]$$/r sdc/common.sdc' -e '/^source .*common\.sdc\]$$/d' sdc/flow.sdc > $@.next
+	cat sdc/base_mean.sdc > $@.next
+	sed -e '/^source .*common\.sdc\]$$/r sdc/common.sdc' -e '/^source .*common\.sdc\]$$/d' sdc/flow.sdc >> $@.next
 	cat sdc/gate_setup.sdc >> $@.next
 	mv $@.next $@
 
@@ -144,3 +149,30 @@ $(LP_DIR)/equiv/verdict: $(STAMPS)/lp-equiv
 
 # make signoff runs the revision's own line buffer and capture checks too
 SIGNOFF_CHECKS += lp-checks check-capture-lp
+
+#------------------------------------------------------------------------------
+# Setup of the inferred gates' enables
+#------------------------------------------------------------------------------
+
+# On the final layout with its slow extraction and the function mode's
+# constraints. The demonstration runs it at a 2.0 ns core period, where the
+# enables miss their setup: make demo-gate-setup-lp ends in an error.
+.PHONY: check-gate-setup-lp demo-gate-setup-lp
+
+# $(call gate_setup,NAME,ENV)
+define gate_setup
+	@mkdir -p $(LP_DIR)/checks
+	$(2) STAGE=final DEF=$(BUILD)/$(LP)/final.def SPEF=$(LP_DIR)/checks/$(1)_slow.spef SDC=sdc/func.sdc \
+	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/gate_setup.tcl \
+	  > $(LP_DIR)/checks/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(gate_setup|FAIL) ' $(LP_DIR)/checks/$(1).log || echo "FAIL gate_setup no result, see $(LP_DIR)/checks/$(1).log"; \
+	  exit $$status
+endef
+
+check-gate-setup-lp: $(BUILD)/$(LP)/final.def scripts/gate_setup.tcl flow/extract.tcl
+	$(call gate_setup,gate_setup,)
+
+demo-gate-setup-lp: $(BUILD)/$(LP)/final.def scripts/gate_setup.tcl flow/extract.tcl
+	$(call gate_setup,gate_setup_demo,CORE_PERIOD_NS=2.0)
+
+SIGNOFF_CHECKS += check-gate-setup-lp

@@ -3,18 +3,23 @@
 #==============================================================================
 
 # Inferred clock gates
-# Each is copied for every group of its flip-flops within 80 um, and a gate
-# whose flip-flops are clocked later than 2.1 ns by the tree stage's estimate
-# drives them without the buffers that the tree builder put behind it
-set gate_bank_reach    80.0
-set gate_branch_latest 2.1
+# Each is copied for every group of at most four of its flip-flops within
+# 80 um, which one gate drives within the tree stage's slew bound
+set gate_bank_reach  80.0
+set gate_group_limit 4
 
-# West-port registers
-# The base's latest is 1.832 ns at slow and 0.743 ns at fast once routed.
-# Moved leaves ended about 0.05 ns later than the tree stage's estimate at
-# slow, so the tree stage aims at 1.65 to 1.70 ns, and their leaf buffers
-# are sized up to take a little off the fast corner.
-set port_leaf_ports  {pixel_*}
-set port_leaf_latest 1.70
-set port_leaf_spread 0.05
-set port_leaf_master sg13g2_buf_8
+# Tree slews
+# The slow corner's bound is 210 ps (clock document). Routed slews came out
+# up to 1.6 times the tree stage's estimate, so the estimate aims at 110 ps,
+# and inferred gates farther than 120 um from their leaf buffer move nearer.
+set gate_leaf_distance 120.0
+set tree_slew_aim      0.11
+
+# Port delays
+# The constraints count the port delays from the base's mean arrival by the
+# revision's own mean, which needs the stage's parasitics, so they are read
+# again once the parasitics are there
+proc level_parasitics_ready {} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}

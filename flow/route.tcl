@@ -35,6 +35,7 @@ global_route -end_incremental
 # Routed wires from the SRAM read pins came out over the macros' 64 fF limit
 # while the placement estimate was under it, so capacitance keeps a margin
 estimate_parasitics -global_routing
+level_parasitics_ready
 repair_design -cap_margin 25 -slew_margin 15
 repair_timing -setup -setup_margin 0.05 {*}$setup_repair_options
 repair_timing -hold -hold_margin 0.1
