@@ -14,8 +14,9 @@ more after the decoupling and spare cells were added to the floorplan document
 flip-flops were revised. The metal-only change of the narrowed revision was
 reviewed in the same way (rows E1 to E3 and R1 onwards), and so was its
 retimed read path (rows E4 to E7), the 150 MHz speed grade of the base outline
-(rows S1 to S5) and the low-power revision (rows L1 to L5, and rows T1 and T2
-after its first layouts). Each fault was shown by a worked case. The following
+(rows S1 to S5) and the low-power revision (rows L1 to L5, rows T1 and T2
+after its first layouts, and rows T3 to T9 against its changed gates and
+tree). Each fault was shown by a worked case. The following
 table keeps every fault, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (``test=NAME``).
@@ -31,8 +32,8 @@ E1 to E3 were raised against the plan of the metal-only change, rows R1
 onwards by the review of its patched specification and floorplan section,
 rows E4 to E7 against the plan's retimed selects, rows S1 to S5 against
 the plan of the speed grade, rows L1 to L5 against the plan of the
-low-power revision and rows T1 and T2 against its tree bounds after the
-first layouts.
+low-power revision, rows T1 and T2 against its tree bounds after the first
+layouts and rows T3 to T9 by the review of its changed gates and tree.
 
 .. list-table::
    :header-rows: 1
@@ -674,4 +675,68 @@ first layouts.
      - Both port-register bounds are replaced by the port check from the
        base's mean. The port register arrivals stay reported.
      - As row T1.
-
+   * - T3
+     - A line cut short leaves the older line in the memory that the short
+       line should have overwritten past its cut, so the next line's rows
+       come out swapped for the columns past the cut.
+     - high (raised), not a fault
+     - None needed. A line start before the current line is complete is a
+       framing error that abandons the patch, and beats are dropped until
+       the next patch start (interface, section 3.2), so no window of a
+       line after a short line is used.
+     - The side-by-side comparison of the two line buffers with lines cut
+       short (``make lp-compare``, run 21), which compares every row output
+       of lines 2 to 15, and the locked testbench on the revision.
+   * - T4
+     - The tree stage meets a slew bound at the slow corner scaled from the
+       typical limit, not the typical limit itself.
+     - high (raised), kept as planned
+     - The constraints set no clock-path transition limit, so the one limit
+       is sign-off's 150 ps at typical. The bounds at slow and fast are
+       derived from it by the kit's slew tables, the slow one with the
+       least ratio of the tree's cells, so that a pin within it is within
+       150 ps at typical for every cell (floorplan, section 7).
+     - The own clock check at every tree pin at three corners and in both
+       modes (``make check-clocks``), and sign-off's clock check.
+   * - T5
+     - A mutant in the read or write qualifiers changes only power, and no
+       port shows it.
+     - medium
+     - The locked testbench stays as it is. The own enable count covers the
+       qualifiers.
+     - ``make lp-enables`` and ``make lp-variants`` (five qualifier variants
+       caught, run 21), and sign-off's mutant draw, which left no survivor
+       in the qualifiers (run 22).
+   * - T6
+     - Gates on the port registers put them a gate stage later and cost the
+       ports hold at the west edge and setup at the east edge.
+     - medium
+     - The pixel input registers have no enable and no gate. Every port is
+       held to its budget from the base's mean by the port check.
+     - The port check (row T1) at three corners and in both modes.
+   * - T7
+     - A copy that serves four flip-flops holds fewer bits than the bank
+       width that repays a gate.
+     - low
+     - The copies serve the bank's bits by place. The power of the whole is
+       measured.
+     - Sign-off's power check on the final netlist (run 24), with the
+       gates and copies counted in the clock network's share.
+   * - T8
+     - The slew check's pins are named by cell class, so a clock mux would
+       go unread.
+     - low
+     - The check follows the clock nets from each clock port through
+       buffers, inverters and gates, counts every other load of the tree
+       apart, and fails when a register or SRAM clock pin is not reached.
+     - ``make check-clocks``; the revision has no clock mux and no other
+       load on its tree.
+   * - T9
+     - The plan's macro power of 29.7 mW for the six line buffers does not
+       match the measured figure.
+     - low
+     - None in the design. The plan's figure is an estimate from the
+       macros' energy per access. The enable count confirms the plan's
+       accesses, and the difference from the estimate was not traced.
+     - ``make lp-enables`` (15 x 256 writes and 2 x 14 x 256 reads per plane
+       and patch) and sign-off's instance power table (21.71 mW, run 22).

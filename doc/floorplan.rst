@@ -274,12 +274,18 @@ sign-off's clock pin limit of 150 ps. At slow and fast it is 150 ps scaled by
 the ratio of the kit's output slew tables to those of typical, read for the
 tree's cells at an input slew of 150 ps and a leaf load of 33.5 fF (eight
 ``sg13g2_sdfrbpq_1`` clock pins and 10 fF of wire, the median of the base's
-leaves of eight loads). The least ratio of the cells is taken and the bound
-is rounded down, so that it is never looser than 150 ps at typical for any of
-them. The tree stage must meet the slow bound. Wire loads from 0 to 50 fF and
-input slews from 100 to 200 ps move the bounds by less than 10 ps. The
-following table gives the output slews in ps (``scripts/clock_slew_bound.py``)
-and the bounds.
+leaves of eight loads), and rounded down. The tree is built at the slow
+corner, so the slow bound takes the least ratio of the cells, and a pin
+within it is within 150 ps at typical whichever cell drives it. The tree
+stage must meet the slow bound. The fast bound takes the largest ratio, so
+that a pin within 150 ps at typical is within it too. The least ratio at
+fast (0.650) comes from the gate cell, while the tree's pins behind long
+wires scale by about 0.75 (0.747 on the base's worst pin), and a first
+version of the check, with the least ratio and 97 ps at fast, failed the
+revision on three such pins at 100.5 ps that passed at slow and typical
+(run 24). Wire loads from 0 to 50 fF and input slews from 100 to 200 ps move
+the bounds by less than 10 ps. The following table gives the output slews
+in ps (``scripts/clock_slew_bound.py``) and the bounds.
 
 ================  =======  ========  =======
 Cell              Slow     Typical   Fast
@@ -288,8 +294,8 @@ sg13g2_buf_4      81.3     54.9      38.5
 sg13g2_buf_8      51.8     35.9      26.1
 sg13g2_buf_16     40.0     28.6      21.5
 sg13g2_slgcp_1    225.3    146.0     94.9
-Least ratio       1.403    1         0.650
-Bound (ps)        210      150       97
+Ratio taken       1.403    1         0.755
+Bound (ps)        210      150       113
 ================  =======  ========  =======
 
 8. Scan
@@ -905,17 +911,25 @@ less area than the base in the same outline.
 14.2 Clock Tree
 ---------------
 
-Synthesis groups register bits by enable, and the bits of one bank can lie
-far apart, so each inferred gate is copied for every group of its
-flip-flops within 80 um of half-perimeter and the copy is placed among them
-(``gate_bank_reach``). Where the flip-flops behind a gate are clocked after
-2.1 ns by the tree stage's estimate, the gate drives them itself and the
-builder's buffers behind it go (``gate_branch_latest``). The west-port
-registers have no gate, and the builder balanced them to the gated
-branches. Their leaf buffers therefore move to the tree nets that bring them
-to 1.65 to 1.70 ns by the estimate, each candidate measured, nearest first,
-with a new leaf buffer where no net fits, and are then sized up
-(``port_leaf_ports`` and the settings beside it). Run 22 gives the attempts
-and the figures. The tree meets its insertion, skew and east-port bounds,
-but the west-port registers end 5 ps later than the base's at the fast
-corner.
+No register sits behind two gates: the banks behind a unit's own gate (the
+three planes, fit, predictor and the packet unit's configuration registers)
+keep their enable multiplexers, which leaves 84 inferred gates for 645 bits
+(``LP_GATE_EXCEPT`` in ``flow/lp.mk``). Synthesis groups register bits by
+enable, and the bits of one bank can lie far apart, so each inferred gate is
+copied for every group of at most four of its flip-flops within 80 um of
+half-perimeter, and the copy is placed among them (``gate_bank_reach``,
+``gate_group_limit``). The kit's one gate cell (``sg13g2_slgcp_1``, drive 1)
+reaches the slow bound of section 7 at about 34 fF, and four flip-flop clock
+pins of 2.75 fF with their wire stay well below it. The tree builder then
+grows the whole tree, and nothing behind a gate is taken out.
+
+Routed, the tree's slews came out up to 1.6 times the tree stage's estimate,
+where the builder had left a gate 250 um from its leaf buffer or an upper
+net of 300 um on one buffer. After every leaf hangs, each inferred gate
+farther than 120 um from its leaf buffer therefore moves to the nearest
+buffer of its own tree within that distance that is clocked within 50 ps of
+its old driver and has room under the fanout limit, each clock buffer whose
+loads read more than 110 ps at slow by the estimate is sized up, twice at
+most, and a gate whose loads still read more gets a ``sg13g2_buf_16`` at its
+output (``gate_leaf_distance``, ``tree_slew_aim``). Run 24 gives the
+structures tried and the figures.

@@ -314,6 +314,18 @@ Reads                  2 x 16 x 256        2 x 14 x 256
 
 Synthesis replaces the enable multiplexer of every bank of eight or more
 register bits that share an enable with a clock gate of the kit
-(``sg13g2_slgcp_1``). The inferred gates take ``scan_en`` as their test
-enable, so that scan shift clocks every flip-flop and capture keeps each
-bank's enable, and the wrappers' gates keep ``test_mode``.
+(``sg13g2_slgcp_1``), except the banks behind a unit's own gate (the three
+planes, the fit unit, the predictor and the packet unit's configuration
+registers), so that no clock passes two gates. The inferred gates take
+``scan_en`` as their test enable, so that scan shift clocks every flip-flop
+and capture keeps each bank's enable, and the wrappers' gates keep
+``test_mode``.
+
+The revision drops into the base's place, so its neighbours stay balanced to
+the base's mean clock arrival (integration notes, section 4.1). Every port
+of both clocks must meet its budget of section 4.2 counted from that mean at
+every corner and in both modes, besides sign-off's budgets counted from the
+revision's own mean. The clock tree meets sign-off's clock slew of 150 ps at
+the typical corner at every pin of the tree, and the bounds of the floorplan
+document (section 7) at slow and fast. Its insertion delay stays at 3.0 ns
+or less and its skew below 0.6 ns at every corner, as on the base.
