@@ -182,7 +182,8 @@ proc clocked_flops {net {depth 0}} {
 set candidates {}
 foreach name [array names cell_of] {
   if {$cell_of($name) ne "sg13g2_slgcp_1" || [string match *.u_cell $name]} continue
-  if {![regexp {^clockgate\$_(\d+)$} $name -> number]} continue
+  if {![regexp {^clockgate\$_(\d+)(?:_copy(\d+))?$} $name -> number copy]} continue
+  set number [expr {1000 * $number + ($copy eq "" ? 0 : $copy)}]
   if {![info exists net_of($name,GATE)] || ![info exists net_of($name,GCLK)]} continue
   set enable [driving_flop $net_of($name,GATE)]
   set flops [lsort [clocked_flops $net_of($name,GCLK)]]
@@ -236,15 +237,18 @@ proc fits {settings} {
   return 1
 }
 
-# The first candidate of each unit whose values fit those already set. Sources
+# The first candidate of each unit whose values fit those already set, then
+# further candidates of any unit until there are least_banks. Sources
 # alternate 0 and 1 along the bank, and each bank flop takes the value opposite
 # to what its D will show, so that a capture always changes it.
 set banks {}
 set covered {}
-foreach candidate $candidates {
+set units [lsort -unique [lmap candidate $candidates {unit [lindex $candidate 4 0]}]]
+foreach candidate [concat $candidates $candidates] {
   lassign $candidate number gate enable_flop enable_inverted flops sources
   set unit [unit [lindex $flops 0]]
-  if {$unit in $covered} continue
+  if {[lsearch -exact -index 1 $banks $gate] >= 0} continue
+  if {$unit in $covered && ([llength $covered] < [llength $units] || [llength $banks] >= $least_banks)} continue
   set settings [list hold $enable_flop $enable_inverted load $enable_flop [expr {!$enable_inverted}]]
   set start {}
   foreach flop $flops source $sources bit_index [lsearch -all $flops *] {
@@ -262,11 +266,13 @@ foreach candidate $candidates {
   }
   set registers [lsort -unique [lmap flop $flops {lindex [split [register $flop] .] end}]]
   lappend banks [list $unit.[join $registers ,] $gate $enable_flop $enable_inverted $flops $start]
-  lappend covered $unit
+  if {$unit ni $covered} {
+    lappend covered $unit
+  }
 }
 
-verdict [expr {[llength $banks] >= $least_banks}] banks \
-  "[llength $banks] banks in different units, $least_banks needed, from [llength $candidates] candidate gates"
+verdict [expr {[llength $banks] >= $least_banks && [llength $covered] == [llength $units]}] banks \
+  "[llength $banks] banks, $least_banks needed, in [llength $covered] of [llength $units] units with candidates, from [llength $candidates] candidate gates"
 foreach bank $banks {
   lassign $bank name gate enable_flop enable_inverted flops
   puts [format "INFO %-10s %-44s %-16s enable %s%s, %d bits" bank $name $gate \
