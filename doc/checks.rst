@@ -31,7 +31,12 @@ Reset             ``check-reset``            ``tag_valid``, ``tag_last`` and ``z
                                              reset on, on the RTL and every final netlist
 Clocks            ``check-clocks``           Insertion delay and skew of ``core_clk`` and skew    Insertion 3.0 ns, skew 0.6 ns,
                                              of ``motion_clk``, each layout at each corner,       grade's east-port registers
-                                             and the insertion delay of the east-port registers   2.4 ns at the slow corner
+                                             the insertion delay of the east-port registers,      2.4 ns at the slow corner,
+                                             and the slew at every pin of both trees in both      slew 210, 150 and 113 ps at
+                                             modes                                                slow, typical and fast
+Ports             ``check-ports-LEVEL``      Setup and hold of every port counted from the        0 ns or more
+                                             base's mean clock arrival, sign-off's parasitics,
+                                             every corner and mode
 Pins              ``check-pins-narrow``      Narrowed west, north and south pins against the      Identical, every base pin on
                                              base, and the edge of every base pin                 its edge
 Pins              ``check-pins-fast``        Die, signal pins and supply pins of the speed        Identical
@@ -43,9 +48,9 @@ TopMetal2         ``check-tm2``              Shapes on the TopMetal2 layer of ea
 Spares            ``check-spares``           Spare cells of each final DEF against their          None missing or connected,
                                              insertion, and the distance of every standard cell   300 um
                                              to a cluster
-Release digests   ``check-release-digests``  Placement and wiring of the base, narrowed and       Equal to the committed
-                                             grade final DEFs, layers of the four released GDS    references
-                                             files
+Release digests   ``check-release-digests``  Placement and wiring of the base, narrowed, grade    Equal to the committed
+                                             and low-power final DEFs, layers of the five         references
+                                             released GDS files
 ================  =========================  ===================================================  ==============================
 
 ``make check-pins`` runs both pin comparisons. Each of the other checks, the
@@ -96,9 +101,23 @@ the speed grade) and propagates the clocks. The insertion delay is the latest
 rising arrival, counted from the clock port, at the clock pins of the
 flip-flops and of the SRAMs. The skew is the spread of those same arrivals. At
 every level ``core_clk`` must reach 18 SRAM clock pins, its insertion delay
-must be at most 3.0 ns, and the skew of each clock at most 0.6 ns. The SDC
-sets no ``set_max_transition -clock_path``, so no clock slew check is needed
-beside sign-off's own.
+must be at most 3.0 ns, and the skew of each clock at most 0.6 ns.
+
+The session then follows each clock from its port through buffers,
+inverters and clock gates to the register and SRAM clock pins, counts every
+other load apart, and fails when a clock pin is not reached. It reads the
+slew, the worse of rise and fall, at every pin on the way, in the function
+mode and again with ``sdc/shift.sdc``. The bounds are sign-off's 150 ps at
+typical and 210 and 113 ps at slow and fast, derived in the floorplan
+document, section 7 (``scripts/clock_slew_bound.py``). The SDC sets no
+``set_max_transition -clock_path``, and sign-off holds only the clock pins
+at typical. The low-power revision is held at every pin of its trees
+(``TREE_SLEW_focus_est_lp`` in ``scripts/checks.mk``). The released levels
+keep the trees with which they were signed off and are held at their clock
+pins, and their inner pins are printed. Every level other than the base
+also prints its mean arrival of each clock, and its west-port and east-port
+register arrivals, beside the base's from the base's report of the same
+corner.
 
 The session also prints INFO lines on two groups of clock pins.
 
@@ -309,26 +328,36 @@ base's, and its east pins must keep the base's order.
 -----------------------
 
 The low-power revision ``focus_est_lp`` runs every check above as a level of
-its own, at the base's 7.299 ns. Its clock check adds two items.
-``tag_port_insertion`` is held to 2.4 ns at the slow corner as for the speed
-grade. ``west_port_insertion`` is the latest arrival, with the late derate,
-at the registers that capture the ``pixel_*`` ports, and it must be at most
-the base's figure at the same corner, which the check reads from the base's
-report (``WEST_PORT_REFERENCE_focus_est_lp`` in ``scripts/checks.mk``); the
-other levels print it as INFO. ``check-pins-lp`` holds its die and every pin
-to the base's as for the speed grade, and its abstract is held to the base's
+its own, at the base's 7.299 ns, with every pin of its clock trees held to
+the slew bounds. Its port-register arrivals are printed beside the base's
+and not judged, since the port check below reads the quantity that they
+stood for. ``check-pins-lp`` holds its die and every pin to the base's as
+for the speed grade, and its abstract is held to the base's
 (``build/views/work/focus_est_lp_lef_check.txt``). The floorplan check's
 ``scan_enable`` item also counts the test enables of the inferred clock
 gates, which must all be on ``scan_en``.
 
+``make check-ports-focus_est_lp`` times the final layout with sign-off's
+parasitics, one corner a session, in both modes (``scripts/port_check.tcl``,
+``flow/port_check.mk``). The revision drops into the base's place, and its
+neighbours stay balanced to the base's mean clock arrival, so every port
+delay of the mode's constraints is moved by the revision's mean less the
+base's, both from the integration notes' clock arrival table of that corner
+(inputs less, outputs more). The check confirms that every port got exactly
+one shifted delay on each side, times each port, and fails on a negative
+slack or a port without a path, except ``scan_en`` and ``test_mode``, which
+the mode holds constant. ``check-ports-focus_est`` runs the base, where the
+move is 0, and gives sign-off's own port slacks again. Both wait for their
+level's sign-off run, whose parasitics they read.
+
 ``make check-capture-lp`` shifts a pattern into the chains of the final
 netlist, pulses one capture edge with ``scan_en`` low and ``test_mode`` high,
-and shifts out. It chooses at least four gated banks in different units,
-each behind an inferred gate whose enable traces to one flip-flop, and
-requires that each bank hold its value with its enable low and load its data
-with it high. ``scripts/gate_setup.tcl`` reports the setup slack of every
-inferred gate's enable, with the placement margin on the placed layout and
-on the extracted final layout, and fails on a negative slack.
+and shifts out. It chooses at least four gated banks, at least one in every
+unit that has a candidate, each behind an inferred gate or copy whose enable
+traces to one flip-flop, and requires that each bank hold its value with its
+enable low and load its data with it high. ``make check-gate-setup-lp``
+(``scripts/gate_setup.tcl``) reports the setup slack of every inferred
+gate's enable on the extracted final layout and fails on a negative slack.
 
 3. Results
 ==========
@@ -448,13 +477,27 @@ Splice           Routed design of revision 1.2 from the first release try    Err
 Net table        Net list of the change with a net name that the layout      ``FAIL`` line for the net, not found, and the run
                  lacks                                                       ends in an error
 Clocks           The revision's first layout (run 21), with the released     ``FAIL west_port_insertion``, 2.207 ns against the
-                 tree settings                                               base's 1.832 ns at the slow corner
+                 tree settings (a bound since withdrawn)                     base's 1.832 ns at the slow corner
 Floorplan        The revision's placed DEF with the test enable of           ``FAIL scan_enable``, 402 of 403 inferred clock gates
                  ``clockgate$_310`` taken off ``scan_en``
 Gate enables     The revision's netlist with the wrappers' gates on          ``gate_test_enable``: wrapper gate not on
                  ``scan_en`` in place of ``test_mode``                       ``test_mode``, six lines, and an error
 Capture          The revision's placed netlist with the 13 chosen gates'     ``FAIL`` on all 13 banks, held 0
                  test enables on ``test_mode`` (``make demo-capture-open``)
+Capture          The revision's final netlist of run 24 with the 4 chosen    ``FAIL`` on all 4 banks, held 0
+                 gates' test enables on ``test_mode``
+                 (``make demo-capture-open``)
+Clock slew       Base DEF with ``clkbuf_leaf_52__00756_``, which clocks      ``FAIL core_clk_slew typical``, 249.6 ps at most
+                 eight flip-flops, as a ``sg13g2_buf_1``                     150, 8 clock pins above
+                 (``make demo-clock-slew``)
+Clock slew       The revision's layout of run 22, in which inferred gates    ``FAIL core_clk_slew``, 207.7 ps at typical,
+                 drove eight flip-flops each                                 16 clock pins at 170.8 ps
+Ports            The revision's layout of run 22 against the base's mean     ``FAIL pixel_inputs``, hold -0.006 ns at
+                                                                             ``pixel_data[0]``, fast
+Ports            The revision's layout with the base's means moved 0.3 ns    ``FAIL pixel_inputs``, hold -0.306 ns, at each
+                 earlier (``make demo-ports-shifted``)                       corner
+Gate enables     The revision's layout timed at a 2.0 ns core period         ``gate_setup``: worst -4.477 ns, 206 of 215 gates
+                 (``make demo-gate-setup-lp``)                               below 0.4 ns, and an error
 Release digests  Grade DEF with the ``core_clk`` root buffer moved by one    ``FAIL focus_est_fast.placement``
                  site in x (``make demo-moved-buffer``)
 ===============  ==========================================================  =====================================================

@@ -558,3 +558,53 @@ eight scan chains hold 760 or 761 flops on ``core_clk`` and 24 on
 placed and stitched anew; ``build/views/integration_figures.txt`` lists
 them.
 
+
+11. Low-Power Revision
+======================
+
+The low-power revision (level ``focus_est_lp``, release 1.4) is the RTL of
+release 1.1 with one change to the line buffer, synthesized with register
+clock gates and laid out at the released period. It drops into the base's
+place on the chip: die, pins, pin layers, pin order and supply straps are
+those of the base outline, and the own pin check and the abstract check
+(``make check-pins``, ``build/views/work/focus_est_lp_lef_check.txt``) found
+no difference. The motion clock, the shift mode, the port budgets of section
+4.2, the drivers and loads and every port's cycle timing are the base's.
+
+Its views are those of section 2 with ``LEVEL`` set to ``focus_est_lp``. The
+following table gives the figures of its models beside the base's (``make
+views``, run 24).
+
+=====================================  ==========  ==========  ==========  ==========
+Figure (ns)                            Base func   Base shift  LP func     LP shift
+=====================================  ==========  ==========  ==========  ==========
+Clock-to-output, late, slow            3.201       3.657       3.530       4.038
+Clock-to-output, early, fast           1.001       1.025       1.118       1.111
+Input setup, slow                      -0.244      -0.001      0.341       0.814
+=====================================  ==========  ==========  ==========  ==========
+
+The revision's clock tree is later than the base's, because its inferred
+gates sit at the leaf level of the tree and the builder balances the rest of
+the tree to them. The following table gives its insertion delay, counted as
+in section 4.1 on 5,380 ``core_clk`` and 26 ``motion_clk`` pins (``make
+integration-figures``, run 24), beside the base's mean.
+
+==========  ======  =====================  ===========  ==========
+Clock       Corner  LP (ns)                Base mean    LP less
+                    earliest/latest/mean   (ns)         base (ns)
+==========  ======  =====================  ===========  ==========
+core_clk    slow    1.724 / 2.143 / 1.952  1.659        +0.293
+core_clk    typ     1.106 / 1.387 / 1.258  1.048        +0.210
+core_clk    fast    0.751 / 0.934 / 0.848  0.692        +0.156
+motion_clk  slow    0.395 / 0.432 / 0.418  0.413        +0.005
+motion_clk  typ     0.266 / 0.288 / 0.278  0.275        +0.003
+motion_clk  fast    0.183 / 0.197 / 0.191  0.188        +0.003
+==========  ======  =====================  ===========  ==========
+
+The neighbours keep their balance to the base's mean of section 4.1, which
+is unchanged. A top that times the revision with its models sees the later
+tree in the clock-to-output and setup figures above. A top that balances
+against section 4.1 alone gives each input of the revision the later mean
+less of hold and each output that much less of setup. The revision's port
+budgets therefore hold counted from the base's mean, as well as from its
+own, at every corner and in both modes.
