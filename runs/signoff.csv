@@ -29,6 +29,21 @@ focus_est_fast,setup_slack_ns,0.314595
 focus_est_fast,synth_cells,41938
 focus_est_fast,timed_endpoints,24344
 focus_est_fast,wire_length_um,2.81677e+06
+focus_est_lp,bench_patch_latency_cycles,44.79
+focus_est_lp,bench_pixels_per_cycle,4
+focus_est_lp,cell_area_um2,791750
+focus_est_lp,core_area_um2,2.3696e+06
+focus_est_lp,die_area_um2,2.43693e+06
+focus_est_lp,excepted_endpoints,1620
+focus_est_lp,exceptions,7
+focus_est_lp,hold_slack_ns,0.131664
+focus_est_lp,max_delays_ns,47.299
+focus_est_lp,period_ns,7.299
+focus_est_lp,power_mw,72.6298
+focus_est_lp,setup_slack_ns,0.319247
+focus_est_lp,synth_cells,41369
+focus_est_lp,timed_endpoints,24809
+focus_est_lp,wire_length_um,2.88553e+06
 focus_est_narrow,bench_patch_latency_cycles,44.79
 focus_est_narrow,bench_pixels_per_cycle,4
 focus_est_narrow,cell_area_um2,790677
