@@ -608,3 +608,25 @@ against section 4.1 alone gives each input of the revision the later mean
 less of hold and each output that much less of setup. The revision's port
 budgets therefore hold counted from the base's mean, as well as from its
 own, at every corner and in both modes.
+
+The following table gives the worst port slacks of the revision counted
+from the base's mean at each corner in the function mode (``make
+check-ports-focus_est_lp``, run 24, sign-off's parasitics). The shift mode
+gives the same hold figures. Every port also meets its budget counted from
+the revision's own mean, which sign-off checks.
+
+======================  ================  ================  ================
+Ports (ns)              Slow setup/hold   Typ setup/hold    Fast setup/hold
+======================  ================  ================  ================
+``pixel_*`` inputs      1.976 / 1.057     2.980 / 0.625     3.515 / 0.386
+``tag_ready``           0.961 / 1.159     2.110 / 0.671     2.703 / 0.398
+Tag outputs             1.952 / 1.240     2.666 / 0.722     3.079 / 0.449
+``z_*`` outputs         8.932 / 0.635     9.537 / 0.366     9.879 / 0.218
+Scan inputs             2.288 / 0.971     3.356 / 0.561     3.920 / 0.337
+Scan outputs            2.618 / 1.069     3.488 / 0.672     3.998 / 0.446
+======================  ================  ================  ================
+
+The revision's layout flow counts its port delays from whichever of the two
+means is the worse for each check, so that its hold repair gave the inputs
+the later tree's hold. The pixel inputs pay for it in setup, which keeps
+1.976 ns at the slow corner against the base's 2.949 ns.
