@@ -147,3 +147,38 @@ The following picture shows the adopted layout (``make views``).
 
 ``runs/24_setup_worst.txt`` gives the five worst setup paths of sign-off's
 report at slow.
+
+5. Sign-off and Power
+=====================
+
+Sign-off of the adopted layout with ``--record`` (``signoff run
+signoff/focus_est_lp.toml --record``) passed 28 checks and ended ``SIGNOFF
+FAIL`` on two: ``clocks`` and ``record``, each only because the pending list
+still held run 22's rows, which nothing failed under any more ("nothing
+fails under the pending row ... remove the row"). The rows were removed and
+the 15 figures that the run wrote to ``runs/signoff.csv`` were committed.
+Setup slack was +0.319 ns and hold +0.132 ns over both modes and all
+corners, DRC with the extra rules and LVS were clean, and the mutant figures
+those of the base: the survivors are the base's 10, 11, 23 and 25, none in
+the line buffer's qualifiers, and 12 mutants were set aside by rule as
+before. The following table gives sign-off's power breakdown beside the
+base's and run 22's, from the locked testbench's workload at 7.299 ns, with
+the six line buffers' share from the instance table.
+
+==========================  =============  ==========  ==========
+Part (mW)                   Base (run 20)  Run 22      Run 24
+==========================  =============  ==========  ==========
+Macros                      46.87          22.70       22.70
+Six line buffers            45.88          21.71       21.71
+Registers                   30.50          24.20       26.79
+Combinational logic         12.36          11.33       12.32
+Clock network               10.18          11.72       10.82
+Leakage                     0.030          0.032       0.030
+Total                       99.91          69.95       72.63
+==========================  =============  ==========  ==========
+
+The registers behind the units' own gates lost their inferred gates and
+took back 2.6 mW, and the clock network gave back 0.9 mW of run 22's gates
+and copies, which are now 215 inferred gates and copies and 6 wrappers'
+gates at 0.63 mW in all. The revision stays 13.37 mW under the goal of
+86.0 mW.

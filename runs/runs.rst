@@ -51,6 +51,8 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 18      grade, base settings          route, ECO       -0.106    ..        +0.130    ..          ..           ..
 19      grade, straps, SRAM lead      sign-off         +0.315    0.000     +0.131    ..          0, deck 0    777,632
 20      grade, clean rebuild 1.3      release          +0.315    0.000     +0.131    ..          0, deck 0    777,632
+22      low-power, west-port leaves   sign-off         +0.516    0.000     +0.134    ..          0, deck 0    767,275
+24      low-power, gates and tree     sign-off         +0.319    0.000     +0.132    ..          0, deck 0    791,750
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -91,4 +93,7 @@ Record                                   Decision
                                          west-port bound missed by 5 ps at fast
 ``23_released_rebuild.rst``              Clean rebuild and sign-off of the four released
                                          levels beside the revision's scripts
+``24_lp_tree_closure.rst``               No gate behind a unit's gate, copies of four
+                                         flip-flops and mended tree slews; port delays
+                                         from the base's mean; the revision closes
 =======================================  ==================================================
