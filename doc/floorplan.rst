@@ -896,17 +896,20 @@ floorplan as the speed grade does. Its settings stand in ``flow/lp.tcl`` and
 ----------------
 
 The following table gives the revision's area beside the base's, over the
-same free area of 1,404,682 um2 (floorplan check, run 22).
+same free area of 1,404,682 um2 (floorplan check, run 24).
 
 ==================================  ==========  ==========
 Figure                              Base        Revision
 ==================================  ==========  ==========
-Synthesized cells                   41,700      36,063
-Utilization, scan netlist           48.98%      46.30%
+Synthesized cells                   41,700      41,285
+Utilization, scan netlist           48.98%      49.03%
 ==================================  ==========  ==========
 
-The gated banks drop their feedback multiplexers, so the revision takes
-less area than the base in the same outline.
+Only the banks outside the units' own gates drop their feedback
+multiplexers, and the inferred gates add their own area, so the revision
+takes about the base's area in the same outline, 0.05 points over the 49%
+that the plan expected and well within the 56% of the narrowed outline.
+With gates behind the units' gates too (run 22) it took 46.30%.
 
 14.2 Clock Tree
 ---------------

@@ -158,6 +158,9 @@ levels that they concern.
   limit, run 24).
 * The capture check finds candidates in two units only, and three of its
   four banks share one enable.
+* The revision's scan netlist fills 49.03% of the free area, just over the
+  49% that the plan expected, because the banks behind the units' own gates
+  keep their multiplexers (floorplan document, section 14.1).
 
 2.6 Landing Checks
 ------------------
