@@ -173,7 +173,9 @@ flip-flops and the 18 SRAM clock pins (5,374 pins on ``core_clk`` in the
 base and 5,372 narrowed, 26 on ``motion_clk``). The figures count from an
 ideal edge at the port, without a driver and without derates, on the final
 layouts of run 13 with the parasitics of the flow's extraction, and come
-from ``make integration-figures``.
+from ``make integration-figures``. The release 1.1 layouts rebuilt in runs
+20 and 25 gave the same figures, which the low-power revision's port check
+reads as the base's mean.
 
 ==========  ======  =====================  =====================
 Clock       Corner  Base (ns)              Narrowed (ns)

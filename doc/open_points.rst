@@ -57,7 +57,7 @@ gate, and the revision is laid out in the base's die, SRAM column and pins
 (``flow/lp.mk``, ``flow/lp.tcl``). Its clock tree meets the insertion, skew
 and slew bounds at every pin and corner, and every port meets its budget
 counted from the base's mean clock arrival as well as from its own (run 24).
-The release run of run 25 signed it off with the four earlier levels.
+Run 25 signed it off with ``--release`` beside the four earlier levels.
 
 2. Open Points and Differences from the Plan
 ============================================
@@ -148,8 +148,9 @@ levels that they concern.
   the revision on three pins behind long wires that passed at slow and
   typical. The change was made after that failure, for the reason given in
   the floorplan document, section 7.
-* The released levels' trees have inner pins over the slew bounds (the
-  base's worst 181.6 ps at typical), which sign-off does not judge. Their
+* The released levels' trees have inner pins over the slew bounds, up to
+  181.6 ps at typical on the base and 337.1 ps on the narrowed outline
+  (run 25), which sign-off does not judge. Their
   clock pins are held to the bounds and their inner pins are reported, and
   their trees are left as released.
 * The register banks behind the planes' own gates keep their

@@ -7,20 +7,56 @@ the RTL frozen at commit ``8c9f38d``, revision 1.2 through a patch applied to
 a copy. Each release is one commit that a run built from a clean clone and
 signed off with ``signoff run signoff/NAME.toml --release`` on every level.
 The README (section 1) gives the targets and the figures of the released
-levels, and section 4 below gives those of release 1.0.
+levels, and section 5 below gives those of release 1.0.
 
 The following table lists the releases.
 
 =======  ===========  ===  ==================================================
 Release  Commit       Run  Levels signed off
 =======  ===========  ===  ==================================================
+1.4      ``fa653c5``  25   ``focus_est_lp``, with the four released levels
 1.3      ``e8827d8``  20   ``focus_est_fast``, with the three released levels
 1.2      ``87009c1``  17   ``focus_est_narrow_eco``, with both 1.1 levels
 1.1      ``af9b0e5``  14   ``focus_est``, ``focus_est_narrow``
 1.0      ``98f2ba4``  10   ``focus_est``, ``focus_est_narrow``
 =======  ===========  ===  ==================================================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds the low-power revision of the base outline (level
+``focus_est_lp``), which takes 72.63 mW at the workload against the goal of
+86.0 mW and the base's 99.91 mW. It is the frozen RTL of release 1.1 with
+one change to the line buffer (``lp/line_buffer.patch``), synthesized with
+register clock gates outside the units that hold their own gate, and laid
+out at 7.299 ns in the base's die, SRAM column and pins, which the own pin
+and abstract checks hold to the base exactly. Setup closes at +0.319 ns and
+hold at +0.132 ns. Its clock tree meets its insertion, skew and slew bounds
+at every pin and corner, and every port meets its budget counted from the
+base's mean clock arrival as well as from its own (run 24, integration
+notes, section 11).
+
+Release 1.4 is commit ``fa653c5``. Run 25 built it from a clean clone with
+``make -j 4 signoff SIGNOFF_FLAGS=--release``, which runs
+``signoff run signoff/NAME.toml --release`` on the five levels and ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS focus_est: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every own check passed, the release digests among them (13 of 13 items).
+The four earlier levels' final layouts rebuild to their committed digests,
+and their figures repeated those of run 20. The revision's final layout
+equals the digests committed from run 24, whose figures it repeated. The
+commits after ``fa653c5`` change only documents, run records and the tool
+notes.
+
+2. Release 1.3
 ==============
 
 Release 1.3 adds the 150 MHz speed grade of the base outline (level
@@ -71,7 +107,7 @@ grey, decap cells green and spare clusters red).
    :width: 300
    :alt: Logic (grey), decap (green) and spare cells (red) of the speed grade
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds revision 1.2 of the narrowed outline (level
@@ -144,7 +180,7 @@ and pictures. ``make views`` builds the hand-off views of
 read-back checks passed in run 17. The integration notes (section 9) give
 what revision 1.2 changes for the top.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 signs off both outlines. One ``make signoff`` from a clean clone
@@ -203,7 +239,7 @@ release 1.1.
    :width: 280
    :alt: Routed narrowed outline
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit ``98f2ba4``. Run 10 built it from a clean clone and ran
@@ -221,7 +257,7 @@ leave out the kit's extra DRC rules, which passed on the same layouts in run
 
 The following table gives the figures of release 1.0 against the targets,
 from run 10 (commit ``98f2ba4``). Targets and sources are those of the
-README (section 1), the definitions of utilization are those of section 5,
+README (section 1), the definitions of utilization are those of section 6,
 and the die and core are those of release 1.1. Release 1.0 has no spare or
 decap cells, which came with release 1.1, so the rows that count them are
 left out.
@@ -279,7 +315,7 @@ run:
   metal density are left to the top level, and the timing models' hold arcs
   at input ports are not compared with the layout.
 
-5. Figures of the Targets Table
+6. Figures of the Targets Table
 ===============================
 
 The targets table of the README (section 1) takes the figures of each
@@ -292,7 +328,7 @@ Base 1.1   14   ``af9b0e5``  ``runs/14_release_1_1.rst``
 Narr. 1.1  14   ``af9b0e5``  ``runs/14_release_1_1.rst``
 Narr. 1.2  17   ``87009c1``  ``runs/17_metal_eco_third.rst``
 Fast 1.3   20   ``e8827d8``  ``runs/20_release_1_3.rst``
-LP, open   22   ..           ``runs/22_lp_clock_tree.rst``
+LP 1.4     25   ``fa653c5``  ``runs/25_release_1_4.rst``
 =========  ===  ===========  =================================
 
 Each release run was one ``make signoff`` with ``--release`` from a clean
@@ -300,9 +336,12 @@ clone into an empty build folder. Run 14 gave ``SIGNOFF PASS`` on both
 outlines and passed every own check. Run 17 gave ``SIGNOFF PASS`` on all
 three levels, repeated the 1.1 figures of both outlines and passed every own
 check. Run 20 gave ``SIGNOFF PASS`` on all four levels and repeated the
-figures of the three released levels. The low-power revision's figures come
-from its sign-off run and own checks on the layout of run 22, and it is not
-signed off.
+figures of the three released levels. Run 25 gave ``SIGNOFF PASS`` on all
+five levels, repeated the figures of the four earlier levels and those of
+the low-power revision in run 24, and passed every own check. The
+revision's clock figures are the own clock check's, and its utilization the
+floorplan check's, of run 24 on the same layout. Its spare and decap rows
+are not filled in, since its budget check was not read for them.
 
 Every utilization figure divides by the same area, the core less the SRAMs
 and their keep-outs (1,404,682 um2 on the base, 1,230,544 um2 narrowed). The

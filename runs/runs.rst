@@ -53,6 +53,7 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 20      grade, clean rebuild 1.3      release          +0.315    0.000     +0.131    ..          0, deck 0    777,632
 22      low-power, west-port leaves   sign-off         +0.516    0.000     +0.134    ..          0, deck 0    767,275
 24      low-power, gates and tree     sign-off         +0.319    0.000     +0.132    ..          0, deck 0    791,750
+25      low-power, clean rebuild 1.4  release          +0.319    0.000     +0.132    ..          0, deck 0    791,750
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 2. Records
@@ -96,4 +97,5 @@ Record                                   Decision
 ``24_lp_tree_closure.rst``               No gate behind a unit's gate, copies of four
                                          flip-flops and mended tree slews; port delays
                                          from the base's mean; the revision closes
+``25_release_1_4.rst``                   Clean rebuild by one command, release 1.4
 =======================================  ==================================================
