@@ -95,12 +95,22 @@ Command                           Result
 ``make check-capture-lp``         Capture with gated banks on the revision's final netlist
 ``make demo-capture-open``        The same on a copy with the chosen gates open in
                                   capture; it ends in an error when the check fails
-``make check-release-digests``    Final placement and wiring of the base, narrowed and
-                                  speed grade layouts and the layers of the four released
-                                  GDS files against their committed digests
-``make demo-moved-buffer``        The release digests on copies of the base and the speed
-                                  grade with the clock root buffer moved one site; it ends
-                                  in an error when every placement digest fails
+``make check-gate-setup-lp``      Setup of the inferred gates' enables on the revision's
+                                  final layout (``make demo-gate-setup-lp`` at a 2.0 ns
+                                  period ends in an error)
+``make check-ports-LEVEL``        Every port of the revision (``focus_est_lp``) or the
+                                  base from the base's mean clock arrival on sign-off's
+                                  parasitics, after its sign-off (``make
+                                  demo-ports-shifted`` ends in an error)
+``make demo-clock-slew``          The clock check on a base copy with a weak leaf
+                                  buffer; it ends in an error when the check fails
+``make check-release-digests``    Final placement and wiring of the base, narrowed, speed
+                                  grade and low-power layouts and the layers of the five
+                                  released GDS files against their committed digests
+``make demo-moved-buffer``        The release digests on copies of the base, the speed
+                                  grade and the low-power revision with the clock root
+                                  buffer moved one site; it ends in an error when every
+                                  placement digest fails
 ``.ci/run``                       The landing checks; its last line counts passed and failed
 ================================  ==========================================================
 
