@@ -500,6 +500,8 @@ Gate enables     The revision's layout timed at a 2.0 ns core period         ``g
                  (``make demo-gate-setup-lp``)                               below 0.4 ns, and an error
 Release digests  Grade DEF with the ``core_clk`` root buffer moved by one    ``FAIL focus_est_fast.placement``
                  site in x (``make demo-moved-buffer``)
+Release digests  The revision's DEF of run 24 with the ``core_clk`` root     ``FAIL focus_est_lp.placement``
+                 buffer moved by one site in x (``make demo-moved-buffer``)
 ===============  ==========================================================  =====================================================
 
 On the base of run 11 every bad copy also failed ``spares/distance``, as that
