@@ -173,6 +173,7 @@ low-power revision through detailed placement and runs
 flows. CI runs its eight check groups side by side in four lanes, each
 with its own log, and prints them in order at the end. A clean-clone run
 took 6 min 44 s on a lightly loaded machine (23 min 31 s with the groups one
-after the other, with other jobs running). The function group, with the
+after the other, with other jobs running), and 8 min 5 s at the commit that
+records release 1.4. The function group, with the
 sign-off command's bench, mutant and coverage checks, is the longest lane
 (403 s).
