@@ -67,9 +67,13 @@ if {$gate_bits > 0 && [llength $gate_except]} {
 
 # Scan muxes (about 0.18 ns a path) and the 5% on-chip derate come after synthesis, so the aim keeps
 # room for both
-set_layout_estimate -figures {derate 0.05 aim 0.97}
+# A level may aim nearer the period (SYNTH_AIM) and give area more weight (SYNTH_GOAL area), which
+# recovers area off the critical paths
+set aim [expr {[info exists ::env(SYNTH_AIM)] ? $::env(SYNTH_AIM) : 0.97}]
+set_layout_estimate -figures [list derate 0.05 aim $aim]
 
-synthesize -effort high -stages $out/stages
+set goal [expr {[info exists ::env(SYNTH_GOAL)] ? [list -goal $::env(SYNTH_GOAL)] : {}}]
+synthesize -effort high {*}$goal -stages $out/stages
 if {$gate_bits > 0} {
   write_hints $out/hints
 }
