@@ -55,6 +55,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/metal_eco_checks.mk
 -include flow/metal_eco.mk
+-include flow/narrow_lp.mk
 -include flow/release_digests.mk
 
 #------------------------------------------------------------------------------

@@ -98,7 +98,13 @@ proc split_loads {loads fanout} {
     [split_loads [lmap entry [lrange $sorted $cut end] {lindex $entry 0}] $fanout]]
 }
 
-if {$outline ne "narrow"} {
+# A level in the narrowed outline with a netlist of its own (own_chains in
+# its settings) stitches its chains anew, as the base does
+if {![info exists own_chains]} {
+  set own_chains 0
+}
+
+if {$outline ne "narrow" || $own_chains} {
   #----------------------------------------------------------------------------
   # Chains
   #----------------------------------------------------------------------------
