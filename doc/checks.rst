@@ -498,6 +498,13 @@ Ports            The revision's layout with the base's means moved 0.3 ns    ``F
                  earlier (``make demo-ports-shifted``)                       corner
 Gate enables     The revision's layout timed at a 2.0 ns core period         ``gate_setup``: worst -4.477 ns, 206 of 215 gates
                  (``make demo-gate-setup-lp``)                               below 0.4 ns, and an error
+Macro enables    The revision's final netlist with ``B_MEN`` and ``B_REN``   ``FAIL line buffer enables of the netlist``, 3086
+                 of plane 0's ``u_lb1`` macro tied high                      faults: 7,680 reads a patch, 3,072 on lines 0 and
+                 (``make demo-lp-enables-netlist``)                          1, 8 without a beat
+Macro enables    The revision's final netlist with ``B_MEN`` alone of plane  ``FAIL``, 3,080 port faults at plane 1's ``u_lb0``
+                 1's ``u_lb0`` macro tied high                               and 3,086 count faults
+Macro enables    The revision's final netlist with ``u_pred.clear_done``     ``FAIL``, the name is not declared in the scope
+                 renamed                                                     that the path reaches
 Release digests  Grade DEF with the ``core_clk`` root buffer moved by one    ``FAIL focus_est_fast.placement``
                  site in x (``make demo-moved-buffer``)
 Release digests  The revision's DEF of run 24 with the ``core_clk`` root     ``FAIL focus_est_lp.placement``

@@ -91,6 +91,18 @@ Command                           Result
 ``make lp-bench``                 The locked testbench on the revision's RTL
 ``make lp-checks``                Line buffer comparison, macro enable count and the
                                   qualifier variants
+``make lp-enables-netlist``       The macro enable count under the locked workload on the
+                                  revision's final netlist (``LP_ENABLES_NETLIST`` gives
+                                  another netlist)
+``make demo-lp-enables-netlist``  The same on a copy whose plane 0 ``u_lb1`` macro reads
+                                  at every edge; it ends in an error when the check fails
+``make nlp-lp-checks``            The line buffer checks of ``lp-checks`` on the merged
+                                  tree of ``focus_est_narrow_lp``, with revision 1.2's
+                                  testbench (``nlp-lp-compare``, ``nlp-lp-enables``,
+                                  ``nlp-lp-variants``)
+``make nlp-lp-enables-netlist``   The macro enable count on that level's final netlist
+                                  under revision 1.2's workload (``NLP_ENABLES_NETLIST``
+                                  gives another netlist)
 ``make lp-equiv``                 Equivalence of the gated netlist with the patched RTL
 ``make check-capture-lp``         Capture with gated banks on the revision's final netlist
 ``make demo-capture-open``        The same on a copy with the chosen gates open in

@@ -446,3 +446,30 @@ the pixel front and is compared with the frozen pixel front on every cycle.
 The workload holds 6 complete patches and no aborts or resets, so the
 irregular cases are counted only in the comparison bench, which drives one
 pair of line buffers with plane 0's data.
+
+The enable count also runs on a final netlist, with the kit's cell and SRAM
+models and the same workload (``make lp-enables-netlist``). The macros keep
+their instance names as escaped identifiers (``\u_plane_0.u_line.u_lb0.u_macro``),
+and the bench counts at their pins, read at the falling edge before the
+rising edge that samples them. The netlist's flip-flops change within the
+time step of the clock edge, so the line tracker takes the core reset and the
+end of the memory clear from the ports instead, by the release through two
+flip-flops and the first beat at edge 260 (interface specification, section
+6.1). The reset synchronizer, ``clear_done`` and the pixel front's beat
+registers keep their names, and the bench compares the tracker with them at
+every falling edge. It also holds port A of each macro to writes and port B
+to reads, with BIST off and the same edges at both clock pins. A netlist that
+lacks one of these names does not elaborate, so the check fails.
+
+The comparison bench drives the ``line_buffer`` module alone, which a flat
+netlist no longer has, so it runs on the RTL only, as do the variants, which
+patch the RTL. For the final netlist the equivalence checks stand in its
+place: sign-off's comparison of the final netlist with the RTL (by proof, and
+over random cycles where the proof is incomplete) and with the synthesized
+netlist, and the proof of the gated netlist against the patched RTL
+(``make lp-equiv``).
+
+The next stepping, ``focus_est_narrow_lp``, runs the same checks on its merged
+tree with revision 1.2's testbench (``make nlp-lp-checks``). Its comparison
+takes revision 1.2's line buffer as the released one, and its netlist check
+(``make nlp-lp-enables-netlist``) reads its final netlist.

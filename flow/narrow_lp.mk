@@ -128,3 +128,46 @@ $(STAMPS)/nlp-equiv: $(NLP_GATED) FORCE
 
 $(NLP_DIR)/equiv/verdict: $(STAMPS)/nlp-equiv
 	$(EQUIV_RUN) $(NLP_GATED) $(@D) $(PREDICTOR_TAPS) $(NLP_SYNTH_DIR)/hints $(NLP_RTL_FILES)
+
+#------------------------------------------------------------------------------
+# Line buffer checks on the merged tree
+#------------------------------------------------------------------------------
+
+# The comparison reads the merged tree's package, pixel front and macro
+# wrapper, and takes revision 1.2's line buffer as the released one. The
+# enable runs take revision 1.2's bench from the merged tree.
+NLP_CHECK_DIR := $(NLP_DIR)/checks
+NLP_RELEASED  := $(NLP_CHECK_DIR)/line_buffer_release.sv
+
+LINE_CHECK_DIR_$(NLP)     := $(NLP_CHECK_DIR)
+LINE_CHECK_TREE_$(NLP)    := $(NLP_TREE)
+LINE_CHECK_RTL_$(NLP)     := $(NLP_RTL_FILES)
+LINE_CHECK_COMPARE_$(NLP) := $(addprefix $(NLP_TREE)/rtl/,focus_pkg.sv sram_2p_256x32.sv pixel_front.sv) \
+                             $(NLP_RELEASED) $(LP_COMPARE_BENCH)
+LINE_CHECK_BENCH_$(NLP)   := $(NLP_BENCH)
+
+NLP_ENABLES_NETLIST ?= $(BUILD)/$(NLP)/final.v
+
+.PHONY: nlp-lp-checks nlp-lp-compare nlp-lp-enables nlp-lp-variants $(addprefix nlp-lp-variant-,$(LP_VARIANTS))
+.PHONY: nlp-lp-enables-netlist
+
+nlp-lp-checks: nlp-lp-compare nlp-lp-enables nlp-lp-variants
+
+$(NLP_RELEASED): $(ECO_TREE)/design.json
+	$(call lp_release,$(ECO_TREE)/rtl/line_buffer.sv)
+
+nlp-lp-compare: $(NLP_TREE)/design.json $(NLP_RELEASED)
+	$(call lp_compare_check,$(NLP))
+
+nlp-lp-enables: $(NLP_TREE)/design.json $(NLP_RELEASED)
+	$(call lp_enables_check,$(NLP))
+
+nlp-lp-variants: $(addprefix nlp-lp-variant-,$(LP_VARIANTS))
+	@cat $(foreach variant,$(LP_VARIANTS),$(NLP_CHECK_DIR)/variant_$(variant)/caught.txt)
+
+$(addprefix nlp-lp-variant-,$(LP_VARIANTS)): nlp-lp-variant-%: $(NLP_TREE)/design.json $(NLP_RELEASED) lp/variants/%.patch
+	$(call lp_variant_check,$(NLP),$*)
+
+# On the level's final netlist, with revision 1.2's workload
+nlp-lp-enables-netlist: $(NLP_ENABLES_NETLIST) $(NLP_TREE)/design.json $(LP_NETLIST_BENCH)
+	$(call lp_netlist,$(NLP_CHECK_DIR)/enables_netlist,$<,$(NLP))
