@@ -126,8 +126,17 @@ if {$gate_bank_reach > 0} {
 # Register trees
 # Leaves and every level above them drive at most eight pins, the kit's
 # fanout limit, which binds clock nets too.
+# A level may bound the wire between two cells of the tree
+# (tree_buffer_distance, um), which the builder then balances with the rest
+if {![info exists tree_buffer_distance]} {
+  set tree_buffer_distance 0.0
+}
+set tree_options {}
+if {$tree_buffer_distance > 0} {
+  lappend tree_options -distance_between_buffers $tree_buffer_distance
+}
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 8 -balance_levels
+  -sink_clustering_enable -sink_clustering_size 8 -balance_levels {*}$tree_options
 
 # SRAM clock leaves
 # Each SRAM clock pin gets a leaf buffer of its own at the pin, driven from
