@@ -12,7 +12,7 @@ PREDICTOR_TAPS ?= 4
 VERILATOR ?= verilator
 SIGNOFF   ?= signoff
 
-LEVELS := focus_est focus_est_narrow focus_est_fast focus_est_lp
+LEVELS := focus_est focus_est_narrow focus_est_fast focus_est_lp focus_est_narrow_lp
 
 # Only the speed grade's own commands get a core period (flow/grade.mk)
 unexport CORE_PERIOD_NS

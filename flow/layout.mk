@@ -71,7 +71,7 @@ define layout_extract
 	done
 endef
 
-LAYOUT_LEVELS := focus_est focus_est_narrow focus_est_fast focus_est_lp
+LAYOUT_LEVELS := focus_est focus_est_narrow focus_est_fast focus_est_lp focus_est_narrow_lp
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 #------------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 VIEWS      := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 
-VIEW_LEVELS  := focus_est focus_est_narrow focus_est_narrow_eco focus_est_fast focus_est_lp
+VIEW_LEVELS  := focus_est focus_est_narrow focus_est_narrow_eco focus_est_fast focus_est_lp focus_est_narrow_lp
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_EDGES   := west north east south

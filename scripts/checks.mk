@@ -17,7 +17,7 @@ WORKLOAD_CHECKS := $(addprefix check-workload-,$(LEVELS))
 TM2_CHECKS      := $(addprefix check-tm2-,$(LEVELS))
 SPARE_CHECKS    := $(addprefix check-spares-,$(LEVELS))
 
-.PHONY: checks check-scan check-reset check-clocks check-pins check-pins-narrow check-pins-fast check-pins-lp check-workload check-tm2 check-spares
+.PHONY: checks check-scan check-reset check-clocks check-pins check-pins-narrow check-pins-fast check-pins-lp check-pins-nlp check-workload check-tm2 check-spares
 .PHONY: demo-reset-cut demo-tm2-added demo-spares-fault demo-clock-slew
 .PHONY: $(SCAN_CHECKS) $(RESET_CHECKS) $(CLOCK_CHECKS) $(WORKLOAD_CHECKS) $(TM2_CHECKS) $(SPARE_CHECKS)
 .SECONDEXPANSION:
@@ -80,13 +80,17 @@ port_insertion = $(if $(and $(PORT_INSERTION_LIMIT_$(1)),$(filter slow,$(2))),PO
 # The low-power revision holds every pin of its tree to the slew bound, the
 # released levels their clock pins
 TREE_SLEW_focus_est_lp := all
+TREE_SLEW_focus_est_narrow_lp := all
 tree_slew = $(if $(TREE_SLEW_$(1)),TREE_SLEW=$(TREE_SLEW_$(1)))
 
 # The other levels print their mean arrivals and port registers beside the
-# base's, which they read from the base's report of the same corner
+# base's, which they read from the base's report of the same corner. The next
+# stepping's chip is balanced to revision 1.2, so that level reads its report.
 BASE_LEVEL := focus_est
-base_clock_log   = $(if $(filter-out $(BASE_LEVEL),$(1)),BASE_CLOCK_LOG=$(CHECK_DIR)/$(BASE_LEVEL)/clocks_$(2).log)
-base_clock_check = $(if $(filter-out $(BASE_LEVEL),$(1)),check-clocks-$(BASE_LEVEL)-$(2))
+CLOCK_REFERENCE_focus_est_narrow_lp := focus_est_narrow_eco
+clock_reference  = $(or $(CLOCK_REFERENCE_$(1)),$(BASE_LEVEL))
+base_clock_log   = $(if $(filter-out $(BASE_LEVEL),$(1)),BASE_CLOCK_LOG=$(CHECK_DIR)/$(call clock_reference,$(1))/clocks_$(2).log)
+base_clock_check = $(if $(filter-out $(BASE_LEVEL),$(1)),check-clocks-$(call clock_reference,$(1))-$(2))
 
 $(CLOCK_CHECKS): level = $(word 1,$(subst -, ,$*))
 $(CLOCK_CHECKS): corner = $(word 2,$(subst -, ,$*))
@@ -130,7 +134,7 @@ $(CHECK_DIR)/weak_leaf/final.def: $(BUILD)/focus_est/final.def
 # Pins against the base
 #------------------------------------------------------------------------------
 
-check-pins: check-pins-narrow check-pins-fast check-pins-lp
+check-pins: check-pins-narrow check-pins-fast check-pins-lp check-pins-nlp
 
 check-pins-narrow: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_narrow/final.def
 	@mkdir -p $(CHECK_DIR)
@@ -148,6 +152,12 @@ check-pins-lp: $(BUILD)/focus_est/final.def $(BUILD)/focus_est_lp/final.def
 	tclsh scripts/pin_match.tcl $(BUILD)/focus_est/final.def $(BUILD)/focus_est_lp/final.def same \
 	  | tee $(CHECK_DIR)/pin_match_lp.txt; exit $${PIPESTATUS[0]}
 
+# The next stepping keeps the released narrowed revision's die and every pin
+check-pins-nlp: $(BUILD)/focus_est_narrow/final.def $(BUILD)/focus_est_narrow_lp/final.def
+	@mkdir -p $(CHECK_DIR)
+	tclsh scripts/pin_match.tcl $(BUILD)/focus_est_narrow/final.def $(BUILD)/focus_est_narrow_lp/final.def same \
+	  | tee $(CHECK_DIR)/pin_match_nlp.txt; exit $${PIPESTATUS[0]}
+
 #------------------------------------------------------------------------------
 # Throughput and patch latency of the final netlists
 #------------------------------------------------------------------------------
@@ -158,7 +168,7 @@ $(WORKLOAD_CHECKS): check-workload-%: $(BUILD)/%/final.v $$(DESIGN_FILE_$$*)
 	@mkdir -p $(CHECK_DIR)/$*
 	$(LEVEL_ENV_$*) DESIGN=$(or $(DESIGN_FILE_$*),design.json) \
 	  tclsh scripts/workload.tcl signoff/$*.limits.toml $(CHECK_DIR)/$*/workload.log \
-	  $(call simulate,focus_est_tb) $(GATE_MODELS) $< tb/focus_model.sv tb/focus_est_tb.sv \
+	  $(call simulate,focus_est_tb) $(GATE_MODELS) $< $(or $(BENCH_SOURCES_$*),tb/focus_model.sv tb/focus_est_tb.sv) \
 	  | tee $(CHECK_DIR)/$*/workload.txt; exit $${PIPESTATUS[0]}
 
 #------------------------------------------------------------------------------
