@@ -22,10 +22,83 @@ set block [ord::get_db_block]
 # of their own clock afterwards. The tree builder also stops on a dont_touch
 # sink, so they are free until then.
 hold_spares 0
+
+# A level's spare plan holds clusters within reach of the cells that a metal
+# fix joins (spare_target_groups). Legalization round the tree's new cells
+# moved such cells by up to 23 um, so they stand firm through this stage.
+set firm_fix_cells {}
+foreach {group patterns} $spare_target_groups {
+  foreach inst [dict values [fix_cells $patterns]] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend firm_fix_cells $inst
+    }
+  }
+}
+if {[llength $firm_fix_cells]} {
+  puts "spare plan: [llength $firm_fix_cells] fix cells firm through the tree stage"
+}
+
+# A level's spare plan may keep spare flip-flops on the free-running leaves
+# of the clocks of spare_ungated_clocks: in each strip, those of the clusters
+# nearest the registers on the clock's root net, spare_strip_flops of them
+# and every other within 40 um of such a register, stay on the root net, so
+# that the builder clusters them with those registers at leaf depth
+proc free_running_flops {} {
+  global spare_ungated_clocks spare_strip_flops spare_flop_clocks spare_prefix
+  set kept {}
+  if {[llength $spare_ungated_clocks] == 0} {
+    return $kept
+  }
+  set column [sram_column]
+  foreach clock $spare_ungated_clocks {
+    set net [[ord::get_db_block] findNet $clock]
+    set registers {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ${spare_prefix}* [$inst getName]]} {
+        if {[dict exists $spare_flop_clocks [spare_kind $inst]]} {
+          lappend flops $iterm
+        }
+      } elseif {![[$inst getMaster] isBlock] && [is_register [$inst getMaster]]} {
+        set box [$inst getBBox]
+        lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set ranked [dict create west {} column {} east {}]
+    foreach iterm $flops {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest 1e30
+      foreach register $registers {
+        lassign $register rx ry
+        set nearest [expr {min($nearest, abs($x - $rx) + abs($y - $ry))}]
+      }
+      dict lappend ranked [strip_of $x $column] [list $nearest $iterm]
+    }
+    dict for {strip entries} $ranked {
+      set rank 0
+      foreach entry [lsort -real -index 0 $entries] {
+        lassign $entry distance iterm
+        if {[incr rank] <= $spare_strip_flops || $distance <= [dbu 40.0]} {
+          lappend kept $iterm
+          puts [format "spare flip-flop on %s through the tree: %s, %s strip, %.1f um from a register" \
+            $clock [[$iterm getInst] getName] $strip [um $distance]]
+        }
+      }
+    }
+  }
+  return $kept
+}
+set free_running [free_running_flops]
+
 set spare_clocks {}
 foreach inst [spare_insts] {
   set iterm [$inst findITerm CLK]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && $iterm ni $free_running} {
     lappend spare_clocks $iterm [$iterm getNet]
     $iterm disconnect
   }
@@ -134,6 +207,10 @@ if {![info exists tree_buffer_distance]} {
 set tree_options {}
 if {$tree_buffer_distance > 0} {
   lappend tree_options -distance_between_buffers $tree_buffer_distance
+}
+# and the span of a leaf's sinks (tree_cluster_diameter, um)
+if {[info exists tree_cluster_diameter] && $tree_cluster_diameter > 0} {
+  lappend tree_options -sink_clustering_max_diameter $tree_cluster_diameter
 }
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -balance_levels {*}$tree_options
@@ -508,6 +585,108 @@ if {$tree_slew_aim > 0} {
     $sized $gate_buffers $worst $above $tree_slew_aim]
 }
 
+# Tree nets round the SRAM column
+# The SRAMs block Metal1 to Metal4 and carry supply straps on Metal5, so a
+# clock net whose loads lie across an SRAM row from its driver is routed
+# round the nearer end of the column, at two to three times the length that
+# the builder counted, and its far loads read the longest slews of the tree
+# (up to 326 ps at slow). With tree_detour_limit above 0 (um), such a net
+# whose way round is longer than that gets a buffer of its driver's size
+# halfway round, which drives the loads across the row, and the nets that
+# this makes are looked at again.
+if {![info exists tree_detour_limit]} {
+  set tree_detour_limit 0.0
+}
+if {$tree_detour_limit > 0} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set column_west [tcl::mathfunc::min {*}[lmap box $macros {lindex $box 0}]]
+  set column_east [tcl::mathfunc::max {*}[lmap box $macros {lindex $box 2}]]
+  set clearance [dbu 6.0]
+  set limit [dbu $tree_detour_limit]
+  proc across_row {macros x0 y0 x1 y1} {
+    foreach box $macros {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 >= min($y0, $y1) && $by1 <= max($y0, $y1)
+          && (($x0 > $bx0 && $x0 < $bx1) || ($x1 > $bx0 && $x1 < $bx1))} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set repeaters 0
+  set drivers [lmap inst [$block getInsts] {
+    expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  for {set round 1} {$round <= 3 && [llength $drivers]} {incr round} {
+    set next {}
+    foreach inst $drivers {
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      lassign [[$inst findITerm X] getAvgXY] found dx dy
+      set far {}
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {[across_row $macros $dx $dy $x $y]} {
+          lappend far [list $iterm $x $y]
+        }
+      }
+      if {[llength $far] == 0} continue
+      set fx [expr {[::tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+      set fy [expr {[::tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+      set west_way [expr {abs($dx - $column_west) + abs($fx - $column_west)}]
+      set east_way [expr {abs($dx - $column_east) + abs($fx - $column_east)}]
+      set ex [expr {$west_way < $east_way ? $column_west - $clearance : $column_east + $clearance}]
+      set out [expr {abs($ex - $dx)}]
+      set along [expr {abs($fy - $dy)}]
+      set in [expr {abs($fx - $ex)}]
+      if {$out + $along + $in <= $limit} continue
+
+      # Halfway round: out along the driver's channel, along the column's
+      # end and in along the far loads' channel
+      set half_way [expr {($out + $along + $in) / 2}]
+      if {$half_way <= $out} {
+        set rx [expr {$dx + ($ex > $dx ? 1 : -1) * $half_way}]
+        set ry $dy
+      } elseif {$half_way <= $out + $along} {
+        set rx $ex
+        set ry [expr {$dy + ($fy > $dy ? 1 : -1) * ($half_way - $out)}]
+      } else {
+        set rx [expr {$ex + ($fx > $ex ? 1 : -1) * ($half_way - $out - $along)}]
+        set ry $fy
+      }
+      set name "[$inst getName]_round_$round"
+      set repeater [odb::dbInst_create $block [$inst getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$repeater findITerm A] connect $output
+      [$repeater findITerm X] connect $net
+      foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      $repeater setLocation $rx $ry
+      $repeater setPlacementStatus PLACED
+      $repeater setSourceType TIMING
+      lappend next $repeater
+      incr repeaters
+      puts [format "tree detour: %s, %.0f um round the column, %d loads from a repeater at %.1f %.1f um" \
+        [$output getName] [um [expr {$out + $along + $in}]] [llength $far] [um $rx] [um $ry]]
+    }
+    set drivers $next
+  }
+  if {$repeaters} {
+    detailed_placement
+  }
+  puts "tree detours: $repeaters repeaters over $tree_detour_limit um"
+}
+
 # Repair against the built tree
 # Port budgets count from the mean arrival at the registers, which the
 # constraints find only once the tree exists, so they are read again.
@@ -522,6 +701,9 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
+foreach inst $firm_fix_cells {
+  $inst setPlacementStatus PLACED
+}
 write_db  $results/cts.odb
 write_def $results/cts.def
 

@@ -70,66 +70,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# Clock nets over the level's slew aim
-# With clock_eco_slew above 0 (ns), the first step gives a clock net whose
-# loads read more than that at slow on the routed parasitics a copy of its
-# buffer on the same input net. The loads are cut in two along the longer
-# side of their spread, and each copy moves halfway to the middle of its
-# half, so that both halves keep their depth in the tree.
-if {![info exists clock_eco_slew]} {
-  set clock_eco_slew 0.0
-}
-set clock_split {}
-if {$step eq "setup" && $clock_eco_slew > 0} {
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set loads {}
-    set worst 0.0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
-      set pin [get_pins [$iterm getName]]
-      foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $pin $property]
-        if {[string is double -strict $slew] && $slew > $worst} {
-          set worst $slew
-        }
-      }
-    }
-    if {$worst <= $clock_eco_slew || [llength $loads] < 2} continue
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
-    set name "[$inst getName]_eco_split"
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm X] connect $net
-    foreach load [lrange $loads $half end] {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $net
-    }
-    lassign [$inst getLocation] x0 y0
-    foreach cell [list $inst $copy] group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
-      set gx [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      set gy [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-      $cell setLocation [expr {($x0 + $gx) / 2}] [expr {($y0 + $gy) / 2}]
-      $cell setPlacementStatus PLACED
-    }
-    $copy setSourceType TIMING
-    lappend clock_split $output
-    puts [format "eco clock: %s split, worst load %.3f ns at slow, %d loads" [$output getName] $worst [llength $loads]]
-  }
-  puts "eco clock: [llength $clock_split] nets split over $clock_eco_slew ns"
-}
-
 if {[llength $corners] > 1} {
   repair_timing -hold -hold_margin 0.1
 } else {
@@ -155,9 +95,6 @@ foreach inst [$block getInsts] {
       }
     }
   }
-}
-foreach net $clock_split {
-  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -75,6 +75,27 @@ set spare_motion_kinds {
 set spare_flop_clocks {sdfrbp core_clk sdfrbp_motion motion_clk sdfrbp_motion_b motion_clk}
 set spare_flop_kinds [dict keys $spare_flop_clocks]
 
+# Spare plan of a level
+# All off by default. A level may ask for a cluster within
+# spare_target_site_reach um of every fix cell (fix_cells) of the registers
+# of each group of spare_target_groups (name and name patterns), which the
+# spare check holds to spare_target_reach um in the final layout,
+# for spare_channel_clusters clusters in every channel between SRAM rows, for
+# each kind of spare_pair_kinds twice in a cluster (KIND and KIND_b), for the
+# spare flip-flops of spare_ungated_clocks on leaves behind no clock gate, at
+# least spare_strip_flops of them in each strip, for the layers of
+# spare_free_layers kept free of other nets over every cluster in the first
+# global route, and with spare_compact 1 for clusters in two whole rows.
+set spare_target_groups     {}
+set spare_target_reach      0.0
+set spare_target_site_reach 0.0
+set spare_channel_clusters  0
+set spare_pair_kinds        {}
+set spare_ungated_clocks    {}
+set spare_strip_flops       0
+set spare_free_layers       {}
+set spare_compact           0
+
 proc spare_insts {} {
   global spare_prefix
   set insts {}
@@ -113,6 +134,104 @@ proc hold_spares {{flops 1}} {
   }
   puts "spares held: $count, flip-flops [expr {$flops ? {held} : {free}}]"
   return $count
+}
+
+# A DEF read without the stage's database marks no master sequential, so a
+# register is also known by its clock pin
+proc is_register {master} {
+  return [expr {[$master isSequential] || ([$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL")}]
+}
+
+# Last logic stage before the registers whose names match one of patterns:
+# the logic cells that drive their data pins, traced back through buffers,
+# inverters and delay cells, as a dict of name to instance. These are the
+# cells that a metal change rewires. Spares and tie cells never count.
+proc fix_cells {patterns} {
+  global spare_prefix
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![is_register [$inst getMaster]] || [[$inst getMaster] isBlock]
+        || [string match ${spare_prefix}* $name]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE}
+              && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        break
+      }
+    }
+  }
+  set cells [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[$net getSigType] ne "SIGNAL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[$master isBlock] || [is_register $master] || [dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {[string match ${spare_prefix}* $name] || [string match sg13g2_tie* [$master getName]]} continue
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+          dict set cells $name $inst
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+# Channels between SRAM rows, as boxes in database units: each gap of more
+# than 20 um between two SRAMs of the column, over the width that both span
+proc sram_channels {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set boxes [lsort -integer -index 1 $boxes]
+  set channels {}
+  foreach below [lrange $boxes 0 end-1] above [lrange $boxes 1 end] {
+    if {[lindex $above 1] - [lindex $below 3] > [dbu 20.0]} {
+      lappend channels [list [expr {max([lindex $below 0], [lindex $above 0])}] [lindex $below 3] \
+        [expr {min([lindex $below 2], [lindex $above 2])}] [lindex $above 1]]
+    }
+  }
+  return $channels
+}
+
+# Strip of a place: west or east of the SRAM column, or in it (channels and
+# pockets), from the column's edges in database units (sram_column)
+proc sram_column {} {
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$edges] [tcl::mathfunc::max {*}$edges]]
+}
+
+proc strip_of {x column} {
+  lassign $column west east
+  return [expr {$x < $west ? "west" : ($x > $east ? "east" : "column")}]
 }
 
 # Decoupling cells

@@ -171,3 +171,101 @@ $(addprefix nlp-lp-variant-,$(LP_VARIANTS)): nlp-lp-variant-%: $(NLP_TREE)/desig
 # On the level's final netlist, with revision 1.2's workload
 nlp-lp-enables-netlist: $(NLP_ENABLES_NETLIST) $(NLP_TREE)/design.json $(LP_NETLIST_BENCH)
 	$(call lp_netlist,$(NLP_CHECK_DIR)/enables_netlist,$<,$(NLP))
+
+#------------------------------------------------------------------------------
+# Spare plan
+#------------------------------------------------------------------------------
+
+# The level's spare check reads its settings, which add the rules of its plan
+# to those of every level
+NLP_SPARES_DEF := $(BUILD)/$(NLP)/spares.def
+NLP_SPARE_ENV  := $(LEVEL_ENV_$(NLP))
+
+.PHONY: check-spares-$(NLP) demo-spares-plan
+
+check-spares-$(NLP): $(BUILD)/$(NLP)/final.def $(NLP_SPARES_DEF) scripts/check_spares.tcl flow/narrow_lp.tcl
+	$(call spare_check,$(NLP),$<,$(NLP_SPARES_DEF),$(NLP_SPARE_ENV))
+
+# The demonstration that the plan's rules fail, on two copies of the level's
+# DEF, one without the clusters NLP_FAULT_CLUSTERS, two of the three in the
+# channel at 132.3 to 223.0 um, and one with NLP_FAULT_FLOP, a west spare
+# flip-flop on a free-running leaf, moved to the gated clock of the
+# configuration registers. make demo-spares-plan ends in an error when both
+# fail on the item named.
+NLP_FAULT_DEF     ?= $(BUILD)/$(NLP)/final.def
+NLP_FAULT_CLUSTERS ?= spare_c15 spare_c16
+NLP_FAULT_FLOP    ?= spare_c32_sdfrbp
+NLP_FAULTS        := $(CHECK_DIR)/nlp_channel_missing/final.def $(CHECK_DIR)/nlp_flop_gated/final.def
+
+demo-spares-plan: $(NLP_FAULTS) $(NLP_SPARES_DEF) scripts/check_spares.tcl
+	-$(call spare_check,nlp_channel_missing,$(word 1,$^),$(NLP_SPARES_DEF),$(NLP_SPARE_ENV))
+	-$(call spare_check,nlp_flop_gated,$(word 2,$^),$(NLP_SPARES_DEF),$(NLP_SPARE_ENV))
+	@found=0; \
+	  grep -H '^FAIL spares/channels ' $(CHECK_DIR)/nlp_channel_missing/spares.txt && found=$$((found + 1)); \
+	  grep -H '^FAIL spares/free_clock ' $(CHECK_DIR)/nlp_flop_gated/spares.txt && found=$$((found + 1)); \
+	  if [ $$found = 2 ]; then echo "demo-spares-plan: both copies fail, on spares/channels and spares/free_clock"; exit 1; fi; \
+	  echo "demo-spares-plan: $$((2 - found)) of 2 copies passed the item that their fault should fail"
+
+$(CHECK_DIR)/nlp_channel_missing/final.def: $(NLP_FAULT_DEF) scripts/spares_fault.py
+	@mkdir -p $(@D)
+	cp $< $@.next
+	for cluster in $(NLP_FAULT_CLUSTERS); do python3 scripts/spares_fault.py remove-cluster $@.next $@.next $$cluster || exit 1; done
+	mv $@.next $@
+
+$(CHECK_DIR)/nlp_flop_gated/final.def: $(NLP_FAULT_DEF) scripts/spares_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/spares_fault.py reclock $< $@ $(NLP_FAULT_FLOP) 'u_packet.shadow_noise'
+
+#------------------------------------------------------------------------------
+# Gate setup and capture on the final layout
+#------------------------------------------------------------------------------
+
+# As in the low-power revision (flow/lp.mk, flow/lp_capture.mk), whose
+# demonstrations show both checks failing
+NLP_CAPTURE_DIR := $(NLP_DIR)/capture
+
+.PHONY: check-gate-setup-nlp check-capture-nlp
+
+check-gate-setup-nlp: $(BUILD)/$(NLP)/final.def scripts/gate_setup.tcl flow/extract.tcl
+	@mkdir -p $(NLP_CHECK_DIR)
+	STAGE=final DEF=$< SPEF=$(NLP_CHECK_DIR)/gate_setup_slow.spef SDC=sdc/func.sdc \
+	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/gate_setup.tcl \
+	  > $(NLP_CHECK_DIR)/gate_setup.log 2>&1; status=$$?; \
+	  grep -E '^(gate_setup|FAIL) ' $(NLP_CHECK_DIR)/gate_setup.log || echo "FAIL gate_setup no result, see $(NLP_CHECK_DIR)/gate_setup.log"; \
+	  exit $$status
+
+check-capture-nlp: $(BUILD)/$(NLP)/final.v $(BUILD)/$(NLP)/scan_chains.csv lp/tb/gate_capture_tb.sv scripts/gate_capture.tcl
+	@mkdir -p $(NLP_CAPTURE_DIR)/check
+	tclsh scripts/gate_capture.tcl check $(BUILD)/$(NLP)/scan_chains.csv $< $(NLP_CAPTURE_DIR)/check \
+	  $(call simulate,gate_capture_tb) $(GATE_MODELS) $< lp/tb/gate_capture_tb.sv \
+	  | tee $(NLP_CAPTURE_DIR)/check/gate_capture.txt; exit $${PIPESTATUS[0]}
+
+#------------------------------------------------------------------------------
+# Abstract against the released narrowed revision's
+#------------------------------------------------------------------------------
+
+# The level's abstract keeps the narrowed outline, pins and layers
+$(VIEWS_WORK)/$(NLP)_lef_check.txt: $(VIEWS)/focus_est_narrow.lef $(VIEWS)/$(NLP).lef scripts/lef_match.py
+	python3 scripts/lef_match.py $(VIEWS)/focus_est_narrow.lef $(VIEWS)/$(NLP).lef > $@.next; \
+	  status=$$?; cat $@.next; test $$status -eq 0
+	mv $@.next $@
+
+# make signoff runs the level's own checks beside its sign-off
+SIGNOFF_CHECKS += nlp-lp-checks nlp-lp-enables-netlist check-gate-setup-nlp check-capture-nlp \
+  $(VIEWS_WORK)/$(NLP)_lef_check.txt
+
+#------------------------------------------------------------------------------
+# Cell area by unit and class
+#------------------------------------------------------------------------------
+
+# The scan netlists of the low-power revision and of this level side by side;
+# doc/area_narrow_lp.rst is the committed output
+.PHONY: nlp-area
+nlp-area: $(BUILD)/$(LP)/scan.v $(BUILD)/$(NLP)/scan.v scripts/area_table.py
+	@mkdir -p $(NLP_DIR)
+	python3 scripts/area_table.py --lef $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(LP)=$(BUILD)/$(LP)/scan.v $(NLP)=$(BUILD)/$(NLP)/scan.v > $(NLP_DIR)/area_narrow_lp.rst
+	cmp -s $(NLP_DIR)/area_narrow_lp.rst doc/area_narrow_lp.rst \
+	  && echo "nlp-area: doc/area_narrow_lp.rst is current" \
+	  || echo "nlp-area: $(NLP_DIR)/area_narrow_lp.rst differs from doc/area_narrow_lp.rst"

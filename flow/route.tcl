@@ -22,6 +22,50 @@ hold_spares
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Room over the spare clusters
+# The layers of spare_free_layers keep no global route capacity over each
+# cluster's box, so that other nets are routed round it and a metal change
+# finds the tracks over its spares free. The adjustment lasts for this
+# session only, and the ECO routes see the whole layers.
+if {[llength $spare_free_layers] > 0} {
+  set cluster_boxes [dict create]
+  foreach inst [spare_insts] {
+    if {![regexp "^${spare_prefix}(c\\d+)_" [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    if {[dict exists $cluster_boxes $cluster]} {
+      lassign [dict get $cluster_boxes $cluster] x0 y0 x1 y1
+      dict set cluster_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set cluster_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Metal3 over a cluster is also barred to the detailed route by an
+  # obstruction, which is taken out again before the database is written.
+  # Metal2 keeps the pin access of the cluster's own tie nets.
+  # A cluster that the spare stage laid out loose, beside an SRAM's corner
+  # among other clusters, spreads over many rows, and keeping its box free
+  # left the router shorts in the crowded channels, so only the compact
+  # clusters of two rows keep their room.
+  set spare_obstructions {}
+  set loose 0
+  dict for {cluster box} $cluster_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y1 - $y0 > [dbu [expr {2.5 * $row_height}]]} {
+      incr loose
+      continue
+    }
+    foreach layer $spare_free_layers {
+      set_global_routing_region_adjustment [lmap value $box {um $value}] -layer $layer -adjustment 1.0
+      if {$layer ne "Metal3"} continue
+      lassign $box x0 y0 x1 y1
+      lappend spare_obstructions [odb::dbObstruction_create [ord::get_db_block] \
+        [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+    }
+  }
+  puts "spare room: [expr {[dict size $cluster_boxes] - $loose}] cluster boxes kept free on [join $spare_free_layers {, }], $loose loose clusters left open"
+}
 global_route -congestion_report_file $results/route_congestion.rpt
 
 # Antennas
@@ -54,6 +98,11 @@ check_placement -verbose
 # Detailed route
 detailed_route -output_drc $results/route_drc.rpt -verbose 0
 check_antennas -report_file $results/route_antennas.rpt
+if {[info exists spare_obstructions]} {
+  foreach obstruction $spare_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 
 write_db  $results/route.odb
 write_def $results/route.def

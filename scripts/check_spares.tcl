@@ -400,6 +400,7 @@ set flops 0
 set gated 0
 set depths {}
 set leaves {}
+set flop_gates [dict create]
 dict for {name spare} $spares {
   if {[dict get $spare kind] ni $spare_flop_kinds} continue
   incr flops
@@ -412,6 +413,7 @@ dict for {name spare} $spares {
   set ::gated_flop 0
   lassign [clock_trace $net [dict get $spare_flop_clocks [dict get $spare kind]]] ok detail
   incr gated $::gated_flop
+  dict set flop_gates $name [expr {$ok ? $::gated_flop : -1}]
   if {!$ok} {
     lappend clock_faults "$name/CLK: $detail"
     continue
@@ -506,5 +508,126 @@ verdict [expr {$over == 0}] distance \
     [um $worst] $spare_bound $worst_cell $worst_cluster [um [expr {$total / $count}]] $count $over]
 puts [format "INFO spares/share   %d clusters, %d spares, %.2f%% of %d standard cells" \
   [expr {[llength $centres] / 3}] [dict size $spares] [expr {100.0 * [dict size $spares] / $count}] $count]
+
+#------------------------------------------------------------------------------
+# Spare plan of the level
+#------------------------------------------------------------------------------
+
+# Clusters by strip
+set column [sram_column]
+set by_strip [dict create west 0 column 0 east 0]
+foreach {cluster x y} $centres {
+  dict incr by_strip [strip_of $x $column]
+}
+if {[llength $spare_target_groups] + $spare_channel_clusters + [llength $spare_pair_kinds]
+    + [llength $spare_ungated_clocks] > 0} {
+  puts [format "INFO spares/strips  clusters west %d, SRAM column %d, east %d" \
+    [dict get $by_strip west] [dict get $by_strip column] [dict get $by_strip east]]
+}
+
+# Every fix cell of each group within reach of a cluster centre
+foreach {group patterns} $spare_target_groups {
+  set cells [fix_cells $patterns]
+  set far {}
+  set worst 0.0
+  set total 0.0
+  foreach name [lsort [dict keys $cells]] {
+    set box [[dict get $cells $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e30
+    foreach {cluster cx cy} $centres {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set near_cluster $cluster
+      }
+    }
+    set total [expr {$total + $nearest}]
+    set worst [expr {max($worst, $nearest)}]
+    if {$nearest > [dbu $spare_target_reach]} {
+      lappend far [format "%s %.1f um from %s" $name [um $nearest] $near_cluster]
+    }
+  }
+  set size [dict size $cells]
+  verdict [expr {$size > 0 && [llength $far] == 0}] targets/$group \
+    [format "%d fix cells, largest distance %.1f um (limit %.1f), mean %.1f um, %d beyond%s" \
+      $size [um $worst] $spare_target_reach [expr {$size ? [um [expr {$total / $size}]] : 0.0}] \
+      [llength $far] [examples $far]]
+}
+
+# Clusters in each channel between SRAM rows
+if {$spare_channel_clusters > 0} {
+  set channels [sram_channels]
+  set short {}
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    set inside {}
+    foreach {cluster x y} $centres {
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend inside $cluster
+      }
+    }
+    set label [format "%.1f to %.1f" [um $y0] [um $y1]]
+    puts [format "INFO spares/channel %-16s %2d clusters: %s" $label [llength $inside] [join $inside " "]]
+    if {[llength $inside] < $spare_channel_clusters} {
+      lappend short "$label um has [llength $inside]"
+    }
+  }
+  verdict [expr {[llength $channels] > 0 && [llength $short] == 0}] channels \
+    [format "%d channels, each with %d clusters or more, %d short%s" \
+      [llength $channels] $spare_channel_clusters [llength $short] [examples $short]]
+}
+
+# Two of each logic kind in every cluster, KIND and KIND_b
+if {[llength $spare_pair_kinds] > 0} {
+  set lacking {}
+  foreach cluster [lsort [dict keys $clusters]] {
+    foreach kind $spare_pair_kinds {
+      set have 0
+      foreach name [dict get $clusters $cluster] {
+        set spare [dict get $spares $name]
+        set own [dict get $spare kind]
+        if {$own in [list $kind ${kind}_b] && [dict exists $spare_kinds $own]
+            && [dict get $spare_kinds $own] eq [dict get $spare master]} {
+          incr have
+        }
+      }
+      if {$have < 2} {
+        lappend lacking "$cluster has $have $kind"
+      }
+    }
+  }
+  verdict [expr {[dict size $clusters] > 0 && [llength $lacking] == 0}] pairs \
+    [format "%d clusters with two of each of %s, %d short%s" [dict size $clusters] \
+      [join $spare_pair_kinds {, }] [llength $lacking] [examples $lacking]]
+}
+
+# Spare flip-flops of the free-running clocks behind no clock gate, enough
+# of them in every strip. The rest may hang behind a gate.
+if {[llength $spare_ungated_clocks] > 0} {
+  set free [dict create west 0 column 0 east 0]
+  set behind 0
+  set untraced {}
+  dict for {name state} $flop_gates {
+    set spare [dict get $spares $name]
+    if {[dict get $spare_flop_clocks [dict get $spare kind]] ni $spare_ungated_clocks} continue
+    if {$state < 0} {
+      lappend untraced "$name not traced"
+    } elseif {$state > 0} {
+      incr behind
+    } else {
+      set box [[dict get $spare inst] getBBox]
+      dict incr free [strip_of [expr {([$box xMin] + [$box xMax]) / 2}] $column]
+    }
+  }
+  set thin [lmap strip {west column east} {
+    expr {[dict get $free $strip] < $spare_strip_flops ? "$strip has [dict get $free $strip]" : [continue]}
+  }]
+  verdict [expr {[llength $untraced] == 0 && [llength $thin] == 0}] free_clock \
+    [format "spare flip-flops on free-running %s leaves: west %d, SRAM column %d, east %d (at least %d each), %d behind a gate%s" \
+      [join $spare_ungated_clocks " or "] [dict get $free west] [dict get $free column] [dict get $free east] \
+      $spare_strip_flops $behind [examples [concat $thin [lsort $untraced]]]]
+}
 
 finish

@@ -15,7 +15,10 @@ RESET_CHECKS    := check-reset-rtl $(addprefix check-reset-,$(LEVELS))
 CLOCK_CHECKS    := $(foreach level,$(LEVELS),$(addprefix check-clocks-$(level)-,$(CLOCK_CORNERS)))
 WORKLOAD_CHECKS := $(addprefix check-workload-,$(LEVELS))
 TM2_CHECKS      := $(addprefix check-tm2-,$(LEVELS))
-SPARE_CHECKS    := $(addprefix check-spares-,$(LEVELS))
+# A level with a spare plan of its own has its spare check beside its other
+# rules (flow/narrow_lp.mk)
+SPARE_PLAN_LEVELS := focus_est_narrow_lp
+SPARE_CHECKS    := $(addprefix check-spares-,$(filter-out $(SPARE_PLAN_LEVELS),$(LEVELS)))
 
 .PHONY: checks check-scan check-reset check-clocks check-pins check-pins-narrow check-pins-fast check-pins-lp check-pins-nlp check-workload check-tm2 check-spares
 .PHONY: demo-reset-cut demo-tm2-added demo-spares-fault demo-clock-slew
@@ -203,13 +206,13 @@ $(CHECK_DIR)/tm2_added/final.gds: $(BUILD)/focus_est/final.gds scripts/topmetal2
 # Spare cells open, tied and within reach
 #------------------------------------------------------------------------------
 
-check-spares: $(SPARE_CHECKS)
+check-spares: $(SPARE_CHECKS) $(addprefix check-spares-,$(filter $(SPARE_PLAN_LEVELS),$(LEVELS)))
 
-# $(call spare_check,NAME,DEF,SPARES_DEF) is a single recipe line, so that a
-# demonstration can run it with its error ignored
+# $(call spare_check,NAME,DEF,SPARES_DEF[,SETTINGS]) is a single recipe line, so
+# that a demonstration can run it with its error ignored
 define spare_check
 mkdir -p $(CHECK_DIR)/$(1); \
-	  DEF=$(2) SPARES_DEF=$(3) LEVEL=$(1) timeout 600 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl \
+	  $(4) DEF=$(2) SPARES_DEF=$(3) LEVEL=$(1) timeout 600 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl \
 	  > $(CHECK_DIR)/$(1)/spares.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|check_spares) ' $(CHECK_DIR)/$(1)/spares.log > $(CHECK_DIR)/$(1)/spares.txt; \
 	  grep -q '^check_spares ' $(CHECK_DIR)/$(1)/spares.txt \

@@ -11,8 +11,11 @@ def_path, lef_path = sys.argv[1:3]
 
 TRACK_PITCH = 480
 TRACK_OFFSET = 480
+METAL3_PITCH = 420
+METAL3_OFFSET = 420
 WIRE_HALF = 100
 SPACING = 210
+LOGIC_KINDS = ("inv", "nand2", "nor2", "and2", "or2", "xor2", "mux2", "invbuf")
 
 
 def fail(message):
@@ -82,15 +85,16 @@ def channel_of(x, y):
 
 nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
 point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-metal2 = []
+shapes = {"Metal2": [], "Metal3": []}
 for entry in re.split(r"\n\s*-\s+", nets)[1:]:
     name = entry.split()[0]
     if name.startswith("spare_"):
         continue
     for statement in re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\b", entry)[1:]:
         words = statement.split()
-        if not words or words[0] != "Metal2":
+        if not words or words[0] not in shapes:
             continue
+        layer = shapes[words[0]]
         x = y = None
         path = []
         for found in point.finditer(statement):
@@ -100,14 +104,16 @@ for entry in re.split(r"\n\s*-\s+", nets)[1:]:
         if "RECT" in statement:
             rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", statement)
             dx0, dy0, dx1, dy1 = map(int, rect.groups())
-            metal2.append((path[0][0] + dx0, path[0][1] + dy0, path[0][0] + dx1, path[0][1] + dy1))
+            layer.append((path[0][0] + dx0, path[0][1] + dy0, path[0][0] + dx1, path[0][1] + dy1))
             continue
         if len(path) == 1:
-            metal2.append((path[0][0] - 150, path[0][1] - 150, path[0][0] + 150, path[0][1] + 150))
+            layer.append((path[0][0] - 150, path[0][1] - 150, path[0][0] + 150, path[0][1] + 150))
         for (ax, ay), (bx, by) in zip(path, path[1:]):
-            metal2.append((min(ax, bx) - WIRE_HALF, min(ay, by) - WIRE_HALF, max(ax, bx) + WIRE_HALF, max(ay, by) + WIRE_HALF))
+            layer.append((min(ax, bx) - WIRE_HALF, min(ay, by) - WIRE_HALF, max(ax, bx) + WIRE_HALF, max(ay, by) + WIRE_HALF))
+metal2 = shapes["Metal2"]
+metal3 = shapes["Metal3"]
 
-print("cluster,channel_um,kinds,logic_kinds,metal2_tracks,free_metal2_tracks")
+print("cluster,channel_um,kinds,logic_kinds,metal2_tracks,free_metal2_tracks,metal3_tracks,free_metal3_tracks")
 per_channel = {}
 for name in sorted(clusters):
     cluster = clusters[name]
@@ -130,8 +136,19 @@ for name in sorted(clusters):
         if not any(box[0] - SPACING < track + WIRE_HALF and box[2] + SPACING > track - WIRE_HALF and
                    box[1] < y1 and box[3] > y0 for box in over):
             free += 1
-    logic = [kind for kind in cluster["kinds"] if kind in ("inv", "nand2", "nor2", "and2", "or2", "xor2", "mux2")]
-    print("%s,%s,%d,%d,%d,%d" % (name, label, len(cluster["kinds"]), len(logic), tracks, free))
+
+    # Metal3 runs across, so its tracks are counted over the cluster's width
+    over = [box for box in metal3 if box[1] < y1 + SPACING and box[3] > y0 - SPACING and box[0] < x1 and box[2] > x0]
+    rows = 0
+    free_rows = 0
+    first = ((y0 - METAL3_OFFSET) // METAL3_PITCH + 1) * METAL3_PITCH + METAL3_OFFSET
+    for track in range(first, y1, METAL3_PITCH):
+        rows += 1
+        if not any(box[1] - SPACING < track + WIRE_HALF and box[3] + SPACING > track - WIRE_HALF and
+                   box[0] < x1 and box[2] > x0 for box in over):
+            free_rows += 1
+    logic = [kind for kind in cluster["kinds"] if re.sub(r"_b$", "", kind) in LOGIC_KINDS]
+    print("%s,%s,%d,%d,%d,%d,%d,%d" % (name, label, len(cluster["kinds"]), len(logic), tracks, free, rows, free_rows))
 
 print("channel_um,clusters")
 for label in sorted(per_channel, key=lambda item: (item == "strip", item)):

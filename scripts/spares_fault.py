@@ -5,11 +5,12 @@
 import re
 import sys
 
-usage = "spares_fault.py remove DEF COPY INSTANCE | connect DEF COPY INSTANCE PIN"
-if len(sys.argv) < 5 or sys.argv[1] not in ("remove", "connect"):
+usage = ("spares_fault.py remove DEF COPY INSTANCE | connect DEF COPY INSTANCE PIN"
+         " | remove-cluster DEF COPY CLUSTER | reclock DEF COPY INSTANCE REGISTER")
+if len(sys.argv) < 5 or sys.argv[1] not in ("remove", "connect", "remove-cluster", "reclock"):
     sys.exit(usage)
 fault, def_path, copy_path, instance = sys.argv[1:5]
-if fault == "connect" and len(sys.argv) != 6:
+if fault in ("connect", "reclock") and len(sys.argv) != 6:
     sys.exit(usage)
 
 with open(def_path) as source:
@@ -26,10 +27,45 @@ end = text.find("\nEND COMPONENTS", start)
 if start < 0 or end < 0:
     sys.exit("%s has no COMPONENTS section" % def_path)
 components = text[start:end]
+head, tail = text[:end], text[end:]
+
+# Every cell of a cluster, CLUSTER_KIND, and their pins in every net
+if fault == "remove-cluster":
+    entries = list(re.finditer(r"\n    - (%s_\S+) \S+ [^;]*;" % re.escape(instance), components))
+    if not entries:
+        sys.exit("%s has no component %s_*" % (def_path, instance))
+    for entry in reversed(entries):
+        components = components[:entry.start()] + components[entry.end():]
+    count = int(re.match(r"\nCOMPONENTS (\d+) ;", components).group(1))
+    components = components.replace("COMPONENTS %d ;" % count, "COMPONENTS %d ;" % (count - len(entries)), 1)
+    tail, pins = re.subn(r" \( %s_\S+ \S+ \)" % re.escape(instance), "", tail)
+    print("%s: removed the %d cells of %s and %d net pins" % (copy_path, len(entries), instance, pins))
+    with open(copy_path, "w") as copy:
+        copy.write(text[:start] + components + tail)
+    sys.exit(0)
+
 entry = re.search(r"\n    - %s \S+ [^;]*;" % re.escape(instance), components)
 if not entry:
     sys.exit("%s has no component %s" % (def_path, instance))
-head, tail = text[:end], text[end:]
+
+# Clock pin of a flip-flop moved to the clock net of a register, the first
+# whose name starts with REGISTER
+if fault == "reclock":
+    register = sys.argv[5]
+    clock = pin_pattern("CLK")
+    tail, moved = clock.subn("", tail)
+    if moved != 1:
+        sys.exit("%s has %d nets on %s CLK" % (def_path, moved, instance))
+    found = re.search(r" \( %s\S* CLK \)" % re.escape(register), tail)
+    if not found:
+        sys.exit("%s has no register %s* with a clock pin" % (def_path, register))
+    net_start = tail.rfind("\n    - ", 0, found.start())
+    net = tail[net_start:].split()[1]
+    tail = tail[:found.end()] + " ( %s CLK )" % instance + tail[found.end():]
+    print("%s: moved %s/CLK to %s, the clock of %s" % (copy_path, instance, net, found.group(0).split()[1]))
+    with open(copy_path, "w") as copy:
+        copy.write(head + tail)
+    sys.exit(0)
 
 if fault == "remove":
 
