@@ -16,7 +16,8 @@ reviewed in the same way (rows E1 to E3 and R1 onwards), and so was its
 retimed read path (rows E4 to E7), the 150 MHz speed grade of the base outline
 (rows S1 to S5) and the low-power revision (rows L1 to L5, rows T1 and T2
 after its first layouts, and rows T3 to T9 against its changed gates and
-tree). Each fault was shown by a worked case. The following
+tree), and the next stepping's level, which takes revision 1.2's function
+and the low-power changes into the narrowed outline (rows N1 to N4). Each fault was shown by a worked case. The following
 table keeps every fault, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (``test=NAME``).
@@ -34,6 +35,7 @@ rows E4 to E7 against the plan's retimed selects, rows S1 to S5 against
 the plan of the speed grade, rows L1 to L5 against the plan of the
 low-power revision, rows T1 and T2 against its tree bounds after the first
 layouts and rows T3 to T9 by the review of its changed gates and tree.
+Rows N1 to N4 were raised against the plan of the next stepping's level.
 
 .. list-table::
    :header-rows: 1
@@ -740,3 +742,55 @@ layouts and rows T3 to T9 by the review of its changed gates and tree.
        accesses, and the difference from the estimate was not traced.
      - ``make lp-enables`` (15 x 256 writes and 2 x 14 x 256 reads per plane
        and patch) and sign-off's instance power table (21.71 mW, run 22).
+   * - N1
+     - Read as release 1.1's netlist, the start of 55.97% leaves out the 192
+       row selects of each outline (1,900 to 3,500 um2), so the level would
+       start at 56.1 to 56.3%, and the low-power gate rule keeps the planes'
+       feedback multiplexers.
+     - high (raised)
+     - The start is the merged RTL's own synthesis with the low-power gate
+       rules. Synthesis recovers area off the critical paths (goal area at
+       the same slack), and the level aims at 55.7% or less. Inferred gates
+       behind the planes' own gates, the second lever, were not needed.
+     - The floorplan check's utilization on the narrowed free area
+       (``make check-floorplan-focus_est_narrow_lp``) and the cell area table
+       by unit and class beside ``focus_est_lp``'s (runs 26 and 27).
+   * - N2
+     - The flow counts the port delays from revision 1.2's mean only; a tree
+       whose mean is 0.70 ns at fast has its input hold repaired to about 0
+       from 0.754 ns, and sign-off, counting from its own mean, reads about
+       -54 ps on ``pixel_*``, ``tag_ready`` and ``scan_in``.
+     - medium
+     - Once the tree is built, the flow takes for each check the worse of
+       the two means (``sdc/rev12_mean.sdc``): input hold and output setup
+       from the earlier, input setup and output hold from the later, hold by
+       the fast corner's offset and setup by the slow corner's.
+     - Sign-off's port budgets, and the port check from revision 1.2's mean
+       at every corner and mode (``make check-ports-focus_est_narrow_lp``),
+       seen to fail in ``make demo-ports-shifted-nlp`` (run 27).
+   * - N3
+     - The plan states only sign-off's 150 ps at typical but checks every
+       pin at every corner; a pin at 150 ps at typical is near 210 ps at
+       slow, so a 150 ps check at slow would fail it, and a looser one would
+       not build the tree at slow.
+     - medium (raised), kept as planned
+     - The constraints set no clock-path transition limit. The three bounds
+       are 150 ps at typical and the slow and fast bounds derived in the
+       floorplan document (210 and 113 ps); the tree is built to the slow
+       bound, with 5% of margin under each.
+     - The own clock check at every tree pin at three corners and in both
+       modes (``make check-clocks``), and sign-off's clock check (runs 26
+       and 27).
+   * - N4
+     - Revision 1.2's bench cannot see a qualifier that also writes line 15
+       (16 x 256 writes), so a sign-off mutant there survives with no listed
+       reason.
+     - medium
+     - The macro enable count and the side-by-side comparison run on the
+       level's merged RTL, and the enable count on its final netlist too; a
+       survivor in the qualifiers is listed by the low-power revision's
+       rule.
+     - ``make nlp-lp-checks`` (five variants caught) and
+       ``make nlp-lp-enables-netlist``, and sign-off's mutant figure, which
+       left the released levels' four survivors and none in the qualifiers
+       (run 27).

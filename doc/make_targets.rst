@@ -49,8 +49,9 @@ The following table lists the make targets.
 Command                           Result
 ================================  ==========================================================
 ``make synth``                    Synthesized netlist and its cell report (``build/synth/``)
-``make layout``                   Both outlines, the speed grade and the low-power
-                                  revision from floorplan to GDS, with the ECO report
+``make layout``                   Both outlines, the speed grade, the low-power
+                                  revision and the next stepping from floorplan to
+                                  GDS, with the ECO report
 ``make views``                    Hand-off views of every level (``build/views/``)
 ``make integration-figures``      Clock and scan figures of the integration notes
 ``make checks``                   The project's own checks on every level, spare
@@ -103,6 +104,28 @@ Command                           Result
 ``make nlp-lp-enables-netlist``   The macro enable count on that level's final netlist
                                   under revision 1.2's workload (``NLP_ENABLES_NETLIST``
                                   gives another netlist)
+``make nlp``                      The next stepping ``focus_est_narrow_lp`` from the
+                                  merged RTL (revision 1.2's patch, then the line
+                                  buffer patch) to GDS in the narrowed outline (``make
+                                  nlp-tree``, ``make nlp-synth``, ``make nlp-placed``
+                                  stop earlier)
+``make nlp-bench``                Revision 1.2's testbench on the merged RTL (``make
+                                  nlp-lint`` lints it)
+``make nlp-equiv``                Equivalence of its gated netlist with the merged RTL
+``make nlp-area``                 Cell area of its scan netlist by unit and class
+                                  beside the low-power revision's
+                                  (``doc/area_narrow_lp.rst``)
+``make check-spares-LEVEL``       For ``focus_est_narrow_lp`` the spare check with the
+                                  next stepping's plan (``make demo-spares-plan`` ends
+                                  in an error on a copy with two channel clusters
+                                  removed and one with a spare flip-flop on a gated
+                                  leaf)
+``make check-gate-setup-nlp``     Setup of its inferred gates' enables, as
+                                  ``check-gate-setup-lp``
+``make check-capture-nlp``        Capture with gated banks on its final netlist, as
+                                  ``check-capture-lp``
+``make check-pins-nlp``           Its die and every pin against the released narrowed
+                                  final layout
 ``make lp-equiv``                 Equivalence of the gated netlist with the patched RTL
 ``make check-capture-lp``         Capture with gated banks on the revision's final netlist
 ``make demo-capture-open``        The same on a copy with the chosen gates open in
@@ -111,9 +134,11 @@ Command                           Result
                                   final layout (``make demo-gate-setup-lp`` at a 2.0 ns
                                   period ends in an error)
 ``make check-ports-LEVEL``        Every port of the revision (``focus_est_lp``) or the
-                                  base from the base's mean clock arrival on sign-off's
-                                  parasitics, after its sign-off (``make
-                                  demo-ports-shifted`` ends in an error)
+                                  base from the base's mean clock arrival, and of
+                                  ``focus_est_narrow_lp`` from revision 1.2's, on
+                                  sign-off's parasitics, after its sign-off (``make
+                                  demo-ports-shifted`` and ``make
+                                  demo-ports-shifted-nlp`` end in an error)
 ``make demo-clock-slew``          The clock check on a base copy with a weak leaf
                                   buffer; it ends in an error when the check fails
 ``make check-release-digests``    Final placement and wiring of the base, narrowed, speed

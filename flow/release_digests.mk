@@ -2,12 +2,13 @@
 # release_digests.mk : final layouts of the released levels held to committed digests
 #==============================================================================
 
-# The placement and wiring of the base, narrowed, speed grade and low-power
-# final DEFs and the layer digests of the five released GDS files must stay
-# exactly as released: release 1.3 (run 20, whose three earlier levels are
-# those of run 17) and the low-power revision of release 1.4 (run 24). The
-# narrowed level's references are those that the metal-only ECO starts from
-# (eco/), the others are under release/.
+# The placement and wiring of the base, narrowed, speed grade, low-power and
+# next stepping final DEFs and the layer digests of the six released GDS
+# files must stay exactly as released: release 1.3 (run 20, whose three
+# earlier levels are those of run 17), the low-power revision of release 1.4
+# (run 24) and the next stepping of release 1.5 (run 26). The narrowed
+# level's references are those that the metal-only ECO starts from (eco/),
+# the others are under release/.
 
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 KIT_LAYER_PROPS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -26,7 +27,8 @@ RELEASE_DIGESTS ?= $(BUILD)/checks/release_digests
 RELEASE_ITEMS ?= focus_est.placement focus_est.wiring focus_est_narrow.placement focus_est_narrow.wiring \
                  focus_est_fast.placement focus_est_fast.wiring focus_est_lp.placement focus_est_lp.wiring \
                  focus_est.layers focus_est_narrow.layers focus_est_narrow_eco.layers focus_est_fast.layers \
-                 focus_est_lp.layers
+                 focus_est_lp.layers focus_est_narrow_lp.placement focus_est_narrow_lp.wiring \
+                 focus_est_narrow_lp.layers
 
 RELEASE_REF_focus_est.placement         := release/focus_est_placement.sha256
 RELEASE_REF_focus_est.wiring            := release/focus_est_wiring.sha256
@@ -41,6 +43,9 @@ RELEASE_REF_focus_est_fast.layers       := release/focus_est_fast_gds_layers.txt
 RELEASE_REF_focus_est_lp.placement      := release/focus_est_lp_placement.sha256
 RELEASE_REF_focus_est_lp.wiring         := release/focus_est_lp_wiring.sha256
 RELEASE_REF_focus_est_lp.layers         := release/focus_est_lp_gds_layers.txt
+RELEASE_REF_focus_est_narrow_lp.placement := release/focus_est_narrow_lp_placement.sha256
+RELEASE_REF_focus_est_narrow_lp.wiring    := release/focus_est_narrow_lp_wiring.sha256
+RELEASE_REF_focus_est_narrow_lp.layers    := release/focus_est_narrow_lp_gds_layers.txt
 
 release_level = $(firstword $(subst ., ,$(1)))
 release_kind  = $(lastword $(subst ., ,$(1)))
@@ -99,7 +104,7 @@ check-release-digests: $(RELEASE_INPUTS) $(RELEASE_REFS) $(RELEASE_SCRIPTS)
 MOVED_BUFFER        := clkbuf_0_core_clk
 MOVED_BUFFER_STEP   := 480
 MOVED_BUFFER_DIR    := $(RELEASE_DIGESTS)_moved_buffer
-MOVED_BUFFER_LEVELS := focus_est focus_est_fast focus_est_lp
+MOVED_BUFFER_LEVELS := focus_est focus_est_fast focus_est_lp focus_est_narrow_lp
 MOVED_BUFFER_ITEMS  := $(foreach level,$(MOVED_BUFFER_LEVELS),$(level).placement $(level).wiring)
 MOVED_BUFFER_COPIES := $(foreach level,$(MOVED_BUFFER_LEVELS),$(MOVED_BUFFER_DIR)/$(level)/final.def)
 
