@@ -65,3 +65,19 @@ set spare_strip_flops    4
 
 set spare_free_layers {Metal2 Metal3}
 set spare_compact     1
+
+#------------------------------------------------------------------------------
+# Slow data nets
+#------------------------------------------------------------------------------
+
+# The worst read path of the packet unit ran from the predictor's
+# tile_read_valid through the select of the read multiplexer, which a chain
+# of sg13g2_buf_1 drove at 174 to 279 fF and up to 1.76 ns of slew at slow,
+# and the worst plane path through a flip-flop and an a21oi at 1.2 and 1.0 ns.
+# The library's limit lets such nets stand, so the ECO steps hold every data
+# net of this level to 1.0 ns, and their design repair sizes the drivers up.
+proc level_repair_settings {} {
+  if {[info exists ::env(ECO_STEP)]} {
+    set_max_transition 1.0 [current_design]
+  }
+}
