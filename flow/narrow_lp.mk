@@ -193,8 +193,8 @@ check-spares-$(NLP): $(BUILD)/$(NLP)/final.def $(NLP_SPARES_DEF) scripts/check_s
 # configuration registers. make demo-spares-plan ends in an error when both
 # fail on the item named.
 NLP_FAULT_DEF     ?= $(BUILD)/$(NLP)/final.def
-NLP_FAULT_CLUSTERS ?= spare_c15 spare_c16
-NLP_FAULT_FLOP    ?= spare_c32_sdfrbp
+NLP_FAULT_CLUSTERS ?= spare_c19 spare_c20
+NLP_FAULT_FLOP    ?= spare_c36_sdfrbp
 NLP_FAULTS        := $(CHECK_DIR)/nlp_channel_missing/final.def $(CHECK_DIR)/nlp_flop_gated/final.def
 
 demo-spares-plan: $(NLP_FAULTS) $(NLP_SPARES_DEF) scripts/check_spares.tcl
