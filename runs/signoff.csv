@@ -74,3 +74,18 @@ focus_est_narrow_eco,setup_slack_ns,0.201421
 focus_est_narrow_eco,synth_cells,41587
 focus_est_narrow_eco,timed_endpoints,24362
 focus_est_narrow_eco,wire_length_um,3.42835e+06
+focus_est_narrow_lp,bench_patch_latency_cycles,44.79
+focus_est_narrow_lp,bench_pixels_per_cycle,4
+focus_est_narrow_lp,cell_area_um2,816313
+focus_est_narrow_lp,core_area_um2,2.19546e+06
+focus_est_narrow_lp,die_area_um2,2.26077e+06
+focus_est_narrow_lp,excepted_endpoints,1626
+focus_est_narrow_lp,exceptions,7
+focus_est_narrow_lp,hold_slack_ns,0.108828
+focus_est_narrow_lp,max_delays_ns,47.299
+focus_est_narrow_lp,period_ns,7.299
+focus_est_narrow_lp,power_mw,75.0053
+focus_est_narrow_lp,setup_slack_ns,0.097153
+focus_est_narrow_lp,synth_cells,40742
+focus_est_narrow_lp,timed_endpoints,24873
+focus_est_narrow_lp,wire_length_um,3.0458e+06
