@@ -359,6 +359,30 @@ enable low and load its data with it high. ``make check-gate-setup-lp``
 (``scripts/gate_setup.tcl``) reports the setup slack of every inferred
 gate's enable on the extracted final layout and fails on a negative slack.
 
+2.11 Next Stepping
+------------------
+
+The next stepping's level ``focus_est_narrow_lp`` runs every check above as
+a level of its own, with every pin of its clock trees held to the slew
+bounds. Its clock check prints its means beside revision 1.2's, whose
+report it reads, and ``check-pins-nlp`` and the abstract check
+(``build/views/work/focus_est_narrow_lp_lef_check.txt``) hold its die and
+every pin to the released narrowed layout. ``make
+check-ports-focus_est_narrow_lp`` is the port check above with revision
+1.2's mean in place of the base's, read from that level's views. ``make
+check-gate-setup-nlp`` and ``make check-capture-nlp`` are the low-power
+revision's checks on this level's final layout and netlist.
+
+``make check-spares-focus_est_narrow_lp`` adds the rules of the next
+stepping's spare plan to those of section 2.7: every cell that drives a data
+pin of the packet decode, packet read or predictor update registers, traced
+back through buffers, inverters and delay cells, within 30 um of a
+cluster's centre (``spares/targets/GROUP``); three clusters or more in each
+channel between SRAM rows (``spares/channels``); two of each logic kind and
+of the inverting buffer in every cluster (``spares/pairs``); and four spare
+flip-flops or more on free-running ``core_clk`` leaves in each strip
+(``spares/free_clock``).
+
 3. Results
 ==========
 
@@ -505,6 +529,11 @@ Macro enables    The revision's final netlist with ``B_MEN`` alone of plane  ``F
                  1's ``u_lb0`` macro tied high                               and 3,086 count faults
 Macro enables    The revision's final netlist with ``u_pred.clear_done``     ``FAIL``, the name is not declared in the scope
                  renamed                                                     that the path reaches
+Ports            The next stepping's layout with revision 1.2's means moved  ``FAIL pixel_inputs``, hold -0.125 ns at
+                 0.3 ns earlier (``make demo-ports-shifted-nlp``)            ``pixel_data[91]``, fast
+Spare plan       The next stepping's DEF without two clusters of the         ``FAIL spares/channels``, one channel short, and
+                 channel at 132.3 to 223.0 um, and one with a west spare     ``FAIL spares/free_clock``, west has 3
+                 flip-flop on a gated leaf (``make demo-spares-plan``)
 Release digests  Grade DEF with the ``core_clk`` root buffer moved by one    ``FAIL focus_est_fast.placement``
                  site in x (``make demo-moved-buffer``)
 Release digests  The revision's DEF of run 24 with the ``core_clk`` root     ``FAIL focus_est_lp.placement``

@@ -936,3 +936,183 @@ loads read more than 110 ps at slow by the estimate is sized up, twice at
 most, and a gate whose loads still read more gets a ``sg13g2_buf_16`` at its
 output (``gate_leaf_distance``, ``tree_slew_aim``). Run 24 gives the
 structures tried and the figures.
+
+15. Next Stepping
+=================
+
+The next stepping's level (``focus_est_narrow_lp``) lays out its own
+netlist, revision 1.2's RTL with the line buffer patch of the low-power
+revision, synthesized with that revision's gate rules, in the narrowed
+outline. Die, core, SRAM column and orientations, channels, blockages,
+pins, power grid and decap plan are the narrowed revision's, taken from the
+base floorplan's files as that revision takes them, and sign-off's frozen
+check and the own pin check hold the die, core and every pin to the
+released narrowed layout. The level stitches its own chains. Its settings
+stand in ``flow/narrow_lp.tcl`` and ``flow/narrow_lp.mk``, which no released
+level reads.
+
+15.1 Utilization
+----------------
+
+The start is the merged RTL's own synthesis. At the low-power revision's
+settings it took 675,418 um2 of scan-equivalent cell area; with the goal
+``area``, under which synthesis also builds for area off the critical paths
+and keeps the smaller build at the same period, it took 674,092 um2 at the
+same estimated slack of +0.24 ns, and the aim of 97% of the period was
+kept. The
+second lever of the plan, inferred gates behind the planes' own gates, was
+not needed. The following table gives the figures over the narrowed free
+area of 1,230,544 um2 (floorplan check and placement report, run 26).
+``doc/area_narrow_lp.rst`` gives the scan netlist's area by unit and cell
+class beside the low-power revision's (``make nlp-area``).
+
+==================================  ===========  ===========  ===========
+Figure                              Narrowed     LP (base     Next
+                                    1.1          outline)     stepping
+==================================  ===========  ===========  ===========
+Synthesized cells                   41,700       41,285       40,654
+Utilization, scan netlist           55.92%       55.97%       55.61%
+Utilization with spare cells        56.45%       ..           56.85%
+Utilization, placed after repair    60.4%        ..           60.4%
+==================================  ===========  ===========  ===========
+
+The LP column is the low-power revision's scan netlist over the narrowed
+free area. The level's merged RTL adds revision 1.2's ``CONTROL`` register
+and read terms to that netlist, and the area build takes 4,422 um2 less,
+mostly in the planes and the predictor, which leaves the level 0.39 points
+under the 56% limit and 0.09 points under the aim of 55.7%.
+
+15.2 Spare Plan
+---------------
+
+The level implements the spare plan of section 12.5 (``make
+check-spares-focus_est_narrow_lp`` holds it; ``make demo-spares-plan`` shows
+the check failing on a copy with two channel clusters removed and on one
+with a spare flip-flop on a gated leaf).
+
+* Fix cells. A metal change of the decode or the read path joins the cells
+  that drive the data pins of the packet decode registers
+  (``u_packet.decoded_*``, ``config_write*``, ``control_select*``,
+  ``id_select*``), of the read registers (``u_packet.response_data*``) and
+  of the predictor's update registers (``u_pred.update_*``, ``launch*``),
+  traced back through buffers, inverters and delay cells to the first logic
+  cell: 6, 32 and 1 cells. A cluster is sited within 14 um of each, greedily,
+  at the middle of the cells that it serves; a cell that global placement
+  left over an SRAM is taken at the nearer side of the SRAM. Every such cell
+  of the final layout lies within 30 um of a cluster's centre.
+* Channels. Each of the six channels between SRAM rows is cut into three
+  equal lengths, and a length without a site gets one.
+* Contents. Every cluster holds two of each of the seven logic kinds, two
+  ``sg13g2_inv_4`` (inverting buffers that repeat a one-bit result over a
+  long upper-layer wire), the two buffers, the delay cell, the flip-flop and
+  the tie cells of section 10.
+* Compact clusters. A cluster stands in two rows, FIRM, where two free rows
+  lie within 12 um of its site; else it is laid out loose as in section 10.
+  Legalization moved the fix cells by up to 16 um at placement and up to
+  23 um at the tree stage, so the fix cells stand firm through the tree
+  stage.
+* Free-running spare flip-flops. In each strip (west of the column, the
+  column with its channels, east of it), the four spare flip-flops nearest a
+  register on ``core_clk`` itself, and any within 40 um of one, stay on
+  ``core_clk`` while the tree is built, so the builder clusters them with
+  those registers at leaf depth. The others hang on the nearest leaf with
+  room after the tree, as in section 10.
+* Free tracks. Over each compact cluster the first route keeps Metal2 out
+  of global routing and bars Metal3 by an obstruction, which is taken out
+  before the database is written, so the ECO routes see the whole layers.
+  Loose clusters spread over many rows, and barring their boxes left the
+  router shorts in the crowded channels, so they keep no room.
+
+The following table gives the spare plan's figures on the final layout of
+run 26 (``make check-spares-focus_est_narrow_lp``, and
+``scripts/spare_room.py`` on the first route's DEF) beside the released
+narrowed layout.
+
+=============================================  ============  ==============
+Figure                                         Narrowed 1.1  Next stepping
+=============================================  ============  ==============
+Clusters, spare cells                          30, 483       47, 1,272
+Spare cell area (um2)                          6,514         15,239
+Clusters in the six channels                   1 to 2 each   3, 6, 8, 3, 3, 3
+Largest distance, decode / read / update (um)  ..            16.2 / 29.9 / 7.1
+Spare flip-flops on free-running leaves        ..            west 4, column
+                                                             14, east 4
+Compact clusters                               ..            35 of 47
+Free Metal2 tracks over the clusters           30%           49% (62% over
+                                                             compact ones)
+Free Metal3 tracks over the clusters           13%           51% (100% over
+                                                             compact ones)
+=============================================  ============  ==============
+
+The read group's largest distance lies 0.1 um under its bound. The twelve
+loose clusters keep few free tracks, since the channels round them are the
+most crowded of the core. Earlier versions of the plan sited a cluster for
+every logic cell of the registers' whole fan-in cones (152 clusters, 4,107
+spare cells, 8% of the cells, and -0.74 ns at route), sited within 22 um and
+left five to seven read cells beyond 30 um after legalization, or kept
+every cluster's box free, which left the router shorts in the crowded
+channels (run 26).
+
+15.3 Clock Tree
+---------------
+
+The gate rules are those of section 14.2. The builder's own trunks left
+upper nets of 700 um and more on one ``sg13g2_buf_16`` (313 ps at slow at a
+far load), so no two cells of the tree stand more than 500 um apart, which
+the builder balances with the rest, the trunks may take ``sg13g2_buf_16``,
+and no leaf's sinks span more than 60 um, so that no leaf reaches across an
+SRAM row. The SRAMs block Metal1 to Metal4 and carry supply straps on
+Metal5, so a tree net whose loads lie across an SRAM row from its driver is
+routed round the nearer end of the column, at two to three times the length
+that the builder counts. A tree net whose way round is longer than 600 um
+gets a repeater of its driver's size halfway round, which drives the loads
+across the row (``tree_buffer_distance``, ``tree_cluster_diameter``,
+``tree_detour_limit``). Run 26 gives the structures tried.
+
+The following table gives the tree of the final layout of run 26 (``make
+check-clocks``, every tree pin at three corners, in both modes, with the
+same figures in each).
+
+==========================================  ==========  ==========  ==========
+Figure                                      Slow        Typical     Fast
+==========================================  ==========  ==========  ==========
+Worst slew at a tree pin (ps)               182.5       133.3       101.0
+Bound, and aim 5% under it (ps)             210, 199.5  150, 142.5  113, 107.4
+Core clock insertion (ns)                   2.940       1.870       1.265
+Core clock skew (ns)                        0.397       0.258       0.191
+Mean arrival, own check (ns)                2.753       1.752       1.175
+Revision 1.2's mean, own check (ns)         1.922       1.237       0.828
+==========================================  ==========  ==========  ==========
+
+The tree is 0.83 ns later than revision 1.2's at slow: the leaf span and the
+wire bound add levels, and the gated branches of the low-power revision set
+the depth. The ports hold counted from both means (integration notes,
+section 12). The builder's trunks alone (run 26, structure A) left inner
+pins at 313 ps at slow; a bound of 400 um or less, or repeaters round the
+column from 450 um, took the insertion over 3.0 ns.
+
+15.4 Power
+----------
+
+The following table gives sign-off's power at the workload, at the typical
+corner and 7.299 ns, by its breakdown, beside revision 1.2's and the
+low-power revision's (runs 26 and 25). The line buffers' share is the sum
+of sign-off's instance power of the six line buffer macros.
+
+=================================  ==========  ==========  ==============
+Power (mW)                         Rev. 1.2    LP 1.4      Next stepping
+=================================  ==========  ==========  ==============
+Whole block                        101.19      72.63       75.01
+Macros                             46.87       22.70       22.70
+  of them the six line buffers     45.88       21.71       21.71
+Registers                          30.83       26.79       26.72
+Combinational                      13.30       12.32       13.23
+Clock network                      10.19       10.82       12.36
+Leakage                            0.021       0.030       0.021
+=================================  ==========  ==========  ==============
+
+The line buffers and the register gates give the low-power revision's
+savings unchanged. The clock network takes 1.54 mW more than the low-power
+revision's, with the deeper tree of section 15.3 and its repeaters round
+the SRAM column, and the combinational logic 0.91 mW more. Revision 1.2's
+read terms and the ECO steps' sizing of slow nets were not measured apart.

@@ -12,7 +12,10 @@ whose east neighbor takes a full-height strip of the base's east edge.
 Revision 1.2 of the narrowed outline (level ``focus_est_narrow_eco``,
 section 9) adds a control register by a metal-only change, and the 150 MHz
 speed grade (level ``focus_est_fast``, section 10) lays out the same RTL in
-the base outline for a core clock of 6.666 ns. The
+the base outline for a core clock of 6.666 ns. The low-power revision
+(level ``focus_est_lp``, section 11) takes the base's place, and the next
+stepping's level (``focus_est_narrow_lp``, section 12) takes revision 1.2's
+place with revision 1.2's function and the low-power changes. The
 block takes the pixel bus on its west edge, sends tags on its east edge and
 z commands on its south edge, and receives clocks, resets and scan on its
 north edge. It runs on ``core_clk`` (137 MHz) and ``motion_clk`` (50 MHz),
@@ -29,8 +32,9 @@ and 6 can be brought up to date from a later layout.
 ``make views`` builds the following views of each revision into
 ``build/views/``, with ``LEVEL`` standing for ``focus_est``,
 ``focus_est_narrow``, ``focus_est_narrow_eco`` (revision 1.2 of the
-narrowed outline, section 9) or ``focus_est_fast`` (the 150 MHz speed grade,
-section 10).
+narrowed outline, section 9), ``focus_est_fast`` (the 150 MHz speed grade,
+section 10), ``focus_est_lp`` (section 11) or ``focus_est_narrow_lp``
+(section 12).
 
 ==================  ======================================  ==================================================
 View                File                                    Content
@@ -632,3 +636,82 @@ The revision's layout flow counts its port delays from whichever of the two
 means is the worse for each check, so that its hold repair gave the inputs
 the later tree's hold. The pixel inputs pay for it in setup, which keeps
 1.976 ns at the slow corner against the base's 2.949 ns.
+
+12. Next Stepping
+=================
+
+The next stepping's level (``focus_est_narrow_lp``, release 1.5) is
+revision 1.2's RTL with the line buffer change of section 11, synthesized
+with register clock gates and laid out afresh in the narrowed outline. It
+takes revision 1.2's place on the next stepping's chip: die, core, pins, pin
+layers, pin order and supply straps are those of the released narrowed
+layout, which sign-off's frozen check (ports, pins, pin order, outline), the
+own pin check and the abstract check (``make check-pins-nlp``,
+``build/views/work/focus_est_narrow_lp_lef_check.txt``) found unchanged.
+Its function, registers, ``ID`` (revision 02), port budgets, drivers and
+loads are revision 1.2's (section 9).
+
+Its views are those of section 2 with ``LEVEL`` set to
+``focus_est_narrow_lp``. The following table gives the figures of its
+models beside revision 1.2's (``make views``, run 27).
+
+=====================================  ==========  ==========  ==========  ==========
+Figure (ns)                            Rev. 1.2    Rev. 1.2    Next        Next
+                                       func        shift       func        shift
+=====================================  ==========  ==========  ==========  ==========
+Clock-to-output, late, slow            3.648       5.021       3.685       4.564
+Clock-to-output, early, fast           1.109       1.047       1.305       1.344
+Input setup, slow                      -0.217      -0.066      -0.251      0.137
+=====================================  ==========  ==========  ==========  ==========
+
+The level's tree is later than revision 1.2's: the gated branches of the
+low-power changes set its depth, and the level's tree bounds every wire and
+every leaf's span (floorplan, section 15.3). The following table gives its
+insertion delay, counted as in section 4.1 on 5,398 ``core_clk`` and 26
+``motion_clk`` pins (``make integration-figures``, run 27), beside revision
+1.2's mean.
+
+==========  ======  =====================  ===========  ==========
+Clock       Corner  Next stepping (ns)     Rev. 1.2     Next less
+                    earliest/latest/mean   mean (ns)    rev. 1.2
+==========  ======  =====================  ===========  ==========
+core_clk    slow    2.349 / 2.727 / 2.549  1.711        +0.838
+core_clk    typ     1.498 / 1.743 / 1.631  1.113        +0.518
+core_clk    fast    1.003 / 1.185 / 1.100  0.754        +0.346
+motion_clk  slow    0.579 / 0.601 / 0.593  0.583        +0.010
+motion_clk  typ     0.372 / 0.385 / 0.382  0.383        -0.001
+motion_clk  fast    0.255 / 0.265 / 0.263  0.264        -0.001
+==========  ======  =====================  ===========  ==========
+
+Revision 1.2's means are those of its released layout, which the port check
+reads from that level's views, and those of section 9. The flow's
+constraints (``sdc/rev12_mean.sdc``) take ``motion_clk`` at typical as
+0.382 ns, the release 1.1 narrowed column of section 4.1, against the
+0.383 ns of revision 1.2's layout.
+
+The neighbours keep their balance to revision 1.2's means, which are
+unchanged. A top that balances against them gives each input of the level
+the later mean less of hold and each output that much less of setup. The
+level's port budgets therefore hold counted from revision 1.2's mean, as
+well as from its own, at every corner and in both modes. The following
+table gives the worst port slacks counted from revision 1.2's mean in the
+function mode (``make check-ports-focus_est_narrow_lp``, run 27, sign-off's
+parasitics). The shift mode gives the same hold figures, and ``make
+demo-ports-shifted-nlp``, with revision 1.2's means 0.3 ns earlier, fails
+the pixel inputs at -0.125 ns of hold at fast.
+
+======================  ================  ================  ================
+Ports (ns)              Slow setup/hold   Typ setup/hold    Fast setup/hold
+======================  ================  ================  ================
+``pixel_*`` inputs      2.744 / 0.463     3.412 / 0.278     3.776 / 0.175
+``tag_ready``           1.228 / 0.672     2.220 / 0.378     2.754 / 0.206
+Tag outputs             1.924 / 1.556     2.654 / 0.932     3.052 / 0.590
+``z_*`` outputs         9.291 / 0.663     9.741 / 0.375     9.988 / 0.225
+Scan inputs             2.886 / 0.644     3.656 / 0.358     4.076 / 0.206
+Scan outputs            2.173 / 1.629     3.267 / 0.986     3.876 / 0.628
+======================  ================  ================  ================
+
+The level's layout flow counts its port delays from whichever of the two
+means is the worse for each check, hold by the fast corner's offset and
+setup by the slow corner's, so that its hold repair gave the inputs the
+later tree's hold.

@@ -59,6 +59,21 @@ and slew bounds at every pin and corner, and every port meets its budget
 counted from the base's mean clock arrival as well as from its own (run 24).
 Run 25 signed it off with ``--release`` beside the four earlier levels.
 
+1.6 Next Stepping
+-----------------
+
+The next stepping's level (``focus_est_narrow_lp``, release 1.5) applies
+revision 1.2's patch and then the line buffer patch to a copy of the frozen
+tree under ``build/nlp``, synthesizes it with the low-power revision's gate
+rules and lays it out afresh in the narrowed outline, whose die, core, SRAM
+column and pins sign-off's frozen check and the own pin check hold to the
+released narrowed layout (``flow/narrow_lp.mk``, ``flow/narrow_lp.tcl``).
+It implements the spare plan of the next stepping, its tree meets the
+insertion, skew and slew bounds at every pin, corner and mode with 5% of
+margin under each slew bound, and every port meets its budget counted from
+revision 1.2's mean as well as from its own (run 26). Run 27 signed it off
+with ``--release`` beside the five earlier levels.
+
 2. Open Points and Differences from the Plan
 ============================================
 
@@ -163,14 +178,64 @@ levels that they concern.
   49% that the plan expected, because the banks behind the units' own gates
   keep their multiplexers (floorplan document, section 14.1).
 
-2.6 Landing Checks
+2.6 Next Stepping
+-----------------
+
+* The level's clock tree is later than revision 1.2's, by 0.838 ns of mean
+  arrival at slow, 0.518 ns at typical and 0.346 ns at fast (integration
+  notes, section 12). Its port budgets hold from either mean, and the flow
+  repairs hold for the later one, which costs the inputs setup: the worst
+  port from revision 1.2's mean is ``tag_ready`` at +1.228 ns of setup at
+  slow (run 27). A top that balances its tree to revision 1.2's table alone sees the
+  level's inputs and outputs that much off.
+* The insertion delay is 2.940 ns at slow, 60 ps under its 3.0 ns limit.
+  Every way of cutting the tree's long nets tried took more insertion or
+  more skew, and the tree's worst slews fall on nets that run round the
+  SRAM column, whose routed length the builder does not count (run 26). The
+  tree stage's repeaters estimate the way round; a net that the router
+  takes another way is not caught there, and the clock check reads it.
+* The read group's largest distance to a spare cluster is 29.9 um, 0.1 um
+  under the plan's 30 um, and the west and east strips hold exactly four
+  free-running spare flip-flops each, so a change of placement can take
+  either rule over.
+* Twelve of the 47 clusters stand loose beside SRAM corners and in crowded
+  channels, and keep few free Metal2 and Metal3 tracks; barring their boxes
+  in the first route left the router shorts. Over the 35 compact clusters
+  the first route left 62% of the Metal2 tracks and every Metal3 track
+  free (floorplan document, section 15.2).
+* The spare cells take 1,272 cells and 15,239 um2, 2.4% of the cells,
+  against 483 in the released narrowed layout, since the plan asks for two
+  of each kind in every cluster and for clusters at every fix cell and in
+  every channel.
+* The line buffer comparison and its variants run on the merged RTL only,
+  since a flat netlist has no line buffer module; on the final netlist the
+  macro enable count runs, and sign-off's equivalence and RTL checks compare
+  the netlist with the merged RTL.
+* Sign-off's mutant draw leaves the four survivors of the released levels
+  (10, 11, 23 and 25), none in the line buffer's qualifiers. The bench's
+  internal checks answer them in ``make bench`` (run 08), which the locked
+  bench cannot carry into sign-off's flat builds.
+* Sign-off's worst setup slack is +0.097 ns, on plane 2's window paths from
+  the line buffer's rows. As the setup slack is the block's allowance for
+  droop below the slow corner (floorplan document, section 9.1), the decap
+  budget of run 27 allows 0.50% of VDD, less than its own estimate of the
+  block grid's dynamic drop (1.53%), and leaves -1.03% to the chip's
+  network, where the released narrowed revision leaves +0.35%.
+* One of the 238 inferred gates and copies has +0.384 ns of enable setup on
+  the final layout, under the 0.4 ns that the layout's constraints reserve
+  for it until the tree is built (run 27).
+* The flow's constraints take revision 1.2's ``motion_clk`` mean at typical
+  as 0.382 ns, the integration notes' figure, where revision 1.2's layout
+  reads 0.383 ns; the port check reads the layout's.
+
+2.7 Landing Checks
 ------------------
 
 CI does not lay out revision 1.2, since its stage needs the full narrowed
-layout, and ``make signoff`` does. CI lays out the speed grade and the
-low-power revision through detailed placement and runs
-``signoff run --early`` on both, and ``make signoff`` runs the rest of their
-flows. CI runs its eight check groups side by side in four lanes, each
+layout, and ``make signoff`` does. CI lays out the speed grade, the
+low-power revision and the next stepping through detailed placement and
+runs ``signoff run --early`` on them, and ``make signoff`` runs the rest of
+their flows. CI runs its eight check groups side by side in four lanes, each
 with its own log, and prints them in order at the end. A clean-clone run
 took 6 min 44 s on a lightly loaded machine (23 min 31 s with the groups one
 after the other, with other jobs running), and 8 min 5 s at the commit that

@@ -7,13 +7,14 @@ the RTL frozen at commit ``8c9f38d``, revision 1.2 through a patch applied to
 a copy. Each release is one commit that a run built from a clean clone and
 signed off with ``signoff run signoff/NAME.toml --release`` on every level.
 The README (section 1) gives the targets and the figures of the released
-levels, and section 5 below gives those of release 1.0.
+levels, and section 6 below gives those of release 1.0.
 
 The following table lists the releases.
 
 =======  ===========  ===  ==================================================
 Release  Commit       Run  Levels signed off
 =======  ===========  ===  ==================================================
+1.5      ``5dcedf3``  27   ``focus_est_narrow_lp``, with the five released levels
 1.4      ``fa653c5``  25   ``focus_est_lp``, with the four released levels
 1.3      ``e8827d8``  20   ``focus_est_fast``, with the three released levels
 1.2      ``87009c1``  17   ``focus_est_narrow_eco``, with both 1.1 levels
@@ -21,7 +22,51 @@ Release  Commit       Run  Levels signed off
 1.0      ``98f2ba4``  10   ``focus_est``, ``focus_est_narrow``
 =======  ===========  ===  ==================================================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 adds the next stepping's level (``focus_est_narrow_lp``), which
+takes revision 1.2's place in the narrowed outline with revision 1.2's
+function (``CONTROL.HOLD_Z``, ``ID`` revision 02) and the low-power revision's
+line buffer and register clock gates. make applies revision 1.2's patch and
+then the line buffer patch, both unchanged, to a copy of the frozen tree,
+and synthesizes the merged RTL with the low-power gate rules and area
+recovery; its scan netlist fills 55.61% of the narrowed free area. The
+level keeps the released narrowed layout's die, core, SRAM column and every
+pin, which sign-off's frozen check and the own pin and abstract checks hold
+exactly, and implements the spare plan of the next stepping. It takes
+75.01 mW at the workload against the goal of 86.0 mW and revision 1.2's
+101.2 mW. Setup closes at +0.097 ns and hold at +0.109 ns. Its clock tree meets
+the insertion, skew and slew bounds at every pin, corner and mode with 5%
+of margin under each slew bound, and every port meets its budget counted
+from revision 1.2's mean as well as from its own (run 26, integration
+notes, section 12).
+
+Release 1.5 is commit ``5dcedf3``. Run 27 built it from a clean clone with
+``make -j 4 signoff SIGNOFF_FLAGS=--release``, which runs
+``signoff run signoff/NAME.toml --release`` on the six levels and ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS focus_est: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS focus_est_narrow_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every own check passed, the release digests among them (16 of 16 items).
+The five earlier levels' final layouts rebuild to their committed digests,
+and their figures repeated those of run 25. The next stepping's final
+layout equals the digests committed from run 26, whose figures it repeated.
+The next stepping's rows of ``runs/signoff.csv`` came from a later commit
+(``3472857``) and were copied into the run's clone before that level's
+sign-off began (run 27, section 1). The commits after ``5dcedf3`` change
+documents, run records, the sign-off record, the tool notes and the cluster
+names of the spare plan's demonstration.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds the low-power revision of the base outline (level
@@ -56,7 +101,7 @@ equals the digests committed from run 24, whose figures it repeated. The
 commits after ``fa653c5`` change only documents, run records and the tool
 notes.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 adds the 150 MHz speed grade of the base outline (level
@@ -107,7 +152,7 @@ grey, decap cells green and spare clusters red).
    :width: 300
    :alt: Logic (grey), decap (green) and spare cells (red) of the speed grade
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 adds revision 1.2 of the narrowed outline (level
@@ -180,7 +225,7 @@ and pictures. ``make views`` builds the hand-off views of
 read-back checks passed in run 17. The integration notes (section 9) give
 what revision 1.2 changes for the top.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 signs off both outlines. One ``make signoff`` from a clean clone
@@ -239,7 +284,7 @@ release 1.1.
    :width: 280
    :alt: Routed narrowed outline
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit ``98f2ba4``. Run 10 built it from a clean clone and ran
@@ -315,7 +360,7 @@ run:
   metal density are left to the top level, and the timing models' hold arcs
   at input ports are not compared with the layout.
 
-6. Figures of the Targets Table
+7. Figures of the Targets Table
 ===============================
 
 The targets table of the README (section 1) takes the figures of each
@@ -329,6 +374,7 @@ Narr. 1.1  14   ``af9b0e5``  ``runs/14_release_1_1.rst``
 Narr. 1.2  17   ``87009c1``  ``runs/17_metal_eco_third.rst``
 Fast 1.3   20   ``e8827d8``  ``runs/20_release_1_3.rst``
 LP 1.4     25   ``fa653c5``  ``runs/25_release_1_4.rst``
+N-LP 1.5   27   ``5dcedf3``  ``runs/27_release_1_5.rst``
 =========  ===  ===========  =================================
 
 Each release run was one ``make signoff`` with ``--release`` from a clean
@@ -341,7 +387,12 @@ five levels, repeated the figures of the four earlier levels and those of
 the low-power revision in run 24, and passed every own check. The
 revision's clock figures are the own clock check's, and its utilization the
 floorplan check's, of run 24 on the same layout. Its spare and decap rows
-are not filled in, since its budget check was not read for them.
+are not filled in, since its budget check was not read for them. Run 27
+gave ``SIGNOFF PASS`` on all six levels, repeated the figures of the five
+earlier levels, and passed every own check; the next stepping's clock
+figures are the own clock check's and its utilization the floorplan check's
+of that run, and its spare and decap rows come from its spare check and
+decap budget.
 
 Every utilization figure divides by the same area, the core less the SRAMs
 and their keep-outs (1,404,682 um2 on the base, 1,230,544 um2 narrowed). The

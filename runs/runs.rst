@@ -54,7 +54,12 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 22      low-power, west-port leaves   sign-off         +0.516    0.000     +0.134    ..          0, deck 0    767,275
 24      low-power, gates and tree     sign-off         +0.319    0.000     +0.132    ..          0, deck 0    791,750
 25      low-power, clean rebuild 1.4  release          +0.319    0.000     +0.132    ..          0, deck 0    791,750
+26      next stepping, tree, spares   sign-off [1]     +0.097    0.000     +0.109    ..          0, deck 0    ..
+27      next stepping, clean 1.5      release          +0.097    0.000     +0.109    ..          0, deck 0    816,313
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
+
+[1] Sign-off with ``--only slack,clocks,power,electrical,ir,decks``, into a
+folder of its own; run 27 ran every check.
 
 2. Records
 ==========
@@ -98,4 +103,9 @@ Record                                   Decision
                                          flip-flops and mended tree slews; port delays
                                          from the base's mean; the revision closes
 ``25_release_1_4.rst``                   Clean rebuild by one command, release 1.4
+``26_next_stepping.rst``                 Next stepping: area recovery in synthesis, the
+                                         spare plan, tree nets round the SRAM column,
+                                         port delays by corner and slow data nets; the
+                                         level closes
+``27_release_1_5.rst``                   Clean rebuild by one command, release 1.5
 =======================================  ==================================================
