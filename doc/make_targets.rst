@@ -169,4 +169,6 @@ Release  Run  Levels  Wall time   Note
 1.1      14   2       35 min      Landing checks ran beside it for 16 minutes
 1.2      17   3       33 min      ..
 1.3      20   4       39 min      ..
+1.4      25   5       85 min      A CI run beside it for its first ten minutes
+1.5      27   6       87 min      A CI run and a sign-off record run beside it
 =======  ===  ======  ==========  ==============================================
