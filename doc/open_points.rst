@@ -238,7 +238,10 @@ runs ``signoff run --early`` on them, and ``make signoff`` runs the rest of
 their flows. CI runs its eight check groups side by side in four lanes, each
 with its own log, and prints them in order at the end. A clean-clone run
 took 6 min 44 s on a lightly loaded machine (23 min 31 s with the groups one
-after the other, with other jobs running), and 8 min 5 s at the commit that
-records release 1.4. The function group, with the
+after the other, with other jobs running), 8 min 5 s at the commit that
+records release 1.4, and 9 min 25 s at ``2037dc6``, which records release
+1.5, on a quiet machine. Beside the release run, at low priority, its
+equivalence group's proof of the base's placed netlist ran out of its
+30-minute wall budget (inconclusive), which counts as a failure. The function group, with the
 sign-off command's bench, mutant and coverage checks, is the longest lane
 (403 s).
