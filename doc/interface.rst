@@ -15,7 +15,10 @@ given in the design specification (section 3, Function).
 
 All core-domain ports are sampled or launched on the rising edge of
 ``core_clk``. In the text below, "edge n after a reset" counts the rising edges
-of that reset's clock after the reset input rises, starting at 1.
+of that reset's clock after the reset input rises, starting at 1, and "the
+n-th edge after" an edge counts the rising edges of ``core_clk`` that follow
+it. L stands for the ``core_clk`` edge that samples the last beat of line 15
+of a patch, and L+n for the n-th edge after it.
 
 2. Ports
 ========
@@ -41,7 +44,7 @@ Port                   Dir    Width   Clock       Function
 ``tag_valid``          out    1       core_clk    ``tag_data`` holds a byte
 ``tag_last``           out    1       core_clk    The byte is the last of its record
 ``tag_ready``          in     1       core_clk    The east neighbor takes the byte
-``z_command[17:0]``    out    18      motion_clk  z set-point of the latest patch, unsigned
+``z_command[17:0]``    out    18      motion_clk  z set-point, unsigned
 ``z_valid``            out    1       motion_clk  One-cycle pulse: ``z_command`` holds a new command
 =====================  =====  ======  ==========  =======================================================
 
@@ -75,13 +78,17 @@ for each event, in ``FRAMING_ERRORS``:
 * a line start without a patch start after a complete patch (a seventeenth line);
 * a patch start before the current patch is complete.
 
-While pixel beats are dropped, only a line start before the current line is
-complete counts, so a run of extra lines after a complete patch counts once.
+A beat counts at most one framing error, also where it is two of the above (a
+patch start inside an unfinished line of an unfinished patch). While pixel
+beats are dropped, only a line start before the current line is complete
+counts, so a run of extra lines after a complete patch counts once.
 
 A framing error abandons the patch in progress. That patch issues no z command
 and writes no tile, and the fit discards its partial sums and every segment
-still in its pipeline. Records of segments that closed at least 24 cycles
-before the abandoning beat are sent. A record of a segment that closed less
+still in its pipeline. A complete patch is no longer in progress, so a
+seventeenth line is counted but abandons nothing, and its patch still sends
+its records and its z command. Records of segments that closed at least 24
+cycles before the abandoning beat are sent. A record of a segment that closed less
 than 24 cycles before it may be sent or discarded. After a framing error the pixel beats are dropped until
 the next patch start, and a patch start is itself never dropped, so the patch
 that it begins is processed normally. Line boundaries are tracked all the same,
@@ -114,9 +121,9 @@ A packet whose key, check or opcode is wrong is dropped and counted in
 
 A write sets the register at once. A read asks for one response record on the
 tag stream (section 4.2). A swath start carries the first tile in data[8:0]
-and the direction in data[9] (0 counts tiles up, 1 counts down). It takes
-effect at the next patch start, and a later swath start before that patch
-start replaces it.
+and the direction in data[9] (0 counts tiles up, 1 counts down), and its
+address field and data[31:10] are ignored. It takes effect at the next patch
+start, and a later swath start before that patch start replaces it.
 
 3.4 Swaths and Tiles
 --------------------
@@ -141,8 +148,8 @@ patch that started after a swath start reaches the predictor.
 
 A byte moves on each rising edge of ``core_clk`` at which ``tag_valid`` and
 ``tag_ready`` are both high. While ``tag_valid`` is high and ``tag_ready`` is
-low, ``tag_data`` and ``tag_last`` hold. A record is never cut, except by a core
-reset, which the east neighbor's receiver shares. ``tag_valid`` is low while
+low, ``tag_valid``, ``tag_data`` and ``tag_last`` hold. A record is never cut,
+except by a core reset, which the east neighbor's receiver shares. ``tag_valid`` is low while
 the core domain is in reset.
 
 4.2 Records
@@ -170,14 +177,24 @@ segment order, and patches in order. The error is a two's complement number.
 ----------
 
 The tag buffer holds four segment records and, apart from them, one response
-slot. The record being sent keeps its place until its last byte has moved. A
-segment record that finds the four places full, including one that arrives at
-the edge on which a place is freed, is dropped whole and counted in
-``DROPPED_TAGS``. A response is sent next after the record in progress, ahead
-of the records still waiting. The response slot is full from the response
-until the edge that moves its last byte. A read packet that finds the slot
-full, or a tile read still outstanding, is ignored and counted in
-``IGNORED_READS``.
+slot. A segment record arrives in the buffer at the 22nd edge after the edge
+that samples the segment's closing beat, so with the stream free its first
+byte is sampled at the 24th. The record being sent keeps its place until its
+last byte has moved. A segment record that finds the four places full,
+including one that arrives at the edge on which a place is freed, is dropped
+whole and counted in ``DROPPED_TAGS``.
+
+A register read's response takes the slot at the fourth edge after the edge
+that samples its packet, so with the stream free its first byte is sampled at
+the sixth. A tile read's response takes the slot as section 7.3 gives. A
+response is sent next after the record that is in progress when it takes the
+slot, ahead of the records still waiting. The slot stays full until the edge
+that moves the response's last byte.
+
+A read packet sampled at edge n is ignored and counted in ``IGNORED_READS`` if,
+after edge n+2, an earlier read is still outstanding, that is, its response
+has not yet moved its last byte. A read sampled at the edge that frees the
+slot, or one or two edges before it, is therefore answered.
 
 5. z Command
 ============
@@ -190,11 +207,19 @@ pulses ``z_valid`` high for one ``motion_clk`` cycle. ``z_command`` then holds
 until the next command. Both outputs are low while the motion domain is in
 reset.
 
+The error of a patch that has a swath reaches the predictor at its update
+start, L+32, or L+25 for a patch whose error is forced to zero. The predictor issues the command at the
+fifth edge after the update start (L+37 or L+30), the edge at which the
+crossing takes it. The rules below and in section 6.2 count to this edge.
+
 A command issued while the previous handshake is still in progress, or while
 the core side sees the motion domain in reset, is dropped and counted in
 ``DROPPED_COMMANDS``. At the rated clocks the handshake takes under 20 core
 cycles and patches are at least 4,096 cycles apart, so this happens only around
-a reset or with ``motion_clk`` stopped.
+a reset or with ``motion_clk`` stopped. With ``motion_clk`` stopped, the first
+command after the stop waits in its handshake and is delivered when the clock
+runs again, and later commands are dropped and counted until that handshake
+ends.
 
 The latency from the ``core_clk`` edge that samples the last beat of line 15 of
 a patch to the ``motion_clk`` edge that sets ``z_valid`` is at most 96 core
@@ -220,8 +245,11 @@ synchronizer. While it is low and until it is released:
 
 After the release the predictor clears both height-map banks and the swath
 error memory, which takes 256 cycles. Beats sampled up to edge 259 after the
-release of ``core_rst_n`` are ignored. The beat sampled at edge 260 is the
-first one taken.
+release of ``core_rst_n`` are ignored. The release reaches the synchronizer
+asynchronously, and one that falls inside its recovery window before edge 1 is
+taken at edge 2, which moves every later count by one edge. The beat sampled
+at edge 260 may therefore be ignored, and the beat sampled at edge 261 is the
+first one certain to be taken.
 
 6.2 Motion Reset
 ----------------
@@ -229,10 +257,14 @@ first one taken.
 ``motion_rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer in the motion domain. It is also synchronized into the core
 domain, where it holds the sending side of the crossing idle. While it is low,
-``z_command`` and ``z_valid`` are low, and a command in flight is dropped. The
-core domain goes on working, and commands that it issues while it sees the
-motion domain in reset are counted in ``DROPPED_COMMANDS``. A command issued
-from edge 3 of ``core_clk`` after the release of ``motion_rst_n`` is delivered.
+``z_command`` and ``z_valid`` are low. A command issued before the assertion
+and not yet delivered is lost and is not counted. The core domain goes on
+working, and commands that it issues while it sees the motion domain in reset
+are dropped and counted in ``DROPPED_COMMANDS``. The release reaches the
+core-side synchronizer asynchronously and may be taken one edge late, so a
+command issued from edge 4 of ``core_clk`` after the release of
+``motion_rst_n`` is delivered, and one issued at edge 3 may be dropped and
+counted.
 
 6.3 Reset Length
 ----------------
@@ -252,6 +284,14 @@ Registers are 32 bits wide and are reached by write and read packets. Fields
 not listed read as zero. A write to a read-only or unused address is ignored,
 and a read of an unused address returns zero. The counters are 16 bits wide,
 stop at 65,535 and clear only on a core reset.
+
+A read returns the counters as they stand after the second edge after the edge
+that samples its packet. A bad packet and an ignored read are counted at the
+third edge after the edge that samples them, and a framing error at the
+second. A low-confidence patch is counted at L+25, a dropped record at the
+edge at which it arrives (section 4.3), and a dropped command at the edge
+after the one at which it is issued (section 5). The following table lists
+the registers.
 
 ==========  =====================  ======  ==============  =================================================
 Address     Name                   Access  Reset value     Fields
@@ -287,8 +327,15 @@ the last value written. ``TILE_INDEX`` is not part of the set and acts at once.
 --------------
 
 A read of ``TILE_LOW`` or ``TILE_HIGH`` reads the height-map word of the tile
-that ``TILE_INDEX`` names. The predictor serves the read between its own
-accesses, and the response follows within 16 cycles unless the tag stream is
+that ``TILE_INDEX`` names as written before the read packet, so a write of
+``TILE_INDEX`` in the next beat does not change it. The predictor serves the
+read between its own accesses. A read that reaches the predictor during a
+patch's update waits until the update start and the five edges after it are
+over. The wait is longest, six edges, for a read sampled at L+27, or at L+20
+for a patch whose error is forced to zero. The response therefore takes the
+slot from the 10th to the 16th edge after the edge that samples the read
+packet, so that its first byte is sampled by the 18th edge when no record is
+in progress, unless the tag stream is
 held. A tile read that meets the predictor's update of the same tile returns
 the word either from before or from after the update. Both are correct.
 
