@@ -412,14 +412,16 @@ Reset alone       Effect at the ports
 ================  ===============================================================
 ``core_rst_n``    ``tag_valid`` falls and a record in progress is cut. Pixel
                   beats are ignored up to edge 259 of ``core_clk`` after the
-                  release, and the beat at edge 260 is the first taken. The z
-                  outputs hold. A command whose request has not reached the
-                  motion domain is lost.
-``motion_rst_n``  ``z_command`` and ``z_valid`` are low and a command in flight
-                  is dropped. The core domain goes on, and commands that it
-                  issues while it sees the motion reset are dropped and counted
-                  in ``DROPPED_COMMANDS``. A command issued from edge 3 of
-                  ``core_clk`` after the release is delivered.
+                  release, the beat at edge 260 may be ignored, and the beat
+                  at edge 261 is the first certain to be taken. The z outputs
+                  hold. A command whose request has not reached the motion
+                  domain is lost.
+``motion_rst_n``  ``z_command`` and ``z_valid`` are low, and a command in
+                  flight is lost and not counted. The core domain goes on, and
+                  commands that it issues while it sees the motion reset are
+                  dropped and counted in ``DROPPED_COMMANDS``. A command issued
+                  from edge 4 of ``core_clk`` after the release is delivered,
+                  and one issued at edge 3 may be dropped and counted.
 ================  ===============================================================
 
 The resets may be asserted together or alone, in any order and from any
@@ -427,7 +429,7 @@ state. The top must keep the following order:
 
 * The east neighbor's tag receiver is reset by ``core_rst_n``, the same
   signal as this block, because a core reset cuts a record.
-* The sensor readout sends no pixel line or packet before edge 260 of
+* The sensor readout sends no pixel line or packet before edge 261 of
   ``core_clk`` after the release of ``core_rst_n``.
 * The focus servo ignores ``z_valid`` while ``motion_rst_n`` is low.
 
