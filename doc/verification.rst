@@ -79,8 +79,9 @@ Segment records           Every byte against the model, in order. A record may b
 Read responses            Address and data. Registers exactly, counters between their model value
                           at the read and at the response, tile words from before or after an
                           update that meets the read.
-Tile read timing          First byte within 16 cycles of the read, when no record is waiting and
-                          ``tag_ready`` stays high.
+Tile read timing          First byte by the 16th edge after the edge that samples the read packet,
+                          when no record is waiting in the model and ``tag_ready`` stays high
+                          (section 8).
 Tag handshake             ``tag_data`` and ``tag_last`` hold while ``tag_valid`` is high and
                           ``tag_ready`` low. ``tag_last`` only on byte 5. ``tag_valid`` low while
                           ``core_rst_n`` is low. No unknown value once a reset has acted.
@@ -141,8 +142,8 @@ Case                                        Accepted
 Command in flight at a core reset           Delivered with the right word, or lost. Nothing else appears.
 Command near a motion reset                 Delivered, or dropped and counted. One loss per motion reset
                                             may go uncounted. A command issued from edge 3 after the
-                                            release must arrive, and one issued while the motion domain is
-                                            seen in reset must not.
+                                            release must arrive (section 8), and one issued while the
+                                            motion domain is seen in reset must not.
 Record of an abandoned patch                Sent or discarded if its segment closed less than 24 cycles
                                             before the abandoning beat.
 Tile read against the update of its tile    The word from before or from after the update.
@@ -332,19 +333,34 @@ scale of 1 ns / 1 ps. The clock gate model holds its enable in a latch that is o
 low and gives ``GCLK = CLK & latched (GATE | SCE)``. It serves the project's own
 RTL simulations only.
 
-8. Assumptions
-==============
+8. Testbench Choices
+====================
 
-The bench takes the following readings where the specification leaves room.
+The specifications settle every reading that the bench needs. The bench keeps
+the following choices of its own, where it checks less or more than the
+specifications allow.
 
-* After a core reset the tile counter is 0 and steps at each patch start, so
-  the first patch after the reset gets tile 1.
-* A beat that is both a line start inside an unfinished line and a patch
-  start before a complete patch counts one framing error.
-* The response slot is full until the edge that moves the response's last
-  byte. The bench sends no read in the four cycles after a response.
-* A patch outside any swath may or may not count in ``LOW_CONFIDENCE``,
-  because it issues no command.
+* It sends no read packet in the four cycles after a response, so its reads
+  never come near the edge that frees the response slot (interface
+  specification, section 4.3).
+* It times a tile read only when no record is waiting in the model and
+  ``tag_ready`` stays high, and then requires the first byte by the 16th edge
+  after the read packet, two edges sooner than the interface specification
+  allows (section 7.3). A read that an update delays past the 16th edge is
+  sampled at L+27 or L+28, counted from the edge L that samples the patch's
+  last beat (L+20 or L+21 for a patch whose error is forced to zero). The
+  patch's last record ends at L+29, so such a read is not timed.
+* Its resets are released at least 0.3 ns from any clock edge, where the
+  simulation takes the release at the next edge. It therefore requires the
+  beat sampled at edge 260 after the release of ``core_rst_n`` to be taken
+  (``+test=core_reset``) and a command issued from edge 3 after the release
+  of ``motion_rst_n`` to arrive. The interface specification (sections 6.1
+  and 6.2) promises each one edge later, to allow for a release inside the
+  synchronizer's recovery window.
+* It accepts a patch outside any swath with or without a count in
+  ``LOW_CONFIDENCE``, although the design specification (section 3.4) counts
+  every patch whose error is forced to zero. That count is therefore not
+  checked for such a patch.
 
 9. Limits
 =========
@@ -454,12 +470,13 @@ and the bench counts at their pins, read at the falling edge before the
 rising edge that samples them. The netlist's flip-flops change within the
 time step of the clock edge, so the line tracker takes the core reset and the
 end of the memory clear from the ports instead, by the release through two
-flip-flops and the first beat at edge 260 (interface specification, section
-6.1). The reset synchronizer, ``clear_done`` and the pixel front's beat
-registers keep their names, and the bench compares the tracker with them at
-every falling edge. It also holds port A of each macro to writes and port B
-to reads, with BIST off and the same edges at both clock pins. A netlist that
-lacks one of these names does not elaborate, so the check fails.
+flip-flops and the first beat at edge 260, as the simulation takes a release
+away from a clock edge (section 8). The reset synchronizer, ``clear_done``
+and the pixel front's beat registers keep their names, and the bench
+compares the tracker with them at every falling edge. It also holds port A of
+each macro to writes and port B to reads, with BIST off and the same edges at
+both clock pins. A netlist that lacks one of these names does not elaborate,
+so the check fails.
 
 The comparison bench drives the ``line_buffer`` module alone, which a flat
 netlist no longer has, so it runs on the RTL only, as do the variants, which
