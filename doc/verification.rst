@@ -340,9 +340,14 @@ The specifications settle every reading that the bench needs. The bench keeps
 the following choices of its own, where it checks less or more than the
 specifications allow.
 
-* It sends no read packet in the four cycles after a response, so its reads
-  never come near the edge that frees the response slot (interface
-  specification, section 4.3).
+* The model judges a read at the edge that samples it and frees the slot at
+  the edge that moves the response's last byte, so it would ignore a read
+  sampled one or two edges before that edge, which the block answers
+  (interface specification, section 4.3). The bench's random packets
+  therefore hold a read only when no read is outstanding and more than four
+  cycles after the last response. Its directed reads either wait for the
+  previous response or come while a response is held by ``tag_ready``, far
+  from that edge.
 * It times a tile read only when no record is waiting in the model and
   ``tag_ready`` stays high, and then requires the first byte by the 16th edge
   after the read packet, two edges sooner than the interface specification
