@@ -53,6 +53,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/port_check.mk
 -include scripts/checks.mk
+-include tests/tests.mk
 -include flow/metal_eco_checks.mk
 -include flow/metal_eco.mk
 -include flow/narrow_lp.mk

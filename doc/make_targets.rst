@@ -25,6 +25,8 @@ Folder         Content
 =============  ==============================================================
 ``rtl/``       SystemVerilog RTL, one module per file
 ``tb/``        Self-checking testbench, reference model and the own checks' benches
+``tests/``     Patch set bench beside the locked testbench, with the faults
+               that it must catch
 ``sdc/``       Constraints of the ``func`` and ``shift`` modes, and of the flow
 ``flow/``      Layout scripts, one per stage, and their make rules
 ``scripts/``   The project's own checks
@@ -64,6 +66,9 @@ Command                           Result
 ``make lint``                     Lint of the RTL
 ``make bench``                    The testbench's runs on the RTL, with its checks of
                                   RTL internals
+``make tests``                    The patch set bench on the RTL, then on a copy of the
+                                  RTL for each fault in ``tests/variants``; it ends in
+                                  an error unless the RTL passes and each fault fails
 ``make eco-bench``                The patched tree of revision 1.2 under ``build/eco``
                                   and its testbench runs (``make eco-lint`` lints it)
 ``make eco-synth``                The patched RTL synthesized afresh
