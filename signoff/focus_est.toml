@@ -88,3 +88,19 @@ modes  = ["func"]
 from   = ["motion_rst_n"]
 to     = ["u_motion_reset.first_stage", "u_motion_reset.second_stage", "u_motion_reset_core.first_stage", "u_motion_reset_core.second_stage"]
 reason = "asynchronous motion reset, released through its synchronizers in both domains"
+
+# Patch set bench
+# Back-to-back patches with different noise thresholds, which the locked
+# testbench never sends. It counts for coverage and mutants alone, and not at
+# a release.
+[[extra_bench]]
+top      = "patch_set_tb"
+files    = ["tb/focus_model.sv", "tests/patch_set_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# Fault that only the patch set bench catches
+[[fault]]
+name    = "limit_every_line"
+patch   = "tests/variants/limit_every_line.patch"
+command = "make tests-rtl"
+says    = "BENCH FAIL"
