@@ -495,3 +495,75 @@ The next stepping, ``focus_est_narrow_lp``, runs the same checks on its merged
 tree with revision 1.2's testbench (``make nlp-lp-checks``). Its comparison
 takes revision 1.2's line buffer as the released one, and its netlist check
 (``make nlp-lp-enables-netlist``) reads its final netlist.
+
+12. Patch Set Bench
+===================
+
+The patch set bench ``patch_set_tb`` (``tests/patch_set_tb.sv``) stands
+beside the locked testbench and checks one rule of the design specification
+(section 3.6) that the locked testbench does not reach: a patch is computed
+with its own set even when it starts in the cycle after the last beat of
+the previous patch's line 15 and the two patches have different noise
+thresholds. The locked testbench sends such pairs (in its config run, for
+one), but its random sets hold a Tenengrad threshold of at most 300 and a
+Laplacian threshold of at most 6, which are small against its textures. It
+passes all 11 runs on the fault described below. The bench drives the ports
+alone and takes its expected values from the reference model.
+
+After both resets and the memory clear, the bench writes the patch set and a
+swath start, then sends nine patches in one unbroken chain. Every patch start
+comes in the cycle after the 256th beat of the previous line 15, and each
+patch's ``NOISE`` is written between two lines of the patch before it. The
+first five patches alternate ``NOISE`` between 0 and ``0x03FFFFFF``, with the
+write after line 14, 0, 7 and 2. The last four take random low and high
+thresholds, random idle cycles between lines and writes after a random line.
+Weights, curvature minimum, confidence shift, gains, ``Z_BASE`` and the
+swath's first tile and direction come from the seed.
+
+Each image is flat apart from lines 13 to 15 of segment 31, where the planes
+share one texture and differ only in the last beat of line 15 (columns 1,020
+to 1,023, plane 1 sharpest). Only the four windows of window line 14 in that
+beat see those columns, so segment 31 has a vertex only when they count. The
+random patches also carry texture in some of segments 0 to 29. Before a
+patch is sent, the bench computes segment 31 twice, once with the patch's
+own thresholds and once with the next patch's thresholds on those four
+windows. It keeps an image only when exactly one of the two has a confidence
+above 0, and a random image is drawn again up to 40 times. A patch without
+such an image fails the run.
+
+Every record and every z command is compared with the model in order, and
+all 288 records and 9 commands must arrive. ``tag_last`` must mark byte 5
+alone, ``tag_valid`` and ``z_valid`` must never be unknown, and every command
+must come within 96 core cycles of its patch's last beat. A run stops after
+8 mismatches or when its watchdog expires after 120,000 core cycles.
+
+``make tests`` runs the bench in the simulator on the RTL with seeds 1 and 2,
+then on a copy of the RTL for each fault in ``tests/variants``, and fails
+unless the RTL passes and every fault ends in the bench's own ``BENCH FAIL``.
+The fault ``limit_every_line`` loads the noise thresholds at beat 0 of every
+line but line 2, so the last beat of line 15 is judged with the next patch's
+thresholds. Sign-off's configuration of the base outline lists the bench as
+an extra bench with the same two seeds, so its coverage and mutant checks run
+it in Verilator, but a release run leaves it out. The same configuration
+plants the fault in a copy of the project for its fault check, which passes
+only when ``make tests-rtl`` fails there with ``BENCH FAIL``. The following
+table gives the results of run 28.
+
+==========================  ======================  ================================================
+Run                         Design                  Result
+==========================  ======================  ================================================
+``make tests``, seed 1      RTL                     Passed, 288 records and 9 commands
+``make tests``, seed 2      RTL                     Passed, 288 records and 9 commands
+``make tests``, seed 1      ``limit_every_line``    Failed, first at segment 31 of the first patch
+                                                    (confidence 0 and error 0, expected 135 and 103)
+``make tests``, seed 2      ``limit_every_line``    Failed, first at segment 31 of the first patch
+                                                    (confidence 0 and error 0, expected 216 and 99)
+Locked testbench, 11 runs   ``limit_every_line``    Passed, 11 of 11
+Sign-off extra bench        RTL                     Passed, seeds 1 and 2 in the mutant check
+Sign-off fault check        ``limit_every_line``    Passed (``make tests-rtl`` exited with 2 and
+                                                    printed ``BENCH FAIL``)
+==========================  ======================  ================================================
+
+The bench keeps ``tag_ready`` high and sends no idle cycle inside a line.
+Only ``NOISE`` changes between patches. The taps stay at zero, and counters,
+reads and tile reads are not checked.

@@ -56,6 +56,7 @@ Run     Level and change              Stage reached    WNS ns    TNS ns    Hold 
 25      low-power, clean rebuild 1.4  release          +0.319    0.000     +0.132    ..          0, deck 0    791,750
 26      next stepping, tree, spares   sign-off [1]     +0.097    0.000     +0.109    ..          0, deck 0    ..
 27      next stepping, clean 1.5      release          +0.097    0.000     +0.109    ..          0, deck 0    816,313
+28      bench, patch set bench        bench            ..        ..        ..        ..          ..           ..
 ======  ============================  ===============  ========  ========  ========  ==========  ===========  ===========
 
 [1] Sign-off with ``--only slack,clocks,power,electrical,ir,decks``, into a
@@ -108,4 +109,6 @@ Record                                   Decision
                                          port delays by corner and slow data nets; the
                                          level closes
 ``27_release_1_5.rst``                   Clean rebuild by one command, release 1.5
+``28_patch_set_bench.rst``               Patch set bench for a fault that the locked
+                                         testbench misses
 =======================================  ==================================================
