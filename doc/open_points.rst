@@ -96,6 +96,13 @@ levels that they concern.
   inside the design and its mutant and netlist builds have no RTL names
   (``runs/08_mutant_tests.rst``). Sign-off's mutant figures are 86.7% of all
   mutants and 100% of control mutants.
+* A window unit fault that loads the noise thresholds at every line but
+  line 2 passes the locked testbench. The patch set bench catches it at the
+  ports (``make tests``, ``runs/28_patch_set_bench.rst``). Sign-off's
+  coverage and mutant checks count that bench only outside a release, and
+  only the base outline's configuration lists the bench and the fault. The
+  bench keeps ``tag_ready`` high, sends no idle cycle
+  inside a line and changes only ``NOISE`` between patches.
 * Capture mode (``scan_en`` low, ``test_mode`` high) is timed by the flow's
   constraints during layout but not signed off, since sign-off has the
   function and shift modes.
@@ -235,7 +242,7 @@ CI does not lay out revision 1.2, since its stage needs the full narrowed
 layout, and ``make signoff`` does. CI lays out the speed grade, the
 low-power revision and the next stepping through detailed placement and
 runs ``signoff run --early`` on them, and ``make signoff`` runs the rest of
-their flows. CI runs its eight check groups side by side in four lanes, each
+their flows. CI runs its nine check groups side by side in four lanes, each
 with its own log, and prints them in order at the end. A clean-clone run
 took 6 min 44 s on a lightly loaded machine (23 min 31 s with the groups one
 after the other, with other jobs running), 8 min 5 s at the commit that
@@ -244,4 +251,6 @@ records release 1.4, and 9 min 25 s at ``2037dc6``, which records release
 equivalence group's proof of the base's placed netlist ran out of its
 30-minute wall budget (inconclusive), which counts as a failure. The function group, with the
 sign-off command's bench, mutant and coverage checks, is the longest lane
-(403 s).
+(403 s). With the patch set bench (``58223dd``), a clean-clone run took
+8 min 52 s, the function group 500 s and the patch set bench's own group
+1 s.
